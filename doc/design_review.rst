@@ -1,0 +1,157 @@
+.. ===========================================================================
+.. design_review.rst   Findings against the plan and their coverage
+.. ===========================================================================
+
+=============================
+Tranent-DEMOD Design Review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. A second set of cases was raised later against the
+same plan. Each finding is listed in the following table with its failing
+case, severity, the fix taken and the test or run that covers it. The status
+column gives the state at the commit that last changed this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 16 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Eight streams of I = 91 on one index sum to 66,248, which wraps to 712
+       in a 16-bit field, so a noise bin wins the decision.
+     - blocks a requirement
+     - Per-stream energy shifted before accumulation so that eight streams
+       stay below 2^16, saturating accumulator.
+     - testbench run ``full_scale`` against the floating-point reference,
+       accumulator carry-out assertion
+     - open
+   * - R2
+     - A stream-major word order sends 24 consecutive writes to one bank
+       while the bank is free half the time, with no queue depth given.
+     - blocks a requirement
+     - Bank index ``(w + s + u) mod 8``, consecutive group contract, bank
+       queues of four entries derived in the specification (section 4.2),
+       overflow counted as a violation.
+     - runs ``worst_order`` (peak occupancy, no drop) and ``violation``
+     - open
+   * - R3
+     - 80 + 94 cycles per user in the second reader give 4,260 cycles for an
+       aligned group, and read stalls could pass 5,000.
+     - costs margin
+     - Three symbols in flight, two-entry decision queue, remodulation starts
+       when the coherent reads end, noncoherent pass yields on a conflict.
+     - ``FIGURE clear_cycles`` in run ``workload``, ``READ_STALL_COUNT`` read
+       as zero
+     - open
+   * - R4
+     - At W = 16 the noncoherent pass needs eight energy reads and writes per
+       cycle against four.
+     - minor
+     - Only W = 8 is built. The rule for W = 16 is kept in the specification.
+     - elaboration at W = 8 only
+     - not built
+   * - R5
+     - One lost ingress word shifts a user's chip count for good and only a
+       sticky bit shows it.
+     - blocks a requirement
+     - An ingress reset disables every user and a violation disables its
+       user until the host enables it again.
+     - runs ``resets`` and ``violation``
+     - open
+   * - R6
+     - With ``dec_ready`` low across an aligned group the queue drops results
+       without trace and a register read stalls the FIFO.
+     - blocks a requirement
+     - Two reply entries apart from the 32 result entries, 2-bit symbol
+       count, drop counter.
+     - run ``backpressure``
+     - open
+   * - R7
+     - BIST can start while an aligned group is still in the passes, and an
+       enable during BIST is lost.
+     - blocks a requirement
+     - Start only with the block empty, enables refused during BIST, guard
+       cycles around ``BIST_EN``, ``BIST_CLK`` on the ``CLK`` net.
+     - run ``bist``, guard-cycle assertion in the memory wrappers
+     - open
+   * - R8
+     - An ingress reset that clears the write pointer while the core runs
+       lets the core read stale entries.
+     - blocks a requirement
+     - No pointer clears while the other side reads it unannounced.
+       Synchronized hold flags with acknowledgement, flush on the core side.
+     - run ``resets`` with the reset edge swept across a core period
+     - open
+   * - R9
+     - A user disabled while its symbol waits and enabled again sends the old
+       symbol as the new call's first word.
+     - minor
+     - Disabling removes queued and in-flight work of the user.
+     - run ``reenable``
+     - open
+   * - R10
+     - Two symbols completing in one cycle have no service order.
+     - minor
+     - Lowest user first.
+     - scheduler assertion, run ``workload``
+     - open
+   * - R11
+     - TopMetal1 bars along an edge short the other net's straps.
+     - blocks a requirement
+     - Full-height TopMetal1 trunks ending at the taps, three per net.
+     - grid, IR and LVS checks of the sign-off run, electromigration script
+     - open
+   * - R12
+     - A smaller netlist would make the outline narrower than a row of three
+       banks.
+     - minor
+     - Core width floor of 2,440 um, ratio free within 1.3 to 1.5.
+     - floorplan check in CI
+     - open
+   * - R13
+     - Idle power depends on logic outside the unit gates.
+     - risk
+     - Unit gates near the root with look-ahead enables.
+     - idle power script on the run ``idle``
+     - open
+   * - S1
+     - Walsh word 37 sent with I and Q of plus or minus 1 gives bin energies
+       of 8,192, which a fixed shift of 15 turns into zero, so word 0 is
+       decided.
+     - blocks a requirement
+     - Energy shift derived from each symbol's peak chip magnitude, common to
+       the eight streams (specification section 3.1).
+     - run ``full_scale`` (weak cases), model self-test
+     - open
+   * - S2
+     - An enabling word left in the ingress FIFO acts after a core reset and
+       frames a user three chips late.
+     - blocks a requirement
+     - A core reset blocks ingress through a synchronized flag with
+       acknowledgement, and the core flushes the FIFO after release.
+     - run ``resets``
+     - open
+   * - S3
+     - A stuck hold buffer on a functional input of a memory is seen by
+       neither scan (memories disabled) nor BIST (BIST port set).
+     - blocks a requirement
+     - Not yet fixed. A functional-port phase of BIST is planned.
+     - none yet
+     - open
+   * - S4
+     - A third register read during a long decoder stall has no defined
+       outcome.
+     - minor
+     - At most two unanswered reads, a third is refused with a sticky flag
+       and a counter, replies never use result entries.
+     - run ``config``
+     - open

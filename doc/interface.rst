@@ -1,0 +1,342 @@
+.. ===========================================================================
+.. interface.rst   Ports, word formats, registers and ordering rules
+.. ===========================================================================
+
+=====================================
+Tranent-DEMOD Interface Specification
+=====================================
+
+1. Ports
+========
+
+The block ``demod`` has two clock domains. The ingress domain runs on
+``ing_clk`` (98.304 MHz from the finger front-end) and the core domain on
+``core_clk`` (120 MHz). The two clocks are asynchronous. The ports are listed
+in the following table.
+
+=============== ===== ===== ========= ===========================================
+Port            Dir   Width Domain    Function
+=============== ===== ===== ========= ===========================================
+``ing_clk``     in    1     ingress   ingress clock
+``ing_rst_n``   in    1     async     ingress reset, active low
+``ing_valid``   in    1     ingress   ``ing_data`` holds a word this cycle
+``ing_data``    in    25    ingress   ingress word (section 2)
+``core_clk``    in    1     core      core clock
+``core_rst_n``  in    1     async     core reset, active low
+``dec_valid``   out   1     core      ``dec_data`` holds an output word
+``dec_ready``   in    1     core      the decoder takes the word this cycle
+``dec_data``    out   44    core      output word (section 4)
+``scan_en``     in    1     both      scan shift enable
+``test_mode``   in    1     both      test mode (section 7)
+``scan_in``     in    8     both      scan chain inputs
+``scan_out``    out   8     both      scan chain outputs
+=============== ===== ===== ========= ===========================================
+
+The ingress port is valid-only. A word is taken in every ``ing_clk`` cycle in
+which ``ing_valid`` is high, except while the block holds ingress off after a
+reset (section 6). The output port is valid/ready. A word moves in every
+``core_clk`` cycle in which both ``dec_valid`` and ``dec_ready`` are high.
+``dec_data`` is held while ``dec_valid`` is high and ``dec_ready`` is low.
+
+2. Ingress Words
+================
+
+Bit 24 of ``ing_data`` is the tag. A data word (tag 0) carries one despread
+Walsh chip of one stream.
+
+======= ========== ===================================================
+Bits    Field      Meaning
+======= ========== ===================================================
+24      tag        0
+23:19   user       0 to 23
+18:16   stream     antenna in bit 18, finger in bits 17:16
+15:8    I          two's complement
+7:0     Q          two's complement
+======= ========== ===================================================
+
+A configuration word (tag 1) carries one register access.
+
+======= ========== ===================================================
+Bits    Field      Meaning
+======= ========== ===================================================
+24      tag        1
+23:20   opcode     1 write, 2 read, other values are errors
+19:12   address    register address (section 5)
+11:0    data       write data, ignored by a read
+======= ========== ===================================================
+
+2.1 Ordering contract
+---------------------
+
+For each enabled user the front-end sends the eight streams of one Walsh chip
+as eight consecutive data words, in any stream order, and sends the chips of a
+user in time order. Such a run of eight words is called a group. Groups of
+different users may follow each other in any order. Configuration words may
+appear anywhere, also inside a group, and do not affect the group.
+
+A user starts at ring position 0 when it is enabled, and its first chip after
+the enabling write is chip 0 of its first symbol. The front-end must therefore
+start the user's stream at a symbol boundary after that write.
+
+The contract is broken by the following events, each of which counts as one
+violation of the named user.
+
+====================================================== ================
+Event                                                  User in error
+====================================================== ================
+A data word of another user arrives inside a group     the open group's
+A second word of one stream arrives inside a group     the group's
+A bank write queue is full when a word must enter it   the word's
+====================================================== ================
+
+On a violation the offending word is dropped, the user's bit in
+``VIOLATION`` is set, ``VIOLATION_COUNT`` advances and the user is disabled as
+by a disabling write (section 5.2). A word that arrives after a violation of
+the open group's user starts a new group of its own user. The user stays
+disabled until the host enables it again.
+
+Data words of a disabled user, or of a user number above 23, are dropped
+without any status.
+
+3. Chip Buffer Addressing
+=========================
+
+Each user and stream owns a ring of 21 buffer words, 84 chips in all. A buffer
+word holds four consecutive chips of one stream. Chip ``j`` (0 to 3) of a word
+occupies bits ``16j+15:16j``, with I in the upper byte and Q in the lower byte.
+Ring position ``c`` (0 to 83) lies in word ``w = c / 4`` at chip ``c mod 4``.
+Word ``w`` of user ``u`` and stream ``s`` is stored in bank
+``(w + s + u) mod 8`` at address ``21u + w``.
+
+Symbol ``k`` of a user (``k`` = 0 for the first symbol after enabling) starts
+at ring position ``64k mod 84``, which is always a multiple of four.
+
+4. Output Words
+===============
+
+Bit 43 of ``dec_data`` is the kind. A soft-bit word (kind 0) carries the
+result of one symbol.
+
+======= ============ =================================================
+Bits    Field        Meaning
+======= ============ =================================================
+43      kind         0
+42:38   user         0 to 23
+37:36   count        symbol number since the user was enabled, mod 4
+35:0    soft bits    six 6-bit two's complement values
+======= ============ =================================================
+
+Soft bit ``i`` (0 to 5) occupies bits ``6i+5:6i`` and belongs to bit ``i`` of
+the Walsh index. A positive value favours bit value 0.
+
+A reply word (kind 1) answers one register read.
+
+======= ============ =================================================
+Bits    Field        Meaning
+======= ============ =================================================
+43      kind         1
+42:32   reserved     0
+31:24   address      the address that was read
+23:0    data         register contents, zero-extended
+======= ============ =================================================
+
+The symbol number counts every symbol that completed in the chip buffer since
+the user was enabled, including symbols whose result was later dropped or
+removed. A gap in the count therefore shows the decoder which symbol is
+missing.
+
+4.1 Output queue
+----------------
+
+Results wait in a 32-entry result queue and replies in a separate 2-entry
+reply queue. The decoder may hold ``dec_ready`` low for one symbol period
+(25,000 ``core_clk`` cycles) without loss, because one aligned group of 24
+users fits in the result queue. When both queues hold a word, the reply is
+sent first. Results leave in the order in which their coherent passes ended,
+and replies in the order of their reads.
+
+A result that finds the result queue full is dropped, ``RESULT_DROP_COUNT``
+advances and ``STATUS.result_dropped`` is set. The datapath never stalls.
+
+At most two reads may wait for their replies. A read that arrives while two
+replies are unsent is refused. It gets no reply, ``READ_REFUSED_COUNT``
+advances and ``STATUS.read_refused`` is set. Replies never enter the result
+queue.
+
+5. Registers
+============
+
+5.1 Register map
+----------------
+
+Writes give no reply. A read of an unlisted address replies with data 0, and
+a write to one is ignored. Both set ``STATUS.config_error``, as does an
+unknown opcode. Counters are 16 bits wide and stop at 65,535. The registers
+are listed in the following table.
+
+======= ===================== ====== ======= ==================================
+Address Name                  Access Reset   Contents
+======= ===================== ====== ======= ==================================
+0x00    ``ID``                R      0x0D3001 block identifier
+0x01    ``GAIN_SHIFT``        RW     3       bits 2:0, filter exponent ``a``
+0x02    ``SOFT_SHIFT``        RW     8       bits 3:0, soft-bit shift
+0x03    ``USER_CONTROL``      RW     0       write: bit 5 enable, bits 4:0
+                                             user. Read: enabled users, bit
+                                             ``u`` for user ``u``
+0x04    ``VIOLATION``         R/C    0       bit ``u`` is set by a contract
+                                             violation of user ``u``
+0x05    ``STATUS``            R/C    0       sticky flags (section 5.3)
+0x06    ``BIST_CONTROL``      RW     0       write bit 0 = 1 starts BIST.
+                                             Read: bits 12:0 fail flags
+0x07    ``VIOLATION_COUNT``   R/C    0       contract violations
+0x08    ``RESULT_DROP_COUNT`` R/C    0       results dropped at a full queue
+0x09    ``READ_REFUSED_COUNT``R/C    0       reads refused
+0x0A    ``OVERRUN_COUNT``     R/C    0       symbols removed by the margin
+                                             guard (section 5.4)
+0x0B    ``READ_STALL_COUNT``  R/C    0       cycles in which remodulation or
+                                             the coherent pass waited for a
+                                             bank
+0x0C    ``QUEUE_PEAK``        R/C    0       bits 2:0, highest occupancy of
+                                             any bank write queue
+0x0D    ``CONFIG_ERROR_COUNT``R/C    0       configuration errors
+======= ===================== ====== ======= ==================================
+
+Access R/C means that any write clears the register.
+
+The BIST fail flags are, from bit 0: banks 0 to 7, energy memories 0 to 3 and
+the gain memory.
+
+5.2 User control
+----------------
+
+A write of ``USER_CONTROL`` with bit 5 set enables the user in bits 4:0. The
+user's ring position and symbol number go to 0, and its next symbol loads the
+gains directly (section 3 of the specification). Enabling a user that is
+already enabled restarts it in the same way. A write with bit 5 clear disables
+the user. Disabling removes the user's queued symbol and any symbol of it in a
+pass. A removed symbol writes no gain and sends no result. A user number above
+23 sets ``STATUS.config_error``. An enabling write while BIST runs is refused
+and sets ``STATUS.enable_refused``.
+
+5.3 Status flags
+----------------
+
+The bits of ``STATUS`` are listed in the following table. Bits 0 to 2 follow
+the BIST state. The others are sticky and are cleared by any write.
+
+==== ===================== ===============================================
+Bit  Name                  Set by
+==== ===================== ===============================================
+0    ``bist_running``      BIST in progress
+1    ``bist_done``         BIST ended since the last start
+2    ``bist_pass``         BIST ended with every fail flag clear
+3    ``bist_refused``      a BIST start that was refused
+4    ``read_refused``      a refused read
+5    ``config_error``      an unknown opcode, address or user number
+6    ``overrun``           the margin guard removed a symbol
+7    ``result_dropped``    a result dropped at a full result queue
+8    ``enable_refused``    an enabling write refused during BIST
+9    ``ingress_reset``     the core saw an ingress reset
+==== ===================== ===============================================
+
+5.4 Margin guard
+----------------
+
+A symbol must be read by all three passes before chip 20 of the next symbol of
+its user arrives, because that chip overwrites the symbol's first word. When a
+group at ring position ``c`` with ``c mod 4 = 0`` is complete and ``c / 4`` is
+the first word of a symbol of the same user that is still queued or in a pass
+that has not finished reading, that symbol is removed as by disabling. The
+user stays enabled, ``OVERRUN_COUNT`` advances and ``STATUS.overrun`` is set.
+
+5.5 When a register changes during a pass
+-----------------------------------------
+
+``GAIN_SHIFT`` is sampled when a symbol's remodulation starts and
+``SOFT_SHIFT`` when its coherent pass starts. A write takes effect for the
+passes that start after it.
+
+6. Resets
+=========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The minimum assertion length of either reset
+is 200 ns, which covers 16 cycles of the slower clock. The block takes
+ingress words again at most 400 ns after the later release. Words that arrive
+earlier are dropped. The first output word can appear no earlier than the
+first ingress word that causes it.
+
+A core reset alone clears every user (all disabled, no gains loaded), the
+scheduler, the passes, the output queue, the registers, counters and flags,
+and BIST. It also blocks ingress through a synchronized request with
+acknowledgement. After release the core discards every word left in the
+ingress FIFO before ingress takes words again, so that no configuration word
+written before the reset can act afterwards.
+
+An ingress reset alone clears the ingress input register and stops writes
+into the FIFO. The core sees it through a synchronized flag, disables every
+user, discards what is in the FIFO, sets ``STATUS.ingress_reset`` and keeps
+its registers and counters. Ingress takes words again once the core has
+acknowledged the release. The users must then be enabled again at a symbol
+boundary, because a lost word would shift the user's chip count for good.
+
+Neither reset clears a FIFO pointer while the other side reads it. While
+either side is in reset or completing this handshake, ``ing_valid`` is
+ignored. While the core is in reset ``dec_valid`` is low.
+
+7. Test Modes
+=============
+
+With ``test_mode`` high every clock gate is open, the reset synchronizers are
+bypassed, so that the reset pins act directly, and every memory is disabled.
+With ``scan_en`` high as well, the eight scan chains shift from ``scan_in`` to
+``scan_out`` on the rising edges of their clocks. ``test_mode`` and
+``scan_en`` must be low in functional operation and during BIST.
+
+8. Memory BIST
+==============
+
+BIST is started by writing 1 to bit 0 of ``BIST_CONTROL``. The start is
+refused, and ``STATUS.bist_refused`` set, unless every user is disabled and
+the ingress FIFO, the bank write queues, the passes and both output queues are
+empty. While BIST runs, enabling writes are refused. Register reads are
+answered during BIST.
+
+BIST runs March LR over all thirteen memories, with solid data backgrounds:
+
+   up or down (w0); down (r0, w1); up (r1, w0, r0, r0, w1); up (r1, w0);
+   up (r0, w1, r1, r1, w0); up (r0)
+
+One sequencer sends each operation and address to all memories, which take
+it on their BIST ports. A memory of 256 words ignores addresses 256 to 511.
+The two-port energy memories are tested through port A in a first run of the
+algorithm and through port B in a second. Each memory compares its own read
+data and keeps a sticky fail flag. A run takes 2 x 16 x 512 operations, about
+16,400 ``core_clk`` cycles. At the end ``STATUS.bist_done`` is set and
+``STATUS.bist_pass`` tells whether every flag is clear. Memory contents after
+BIST are undefined, which needs no care because no memory is read before it is
+written.
+
+9. Outcome of Competing Requests
+================================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource.
+
+============================================ ==================================
+Requests                                     Outcome
+============================================ ==================================
+Bank write and pass read on one bank         the read wins and the write waits
+                                             in its bank queue
+Noncoherent and second pass on one bank      the second pass wins and the
+                                             noncoherent pass waits a cycle
+Two symbols complete in one cycle            the lower user is served first
+Register write while a pass uses its value   section 5.5
+BIST start with traffic in the block         refused (section 8)
+User enable while BIST runs                  refused (section 5.2)
+Result at a full result queue                dropped and counted (section 4.1)
+Third unanswered read                        refused and counted (section 4.1)
+Reply and result ready together              the reply leaves first
+Disable and completion of one user together  the disable wins, the symbol is
+                                             removed
+============================================ ==================================
