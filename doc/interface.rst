@@ -89,11 +89,13 @@ A second word of one stream arrives inside a group     the group's
 A bank write queue is full when a word must enter it   the word's
 ====================================================== ================
 
-On a violation the offending word is dropped, the user's bit in
-``VIOLATION`` is set, ``VIOLATION_COUNT`` advances and the user is disabled as
-by a disabling write (section 5.2). A word that arrives after a violation of
-the open group's user starts a new group of its own user. The user stays
-disabled until the host enables it again.
+On a violation the user's bit in ``VIOLATION`` is set,
+``VIOLATION_COUNT`` advances and the user is disabled as by a disabling write
+(section 5.2). The user stays disabled until the host enables it again. A
+duplicate word, or a word that finds its bank queue full, is dropped. A word
+of another user that arrives inside a group is not dropped: the open group is
+discarded and the word starts a group of its own user. A data word of a
+disabled user neither opens nor breaks a group.
 
 Data words of a disabled user, or of a user number above 23, are dropped
 without any status.

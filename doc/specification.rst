@@ -79,7 +79,8 @@ largest ``E[k]``, the lowest such index on a tie.
 
 A fixed shift of 15 would give every bin of a weak symbol (for example I and Q
 of plus or minus 1) an energy of zero and decide word 0. The peak-based shift
-keeps at least three significant bits of the largest bin.
+keeps at least three significant bits of the largest bin of a
+Walsh-modulated symbol.
 
 3.2 Remodulation and gain filter
 --------------------------------
