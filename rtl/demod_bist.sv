@@ -1,0 +1,232 @@
+// =============================================================================
+// demod_bist.sv   March LR memory BIST sequencer
+// =============================================================================
+
+module demod_bist (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+
+    input  logic        start,
+    output logic        running,
+    output logic        done,
+    output logic        pass,
+    input  logic [12:0] bist_fail,
+
+    output logic        bist_sel,
+    output logic        bist_port_b,
+    output logic        bist_men_1p,
+    output logic        bist_men_2p,
+    output logic        bist_wen,
+    output logic        bist_ren,
+    output logic [8:0]  bist_addr,
+    output logic        bist_value,
+    output logic        bist_fail_clear
+);
+
+    typedef enum logic [2:0] {
+        STATE_IDLE,
+        STATE_ENTER,
+        STATE_RUN,
+        STATE_DRAIN,
+        STATE_EXIT
+    } state_t;
+
+    // Enter covers the two idle cycles around the BIST_EN change, drain lets
+    // the last compare finish before the port or BIST_EN changes, and exit
+    // covers the idle cycles and the fail flags' path back.
+    localparam logic [2:0] ENTER_LAST = 3'd2;
+    localparam logic [2:0] DRAIN_LAST = 3'd3;
+    localparam logic [2:0] EXIT_LAST  = 3'd5;
+    localparam logic [2:0] ELEMENTS   = 3'd6;
+
+    state_t     state;
+    logic [2:0] wait_count;
+    logic [2:0] element;
+    logic [2:0] operation;
+    logic [8:0] address;
+    logic       port_b;
+
+    // -------------------------------------------------------------------------
+    // Unit clock gate
+    // -------------------------------------------------------------------------
+
+    logic bist_clk;
+
+    // The gate is also open in reset, so that the unit is cleared even by a
+    // simulator that applies an asynchronous reset only at a clock edge.
+    demod_clock_gate u_bist_gate (
+        .clk       (clk),
+        .enable    (!rst_n || start || state != STATE_IDLE),
+        .test_mode (test_mode),
+        .gated_clk (bist_clk)
+    );
+
+    // -------------------------------------------------------------------------
+    // March LR table
+    // -------------------------------------------------------------------------
+
+    // Elements: up (w0); down (r0, w1); up (r1, w0, r0, r0, w1); up (r1, w0);
+    // up (r0, w1, r1, r1, w0); up (r0).
+    logic [2:0] element_last;
+    logic       element_down;
+    logic       operation_read;
+    logic       operation_value;
+
+    always_comb begin
+        element_last    = 3'd0;
+        element_down    = 1'b0;
+        operation_read  = 1'b0;
+        operation_value = 1'b0;
+        case (element)
+            3'd0: begin
+                element_last    = 3'd0;
+                operation_read  = 1'b0;
+                operation_value = 1'b0;
+            end
+            3'd1: begin
+                element_last    = 3'd1;
+                element_down    = 1'b1;
+                operation_read  = operation == 3'd0;
+                operation_value = operation == 3'd1;
+            end
+            3'd2: begin
+                element_last    = 3'd4;
+                operation_read  = operation == 3'd0 || operation == 3'd2 || operation == 3'd3;
+                operation_value = operation == 3'd0 || operation == 3'd4;
+            end
+            3'd3: begin
+                element_last    = 3'd1;
+                operation_read  = operation == 3'd0;
+                operation_value = operation == 3'd0;
+            end
+            3'd4: begin
+                element_last    = 3'd4;
+                operation_read  = operation == 3'd0 || operation == 3'd2 || operation == 3'd3;
+                operation_value = operation == 3'd1 || operation == 3'd2 || operation == 3'd3;
+            end
+            default: begin
+                element_last    = 3'd0;
+                operation_read  = 1'b1;
+                operation_value = 1'b0;
+            end
+        endcase
+    end
+
+    // -------------------------------------------------------------------------
+    // Sequencer
+    // -------------------------------------------------------------------------
+
+    logic operation_end;
+    logic address_end;
+    logic next_element_down;
+
+    assign operation_end     = operation == element_last;
+    assign address_end       = element_down ? address == 9'd0 : address == 9'd511;
+    assign next_element_down = element == 3'd0;
+
+    always_ff @(posedge bist_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state      <= STATE_IDLE;
+            wait_count <= '0;
+            element    <= '0;
+            operation  <= '0;
+            address    <= '0;
+            port_b     <= 1'b0;
+            running    <= 1'b0;
+            done       <= 1'b0;
+            pass       <= 1'b0;
+        end else begin
+            case (state)
+                STATE_IDLE: begin
+                    if (start) begin
+                        state      <= STATE_ENTER;
+                        wait_count <= '0;
+                        port_b     <= 1'b0;
+                        running    <= 1'b1;
+                        done       <= 1'b0;
+                        pass       <= 1'b0;
+                    end
+                end
+                STATE_ENTER: begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count == ENTER_LAST) begin
+                        state     <= STATE_RUN;
+                        element   <= '0;
+                        operation <= '0;
+                        address   <= '0;
+                    end
+                end
+                STATE_RUN: begin
+                    if (!operation_end) begin
+                        operation <= operation + 1'b1;
+                    end else begin
+                        operation <= '0;
+                        if (!address_end) begin
+                            address <= element_down ? address - 1'b1 : address + 1'b1;
+                        end else if (element != ELEMENTS - 1'b1) begin
+                            element <= element + 1'b1;
+                            address <= next_element_down ? 9'd511 : 9'd0;
+                        end else begin
+                            state      <= STATE_DRAIN;
+                            wait_count <= '0;
+                        end
+                    end
+                end
+                STATE_DRAIN: begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count == DRAIN_LAST) begin
+                        wait_count <= '0;
+                        if (!port_b) begin
+                            state     <= STATE_RUN;
+                            port_b    <= 1'b1;
+                            element   <= '0;
+                            operation <= '0;
+                            address   <= '0;
+                        end else begin
+                            state <= STATE_EXIT;
+                        end
+                    end
+                end
+                default: begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count == EXIT_LAST) begin
+                        state   <= STATE_IDLE;
+                        running <= 1'b0;
+                        done    <= 1'b1;
+                        pass    <= bist_fail == '0;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Memory bus registers
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge bist_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_sel        <= 1'b0;
+            bist_port_b     <= 1'b0;
+            bist_men_1p     <= 1'b0;
+            bist_men_2p     <= 1'b0;
+            bist_wen        <= 1'b0;
+            bist_ren        <= 1'b0;
+            bist_addr       <= '0;
+            bist_value      <= 1'b0;
+            bist_fail_clear <= 1'b0;
+        end else begin
+            bist_sel        <= state == STATE_ENTER || state == STATE_RUN || state == STATE_DRAIN;
+            bist_port_b     <= port_b;
+            bist_men_1p     <= state == STATE_RUN && !port_b;
+            bist_men_2p     <= state == STATE_RUN;
+            bist_wen        <= state == STATE_RUN && !operation_read;
+            bist_ren        <= state == STATE_RUN && operation_read;
+            bist_addr       <= address;
+            bist_value      <= operation_value;
+            bist_fail_clear <= state == STATE_ENTER;
+        end
+    end
+
+endmodule

@@ -1,0 +1,182 @@
+// =============================================================================
+// demod_chip_buffer.sv   Chip buffer banks, arbitration and read capture
+// =============================================================================
+
+module demod_chip_buffer (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             test_mode,
+    input  logic             noncoherent_valid,
+    input  logic [7:0]       noncoherent_bank_a,
+    input  logic [7:0]       noncoherent_bank_b,
+    input  logic [8:0]       noncoherent_address_a,
+    input  logic [8:0]       noncoherent_address_b,
+    output logic             noncoherent_grant,
+    input  logic [2:0]       noncoherent_select_a,
+    input  logic [2:0]       noncoherent_select_b,
+    output logic [1:0][63:0] noncoherent_data,
+    input  logic             second_valid,
+    input  logic [7:0]       second_bank_a,
+    input  logic [7:0]       second_bank_b,
+    input  logic [8:0]       second_address_a,
+    input  logic [8:0]       second_address_b,
+    input  logic [2:0]       second_select_a,
+    input  logic [2:0]       second_select_b,
+    output logic [1:0][63:0] second_data,
+    input  logic [7:0]       write_valid,
+    input  logic [7:0][26:0] write_entry,
+    output logic [7:0]       write_grant,
+    output logic             read_stall,
+    input  logic             bist_sel,
+    input  logic             bist_men,
+    input  logic             bist_wen,
+    input  logic             bist_ren,
+    input  logic [8:0]       bist_addr,
+    input  logic             bist_value,
+    input  logic             bist_fail_clear,
+    output logic [7:0]       bist_fail
+);
+
+    // =========================================================================
+    // Arbitration
+    // =========================================================================
+
+    // The second reader (remodulation or the coherent pass) always wins. The
+    // noncoherent pass reads both of its banks or neither, and waits a cycle
+    // on any overlap. Writes take the banks that no pass reads.
+    logic [7:0] second_banks;
+    logic [7:0] noncoherent_banks;
+    logic [7:0] read_banks;
+
+    assign second_banks      = second_valid ? (second_bank_a | second_bank_b) : 8'h00;
+    assign noncoherent_banks = noncoherent_bank_a | noncoherent_bank_b;
+    assign noncoherent_grant = noncoherent_valid && (noncoherent_banks & second_banks) == 8'h00;
+    assign read_banks        = second_banks | (noncoherent_grant ? noncoherent_banks : 8'h00);
+    assign write_grant       = write_valid & ~read_banks;
+
+    // The second reader would wait only if both of its words fell in one
+    // bank, which the addressing rules out.
+    assign read_stall = second_valid && (second_bank_a & second_bank_b) != 8'h00;
+
+    // =========================================================================
+    // Banks
+    // =========================================================================
+
+    logic [63:0] bank_dout    [8];
+    logic [63:0] capture      [8];
+    logic        read_any;
+    logic        read_any_q;
+    logic        capture_enable;
+    logic        capture_clk;
+
+    for (genvar index = 0; index < 8; index++) begin : bank
+        logic        second_a;
+        logic        second_b;
+        logic        noncoherent_a;
+        logic        noncoherent_b;
+        logic [8:0]  read_address;
+        logic [8:0]  write_address;
+        logic [1:0]  write_lane;
+        logic [15:0] write_chip;
+        logic [63:0] write_mask;
+
+        assign second_a      = second_valid && second_bank_a[index];
+        assign second_b      = second_valid && second_bank_b[index];
+        assign noncoherent_a = noncoherent_grant && noncoherent_bank_a[index];
+        assign noncoherent_b = noncoherent_grant && noncoherent_bank_b[index];
+
+        assign read_address = ({9{second_a}} & second_address_a) |
+                              ({9{second_b}} & second_address_b) |
+                              ({9{noncoherent_a}} & noncoherent_address_a) |
+                              ({9{noncoherent_b}} & noncoherent_address_b);
+
+        assign {write_address, write_lane, write_chip} = write_entry[index];
+        assign write_mask = 64'hFFFF << {write_lane, 4'b0000};
+
+        demod_sram_512x64 u_sram (
+            .clk             (clk),
+            .rst_n           (rst_n),
+            .test_mode       (test_mode),
+            .men             (read_banks[index] || write_grant[index]),
+            .wen             (write_grant[index]),
+            .ren             (read_banks[index]),
+            .addr            (write_grant[index] ? write_address : read_address),
+            .din             ({4{write_chip}}),
+            .bm              (write_mask),
+            .dout            (bank_dout[index]),
+            .bist_sel        (bist_sel),
+            .bist_men        (bist_men),
+            .bist_wen        (bist_wen),
+            .bist_ren        (bist_ren),
+            .bist_addr       (bist_addr),
+            .bist_value      (bist_value),
+            .bist_fail_clear (bist_fail_clear),
+            .bist_fail       (bist_fail[index])
+        );
+
+        one_reader_per_bank : assert property (
+            @(posedge clk) disable iff (!rst_n)
+            !(second_a && second_b) && !(noncoherent_a && noncoherent_b) &&
+            !((second_a || second_b) && (noncoherent_a || noncoherent_b))
+        );
+
+        no_write_on_read : assert property (
+            @(posedge clk) disable iff (!rst_n)
+            !(write_grant[index] && read_banks[index])
+        );
+    end
+
+    // =========================================================================
+    // Capture and select
+    // =========================================================================
+
+    // Read data is captured straight from the macro pins in the cycle after
+    // the read and selected for each reader in the cycle after that. The
+    // capture clock runs in those two cycles only.
+    assign read_any = read_banks != 8'h00;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_any_q     <= 1'b0;
+            capture_enable <= 1'b0;
+        end else begin
+            read_any_q     <= read_any;
+            capture_enable <= read_any || read_any_q;
+        end
+    end
+
+    demod_clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (capture_enable),
+        .test_mode (test_mode),
+        .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 8; index++) begin
+                capture[index] <= '0;
+            end
+            noncoherent_data <= '0;
+            second_data      <= '0;
+        end else begin
+            for (int index = 0; index < 8; index++) begin
+                capture[index] <= bank_dout[index];
+            end
+            noncoherent_data[0] <= capture[noncoherent_select_a];
+            noncoherent_data[1] <= capture[noncoherent_select_b];
+            second_data[0]      <= capture[second_select_a];
+            second_data[1]      <= capture[second_select_b];
+        end
+    end
+
+    // =========================================================================
+    // Assertions
+    // =========================================================================
+
+    read_stall_never_set : assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !read_stall
+    );
+
+endmodule

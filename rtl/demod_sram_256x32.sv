@@ -1,0 +1,73 @@
+// =============================================================================
+// demod_sram_256x32.sv   Gain memory, 256 x 32 single port
+// =============================================================================
+
+module demod_sram_256x32 (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic        men,
+    input  logic        wen,
+    input  logic        ren,
+    input  logic [7:0]  addr,
+    input  logic [31:0] din,
+    input  logic [31:0] bm,
+    output logic [31:0] dout,
+    input  logic        bist_sel,
+    input  logic        bist_men,
+    input  logic        bist_wen,
+    input  logic        bist_ren,
+    input  logic [8:0]  bist_addr,
+    input  logic        bist_value,
+    input  logic        bist_fail_clear,
+    output logic        bist_fail
+);
+
+    logic bist_enable;
+    logic access_allowed;
+    logic bist_in_range;
+
+    // The sequencer walks 512 addresses, of which this memory takes the
+    // lower half.
+    assign bist_in_range = !bist_addr[8];
+
+    demod_sram_bist_check #(
+        .WIDTH (32)
+    ) u_check (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .test_mode        (test_mode),
+        .bist_sel         (bist_sel),
+        .function_request (men && (wen || ren)),
+        .bist_request     (bist_men && (bist_wen || bist_ren)),
+        .bist_read        (bist_men && bist_ren && bist_in_range),
+        .bist_value       (bist_value),
+        .read_data        (dout),
+        .bist_fail_clear  (bist_fail_clear),
+        .bist_enable      (bist_enable),
+        .access_allowed   (access_allowed),
+        .bist_fail        (bist_fail)
+    );
+
+    // BIST_CLK shares the CLK net because read data is timed from CLK only.
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (men && access_allowed),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        (bm),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_enable),
+        .A_BIST_MEN  (bist_men && bist_in_range && access_allowed),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr[7:0]),
+        .A_BIST_DIN  ({32{bist_value}}),
+        .A_BIST_BM   ({32{1'b1}})
+    );
+
+endmodule

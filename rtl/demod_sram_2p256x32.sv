@@ -1,0 +1,106 @@
+// =============================================================================
+// demod_sram_2p256x32.sv   Energy memory, 256 x 32 two port
+// =============================================================================
+
+module demod_sram_2p256x32 (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic        rd_en,
+    input  logic [7:0]  rd_addr,
+    output logic [31:0] rd_data,
+    input  logic        wr_en,
+    input  logic [7:0]  wr_addr,
+    input  logic [31:0] wr_data,
+    input  logic        bist_sel,
+    input  logic        bist_port_b,
+    input  logic        bist_men,
+    input  logic        bist_wen,
+    input  logic        bist_ren,
+    input  logic [8:0]  bist_addr,
+    input  logic        bist_value,
+    input  logic        bist_fail_clear,
+    output logic        bist_fail
+);
+
+    logic        bist_enable;
+    logic        access_allowed;
+    logic        bist_in_range;
+    logic        bist_men_a;
+    logic        bist_men_b;
+    logic [31:0] port_b_data;
+    logic [31:0] bist_read_data;
+
+    // ---------------------------------------------------------------------
+    // BIST port choice
+    // ---------------------------------------------------------------------
+
+    assign bist_in_range = !bist_addr[8];
+    assign bist_men_a    = bist_men && bist_in_range && !bist_port_b;
+    assign bist_men_b    = bist_men && bist_in_range && bist_port_b;
+
+    // bist_port_b is constant through a run, so it also selects the read
+    // data one cycle after the read.
+    assign bist_read_data = bist_port_b ? port_b_data : rd_data;
+
+    demod_sram_bist_check #(
+        .WIDTH (32)
+    ) u_check (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .test_mode        (test_mode),
+        .bist_sel         (bist_sel),
+        .function_request (rd_en || wr_en),
+        .bist_request     (bist_men && (bist_wen || bist_ren)),
+        .bist_read        (bist_men && bist_ren && bist_in_range),
+        .bist_value       (bist_value),
+        .read_data        (bist_read_data),
+        .bist_fail_clear  (bist_fail_clear),
+        .bist_enable      (bist_enable),
+        .access_allowed   (access_allowed),
+        .bist_fail        (bist_fail)
+    );
+
+    // ---------------------------------------------------------------------
+    // Macro
+    // ---------------------------------------------------------------------
+
+    // BIST_CLK shares the CLK net because read data is timed from CLK only.
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (rd_en && access_allowed),
+        .A_WEN       (1'b0),
+        .A_REN       (rd_en),
+        .A_ADDR      (rd_addr),
+        .A_DIN       (32'd0),
+        .A_DLY       (1'b1),
+        .A_DOUT      (rd_data),
+        .A_BM        (32'd0),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_enable),
+        .A_BIST_MEN  (bist_men_a && access_allowed),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr[7:0]),
+        .A_BIST_DIN  ({32{bist_value}}),
+        .A_BIST_BM   ({32{1'b1}}),
+        .B_CLK       (clk),
+        .B_MEN       (wr_en && access_allowed),
+        .B_WEN       (wr_en),
+        .B_REN       (1'b0),
+        .B_ADDR      (wr_addr),
+        .B_DIN       (wr_data),
+        .B_DLY       (1'b1),
+        .B_DOUT      (port_b_data),
+        .B_BM        ({32{1'b1}}),
+        .B_BIST_CLK  (clk),
+        .B_BIST_EN   (bist_enable),
+        .B_BIST_MEN  (bist_men_b && access_allowed),
+        .B_BIST_WEN  (bist_wen),
+        .B_BIST_REN  (bist_ren),
+        .B_BIST_ADDR (bist_addr[7:0]),
+        .B_BIST_DIN  ({32{bist_value}}),
+        .B_BIST_BM   ({32{1'b1}})
+    );
+
+endmodule

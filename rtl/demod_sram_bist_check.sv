@@ -1,0 +1,117 @@
+// =============================================================================
+// demod_sram_bist_check.sv   BIST port select, guard and read compare
+// =============================================================================
+
+module demod_sram_bist_check #(
+    parameter int WIDTH = 64
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             test_mode,
+    input  logic             bist_sel,
+    input  logic             function_request,
+    input  logic             bist_request,
+    input  logic             bist_read,
+    input  logic             bist_value,
+    input  logic [WIDTH-1:0] read_data,
+    input  logic             bist_fail_clear,
+    output logic             bist_enable,
+    output logic             access_allowed,
+    output logic             bist_fail
+);
+
+    localparam int GROUPS = WIDTH / 8;
+
+    // -------------------------------------------------------------------------
+    // Port select and guard cycles
+    // -------------------------------------------------------------------------
+
+    logic bist_changed;
+    logic guard;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_enable  <= 1'b0;
+            bist_changed <= 1'b0;
+        end else begin
+            bist_enable  <= bist_sel;
+            bist_changed <= bist_sel != bist_enable;
+        end
+    end
+
+    // The memory must see no enable in the cycle before and the cycle after
+    // a change of BIST_EN.
+    assign guard          = (bist_sel != bist_enable) || bist_changed;
+    assign access_allowed = !guard && !test_mode;
+
+    // -------------------------------------------------------------------------
+    // Read compare
+    // -------------------------------------------------------------------------
+
+    logic               compare_clk;
+    logic               read_pending;
+    logic               expected_value;
+    logic               check_valid;
+    logic               check_value;
+    logic [GROUPS-1:0]  group_has_one;
+    logic [GROUPS-1:0]  group_has_zero;
+    logic               mismatch;
+
+    // The gate is also open in reset, so that the unit is cleared even by a
+    // simulator that applies an asynchronous reset only at a clock edge.
+    demod_clock_gate u_compare_gate (
+        .clk       (clk),
+        .enable    (!rst_n || bist_sel || bist_enable),
+        .test_mode (test_mode),
+        .gated_clk (compare_clk)
+    );
+
+    // Read data leaves the macro late in the cycle, so only an 8-bit
+    // reduction is done before the first register.
+    always_ff @(posedge compare_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pending   <= 1'b0;
+            expected_value <= 1'b0;
+            check_valid    <= 1'b0;
+            check_value    <= 1'b0;
+            group_has_one  <= '0;
+            group_has_zero <= '0;
+        end else begin
+            read_pending   <= bist_read && bist_enable && access_allowed;
+            expected_value <= bist_value;
+            check_valid    <= read_pending;
+            check_value    <= expected_value;
+            for (int group = 0; group < GROUPS; group++) begin
+                group_has_one[group]  <= |read_data[8*group +: 8];
+                group_has_zero[group] <= ~&read_data[8*group +: 8];
+            end
+        end
+    end
+
+    assign mismatch = check_valid && (check_value ? |group_has_zero : |group_has_one);
+
+    always_ff @(posedge compare_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_fail <= 1'b0;
+        end else if (bist_fail_clear) begin
+            bist_fail <= 1'b0;
+        end else if (mismatch) begin
+            bist_fail <= 1'b1;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Assertions
+    // -------------------------------------------------------------------------
+
+    no_function_access_in_guard : assert property (
+        @(posedge clk) disable iff (!rst_n || test_mode)
+        guard |-> !function_request
+    );
+
+    no_bist_access_in_guard : assert property (
+        @(posedge clk) disable iff (!rst_n || test_mode)
+        guard |-> !bist_request
+    );
+
+endmodule
