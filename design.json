@@ -73,14 +73,15 @@
       "+test=backpressure",
       "+test=violation",
       "+test=config",
-      "+test=resets",
+      "+test=resets +seed=7",
       "+test=reenable",
       "+test=full_scale",
       "+test=worst_order",
       "+test=bist",
-      "+test=bist_fault",
+      "+test=bist_fault +fault_macro=RM_IHPSG13_1P_256x32_c2_bm_bist +fault_addr=77 +fault_bit=13 +fault_value=1",
       "+test=idle"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/demod_model.py",

@@ -1,0 +1,121 @@
+// ============================================================================
+// RM_IHPSG13_1P_512x64_c2_bm_bist.sv   Chip buffer SRAM model, fault hook
+// ============================================================================
+
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+    input         A_CLK,
+    input         A_MEN,
+    input         A_WEN,
+    input         A_REN,
+    input  [8:0]  A_ADDR,
+    input  [63:0] A_DIN,
+    input         A_DLY,
+    output [63:0] A_DOUT,
+    input  [63:0] A_BM,
+    input         A_BIST_CLK,
+    input         A_BIST_EN,
+    input         A_BIST_MEN,
+    input         A_BIST_WEN,
+    input         A_BIST_REN,
+    input  [8:0]  A_BIST_ADDR,
+    input  [63:0] A_BIST_DIN,
+    input  [63:0] A_BIST_BM
+);
+
+    localparam string MACRO = "RM_IHPSG13_1P_512x64_c2_bm_bist";
+    localparam int    WORDS = 512;
+    localparam int    BITS  = 64;
+
+    logic [BITS-1:0] memory [0:WORDS-1];
+    logic [BITS-1:0] read_data;
+
+    // ------------------------------------------------------------------------
+    // Stuck-at fault hook
+    // ------------------------------------------------------------------------
+
+    bit fault_on;
+    int fault_addr;
+    int fault_bit;
+    int fault_value;
+
+    initial begin
+        string name;
+        fault_on = 1'b0;
+        fault_addr = 0;
+        fault_bit = 0;
+        fault_value = 0;
+        if ($value$plusargs("fault_macro=%s", name))
+            fault_on = (name == MACRO);
+        void'($value$plusargs("fault_addr=%d", fault_addr));
+        void'($value$plusargs("fault_bit=%d", fault_bit));
+        void'($value$plusargs("fault_value=%d", fault_value));
+        if (fault_on && (fault_addr < 0 || fault_addr >= WORDS || fault_bit < 0 || fault_bit >= BITS || fault_value > 1)) begin
+            $error("%m: no bit %0d of word %0d to hold at %0d", fault_bit, fault_addr, fault_value);
+            fault_on = 1'b0;
+        end
+        if (fault_on)
+            $display("%m: bit %0d of word %0d stuck at %0d", fault_bit, fault_addr, fault_value);
+    end
+
+    function automatic logic [BITS-1:0] stored(input logic [8:0] addr, input logic [BITS-1:0] value);
+        stored = value;
+        if (fault_on && addr == fault_addr[8:0])
+            stored[fault_bit] = fault_value[0];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Port selection
+    // ------------------------------------------------------------------------
+
+    wire            clock  = A_BIST_EN ? A_BIST_CLK  : A_CLK;
+    wire            enable = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+    wire            write  = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+    wire            read   = A_BIST_EN ? A_BIST_REN  : A_REN;
+    wire [8:0]      addr   = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+    wire [BITS-1:0] data   = A_BIST_EN ? A_BIST_DIN  : A_DIN;
+    wire [BITS-1:0] mask   = A_BIST_EN ? A_BIST_BM   : A_BM;
+
+    // ------------------------------------------------------------------------
+    // Array access
+    // ------------------------------------------------------------------------
+
+    // Unknown controls corrupt the array and the read data, so that a
+    // four-state run shows an access that the real macro would not survive.
+    always @(posedge clock) begin
+        if ($isunknown(enable) || (enable && ($isunknown({write, read}) || ((write || read) && $isunknown(addr))))) begin
+            read_data <= 'x;
+            if (!(enable === 1'b1 && write === 1'b0))
+                for (int i = 0; i < WORDS; i++)
+                    memory[i] <= 'x;
+        end else if (enable && write) begin
+            memory[addr] <= stored(addr, (memory[addr] & ~mask) | (data & mask));
+            if (read)
+                read_data <= stored(addr, (memory[addr] & ~mask) | (data & mask));
+        end else if (enable && read) begin
+            read_data <= memory[addr];
+        end
+    end
+
+    assign A_DOUT = read_data;
+
+    // ------------------------------------------------------------------------
+    // Guard cycles around a BIST_EN change
+    // ------------------------------------------------------------------------
+
+    // The datasheet forbids an access in the cycle before and the cycle after
+    // BIST_EN changes. The first edges are skipped because the enables are
+    // still unknown or random until the reset has acted.
+    int   edges = 0;
+    logic last_select;
+    logic last_access;
+
+    always @(posedge A_CLK) begin
+        if (edges > 4 && !$isunknown({A_BIST_EN, last_select}) && A_BIST_EN != last_select && (last_access || A_MEN || A_BIST_MEN))
+            $error("%m: memory enabled next to a BIST_EN change");
+        last_select <= A_BIST_EN;
+        last_access <= A_MEN || A_BIST_MEN;
+        if (edges <= 4)
+            edges <= edges + 1;
+    end
+
+endmodule
