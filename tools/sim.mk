@@ -1,0 +1,102 @@
+# =============================================================================
+# sim.mk   Testbench builds and runs in Poppy and Verilator
+# =============================================================================
+
+SIM          ?= poppy
+BUILD        ?= build
+DESIGN_JSON  ?= design.json
+BENCH_DIR    ?= $(BUILD)/bench
+BENCH_SEED   ?= 1
+BENCH_PERIOD ?= 8.333
+
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# The runs and their plusargs are those of the design file, so that these
+# targets run what sign-off runs.
+bench_json = $(shell python3 -c 'import json; \
+    design = json.load(open("$(DESIGN_JSON)")); \
+    bench = design["bench"]; \
+    print($(1))' 2>/dev/null)
+
+DESIGN_TOP     = $(call bench_json,design["top"])
+BENCH_TOP      = $(call bench_json,bench["top"])
+BENCH_FILES    = $(call bench_json," ".join(bench["files"]))
+BENCH_RTL      = $(call bench_json," ".join(design["files"]))
+BENCH_RUNS     = $(call bench_json," ".join(run.split()[0].split("=")[1] for run in bench["plusargs"]))
+bench_plusargs = $(call bench_json," ".join(run for run in bench["plusargs"] if run.split()[0] == "+test=$(1)"))
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Source list
+# -----------------------------------------------------------------------------
+
+$(BENCH_DIR)/sources.f: $(DESIGN_JSON) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_FILES) $(BENCH_RTL) > $@.new
+	@printf -- '-v %s\n' $(CELL_MODELS) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# -----------------------------------------------------------------------------
+# Verilator
+# -----------------------------------------------------------------------------
+
+VERILATOR_BINARY = $(BENCH_DIR)/verilator/bench
+
+$(VERILATOR_BINARY): $(BENCH_DIR)/sources.f $(shell cat $(BENCH_DIR)/sources.f 2>/dev/null | sed 's/^-v //')
+	rm -rf $(BENCH_DIR)/verilator
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique \
+	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o bench -f $(BENCH_DIR)/sources.f \
+	    > $(BENCH_DIR)/verilator.log 2>&1 || { tail -40 $(BENCH_DIR)/verilator.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+# A run passes when it exits with 0 and its last line of its own, after the
+# simulators' closing lines, is BENCH PASS.
+define bench_verdict
+	if [ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(1) && \
+	    [ "$$(grep -v -e '^- ' -e '^poppy: ' $(1) | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "bench $(2) ($(SIM)): pass in $$(cat $(1:.log=.time))"; \
+	else \
+	    grep -m 5 -e 'BENCH FAIL' -e 'Error' $(1) || tail -n 5 $(1); \
+	    echo "bench $(2) ($(SIM)): fail, see $(1)"; exit 1; \
+	fi
+endef
+
+# BENCH_START=N starts the design's registers and memories from random values
+# of seed N in place of unknowns.
+POPPY_START = $(if $(BENCH_START),--two-state=random:$(BENCH_START) --two-state-module $(DESIGN_TOP))
+
+ifeq ($(SIM),verilator)
+bench-%: $(VERILATOR_BINARY)
+	@test -n "$(call bench_plusargs,$*)" || { echo "no bench run $* in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/runs
+	@status=0; /usr/bin/time -f '%e s' -o $(BENCH_DIR)/runs/$*.verilator.time \
+	    $(VERILATOR_BINARY) $(call bench_plusargs,$*) +period_ns=$(BENCH_PERIOD) \
+	    +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
+	    > $(BENCH_DIR)/runs/$*.verilator.log 2>&1 || status=$$?; \
+	$(call bench_verdict,$(BENCH_DIR)/runs/$*.verilator.log,$*)
+else
+bench-%: $(BENCH_DIR)/sources.f
+	@test -n "$(call bench_plusargs,$*)" || { echo "no bench run $* in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/runs $(BENCH_DIR)/poppy
+	@status=0; /usr/bin/time -f '%e s' -o $(BENCH_DIR)/runs/$*.poppy.time \
+	    poppy sim -f $(BENCH_DIR)/sources.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	    --build-threads 4 --cache $(BENCH_DIR)/poppy --seed $(BENCH_SEED) $(POPPY_START) \
+	    $(call bench_plusargs,$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/runs/$*.poppy.log 2>&1 || status=$$?; \
+	$(call bench_verdict,$(BENCH_DIR)/runs/$*.poppy.log,$*)
+endif
+
+.PHONY: bench
+bench:
+	@test -n "$(BENCH_RUNS)" || { echo "no bench runs in $(DESIGN_JSON)"; exit 1; }
+	@failed=0; for run in $(BENCH_RUNS); do \
+	    $(MAKE) --no-print-directory SIM=$(SIM) bench-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "bench ($(SIM)): $$failed of $(words $(BENCH_RUNS)) runs failed"; \
+	test $$failed -eq 0
