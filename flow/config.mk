@@ -1,0 +1,104 @@
+# =============================================================================
+# config.mk   OpenROAD-flow-scripts settings for demod
+# =============================================================================
+
+export DEMOD_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+
+export DESIGN_NAME     = demod
+export DESIGN_NICKNAME = demod
+export PLATFORM        = ihp-sg13g2
+export NUM_CORES       = 8
+
+export WRITE_ODB_AND_SDC_EACH_STAGE = 1
+
+# -----------------------------------------------------------------------------
+# Netlist and constraints
+# -----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(DEMOD_ROOT)/build/synth/demod.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(DEMOD_ROOT)/constraints/demod_flow.sdc
+
+# The flow drops SDC_FILE after synthesis, so the clock tree step reads the
+# constraints again under this name.
+export DEMOD_SDC = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+DEMOD_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+DEMOD_MACROS   = RM_IHPSG13_1P_512x64_c2_bm_bist \
+                 RM_IHPSG13_2P_256x32_c2_bm_bist \
+                 RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(foreach macro,$(DEMOD_MACROS),$(DEMOD_SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS  = $(foreach macro,$(DEMOD_MACROS),$(DEMOD_SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(DEMOD_MACROS),$(DEMOD_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                         $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                         $(foreach macro,$(DEMOD_MACROS),$(DEMOD_SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES       = $(SLOW_LIB_FILES)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The core takes the cell area after scan plus the macro area at the
+# utilization below, at the aspect ratio below, and is never narrower than a
+# row of three banks with two channels.
+export DEMOD_UTILIZATION    = 0.53
+export DEMOD_ASPECT_RATIO   = 1.4
+export DEMOD_MACRO_CHANNEL  = 40.0
+export DEMOD_ENERGY_CHANNEL = 60.0
+export DEMOD_CAPTURE_BAND   = 100.0
+
+export PRE_FLOORPLAN_TCL   = $(DEMOD_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL  = $(DEMOD_ROOT)/flow/scan_insert.tcl
+export MAKE_TRACKS         = $(DEMOD_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL       = $(DEMOD_ROOT)/flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(DEMOD_ROOT)/flow/macro_place.tcl
+export PDN_TCL             = $(DEMOD_ROOT)/flow/pdn.tcl
+
+# Macros keep channels of 40 um or more between them, but cells keep off them
+# by 5 um only, because each bank's read data is captured within about 30 um
+# of its pins.
+export MACRO_PLACE_HALO = 5 5
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DEMOD_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(DEMOD_ROOT)/flow/pins.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Liberty limits every IHP cell to a fanout of 8, clock buffers included.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+
+# Timing repair waits for POST_CTS_TCL, which reads the constraints against
+# the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DEMOD_ROOT)/flow/post_cts.tcl
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Hold into the SRAM inputs needs margin beyond the cells' own.
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT   = 100

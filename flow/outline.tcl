@@ -1,0 +1,81 @@
+# =============================================================================
+# outline.tcl   Die and core outline from the netlist's area
+# =============================================================================
+
+source $::env(DEMOD_ROOT)/flow/scan_cells.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set site       [[$db findLib sg13g2_stdcell] findSite CoreSite]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+# -----------------------------------------------------------------------------
+# Area after scan insertion
+# -----------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[dict exists $::scan_twin $name]} {
+        set master [$db findMaster [dict get $::scan_twin $name]]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Core size
+# -----------------------------------------------------------------------------
+
+set bank_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
+set bank_width  [expr {double([$bank_master getWidth]) / $dbu}]
+set row_need    [expr {3 * $bank_width + 2 * $::env(DEMOD_MACRO_CHANNEL)}]
+
+set core_area [expr {($cell_area + $macro_area) / $::env(DEMOD_UTILIZATION)}]
+set width     [expr {sqrt($core_area * $::env(DEMOD_ASPECT_RATIO))}]
+if {$width < $row_need} {
+    set width $row_need
+}
+set width  [expr {ceil($width / $site_width) * $site_width}]
+set height [expr {round($core_area / $width / $row_height) * $row_height}]
+
+# The die margin holds the pins and the ends of the supply trunks. It is a
+# whole number of sites across and of rows high, and a row is nine Metal3
+# tracks, so rows and tracks share one grid.
+set margin_x [expr {20 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$margin_x + $width}]
+set core_ury [expr {$margin_y + $height}]
+set die_urx  [expr {$core_urx + $margin_x}]
+set die_ury  [expr {$core_ury + $margin_y}]
+
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_urx $die_ury]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_llx $core_lly $core_urx $core_ury]
+
+set report [open $::env(REPORTS_DIR)/2_outline.rpt w]
+foreach {label value} [list \
+    cell_area_um2       [format %.1f $cell_area] \
+    macro_area_um2      [format %.1f $macro_area] \
+    core_width_um       [format %.3f $width] \
+    core_height_um      [format %.3f $height] \
+    bank_row_need_um    [format %.3f $row_need] \
+    aspect_ratio        [format %.3f [expr {$width / $height}]] \
+    utilization         [format %.4f [expr {($cell_area + $macro_area) / ($width * $height)}]] \
+    die_area            $::env(DIE_AREA) \
+    core_area           $::env(CORE_AREA)] {
+    puts $report [format "%-20s %s" $label $value]
+}
+close $report
+puts "Outline: core [format %.2f $width] x [format %.2f $height] um, die $::env(DIE_AREA)"

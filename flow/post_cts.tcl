@@ -1,0 +1,13 @@
+# =============================================================================
+# post_cts.tcl   Constraints on the built tree, then timing repair
+# =============================================================================
+
+# Port delays count from the mean clock arrival at the registers, which is
+# known only once the tree exists, so the constraints are read again here.
+set ::clock_tree_built 1
+read_sdc $::env(DEMOD_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
