@@ -181,3 +181,185 @@ leaving, over users that found both passes idle.
 
 The buffer margin of 20 chips lasts 7,812 core cycles, so an aligned group
 must clear well before the next symbol's chip 20 arrives.
+
+5. Clocks, Resets and Modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks are listed in the following table. The two functional clocks are
+asynchronous to each other.
+
+============= =================== ========== ================ ===============
+Port          Mode                Period     Setup uncertainty Hold uncertainty
+============= =================== ========== ================ ===============
+``core_clk``  ``func``, ``bist``  8.333 ns   0.25 ns          0.05 ns
+``ing_clk``   ``func``, ``bist``  10.172 ns  0.30 ns          0.05 ns
+both          ``shift``           40.0 ns    as above         as above
+============= =================== ========== ================ ===============
+
+Every path between the two clocks passes a synchronizer or the FIFO and is
+bounded to one core period (8.333 ns) with the clock latencies left out.
+
+5.2 Reset handshake
+-------------------
+
+Each domain has a reset synchronizer with asynchronous assertion and a
+two-stage release. Around the FIFO each side keeps a hold flag, set by its own
+reset, which the other side sees through a two-stage synchronizer and
+acknowledges through another. The Gray pointers cross through four-stage
+synchronizers, so a pointer step caused by a reset always arrives after the
+flag that announces it.
+
+The write side writes only when it is out of reset, its own hold flag is
+clear, and it sees neither the core's hold flag nor an acknowledgement still
+outstanding. The ingress hold flag is cleared only after the core has
+acknowledged it, so even an ingress reset of one ``ing_clk`` edge is seen. The
+write pointer clears at the first ``ing_clk`` edge of the reset rather than
+asynchronously, because an asynchronous clear could move the storage write
+address while the storage is still clocked.
+
+While the core sees either hold flag, and for eight cycles after, it copies
+the synchronized write pointer into its read pointer and so discards the FIFO.
+During an ingress hold it also disables every user. After a core reset it
+first waits for the write side's acknowledgement, then discards for eight
+cycles and then clears its own hold flag.
+
+The derived times from release to the first accepted word are given in the
+following table, with the worst times seen in simulation.
+
+=================================== ============== =============
+Case                                Derived bound  Simulated
+=================================== ============== =============
+Core reset alone                    139 ns         130 ns
+Ingress reset alone                 183 ns         152 ns
+Both, core released last            213 ns         not simulated
+Both, ingress released last         183 ns         180 ns
+=================================== ============== =============
+
+The ingress reset needs one ``ing_clk`` edge and the core reset about four
+``ing_clk`` periods (41 ns). The specified minimum of 200 ns and the ready time
+of 400 ns therefore hold with a margin of about two. The FIFO has eight
+entries, because a word frees its entry within about six core cycles and at
+most six words arrive in that time.
+
+5.3 Modes
+---------
+
+The three timing modes are given in the following table.
+
+========== ============= =========== =======================================
+Mode       ``test_mode`` ``scan_en`` Use
+========== ============= =========== =======================================
+``func``   0             0           normal operation
+``shift``  1             1           full-scan shift at 25 MHz
+``bist``   0             0           memory BIST running
+========== ============= =========== =======================================
+
+6. Floorplan
+============
+
+The outline was fixed from the synthesized netlist of the full design. The
+figures are given in the following table.
+
+=========================================== ====================
+Item                                        Value
+=========================================== ====================
+Logic cells (buffers and ties aside)        73,829
+Standard-cell area after scan               1,359,764 um2
+Macro area (13 macros)                      1,635,374 um2
+Core (width x height)                       2,812.80 x 2,010.96 um
+Core aspect ratio                           1.399
+Starting utilization                        52.95 %
+Die (width x height)                        2,832.00 x 2,033.64 um
+Width of a row of three banks               2,433.44 um
+=========================================== ====================
+
+The cell count is 2.4 times the estimate of 31,000. The transforms, the 16
+squares of the energy path and the 16 weighting multipliers of the coherent
+pass, at eight points per cycle, make up most of it (section 10). The core is
+wider than the bank rows need, so the width floor of 2,440 um holds.
+
+The eight banks sit in rows of three along the north and south core edges
+with their pin edges facing inward, and the last two form a back-to-back pair
+at the west end of the middle band. The energy memories form two facing pairs
+at the east end, and the gain memory faces the remodulation logic. Macros are
+placed by query from the netlist in orientations R0 and MX only, flush with
+the core edge or 40 um from their neighbours. Cells keep 5 um off the macros
+so that the capture registers can sit within 30 um of the bank pins.
+Ingress pins are on the west edge, decoder pins on the east and the test and
+core clock pins on the south edge.
+
+7. Power Grid
+=============
+
+The grid has Metal1 rails, TopMetal1 straps and Metal5 straps over the
+macros. Three VDD and three VSS TopMetal1 trunks, 30 um wide, alternate across
+the width on the odd twelfths of it and run the full die height. The chip's
+TopMetal2 lands on both ends of each trunk, which gives six feed points per
+rail. A narrower TopMetal1 pair of 6 um between each two trunks feeds the
+rails about every 235 um. Over the logic the rails join the TopMetal1 straps
+through stacked vias, because Metal5 straps across the logic left channels
+that the grid generator could not repair. Over each macro, horizontal Metal5
+straps every 30 um join its Metal4 supply stripes (``VDD!`` and
+``VDDARRAY!`` to VDD, ``VSS!`` to VSS) and are taken up to TopMetal1.
+
+The static drop limit is 2% per rail at 1.25 times the sustained workload's
+current, which is 1.6% at the workload's current. Every grid segment and via
+must stay under 70% of its DC electromigration limit at 1.25 times that
+current.
+
+8. Clock Tree and Idle Power
+============================
+
+Each unit (chip write, noncoherent pass, remodulation, coherent pass, output
+queue, configuration and BIST) has its own clock gate, an ``sg13g2_slgcp_1``
+behind a wrapper, opened one cycle ahead of its work by a registered enable.
+``test_mode`` opens every gate, and so does the core reset, because a reset
+that is low from power-up has no falling edge and clears the flops behind a
+closed gate only at clock edges. The memories take the ungated core clock,
+with ``BIST_CLK`` on the ``CLK`` net. The FIFO storage is clocked only in
+cycles with ``ing_valid``.
+
+Standard-cell power with no user enabled must be within 15% of the sustained
+workload's.
+
+9. Test
+=======
+
+Every flip-flop is a mux-D scan flop. Eight chains of 1,471 flops are
+stitched by location after global placement. The ingress flops sit in one
+chain between two lockup latches, and no chain ends on a synchronizer's first
+stage. In ``test_mode`` the clock gates are open, the reset synchronizers are
+bypassed and the memories are disabled.
+
+Memory BIST runs March LR over all thirteen memories as the interface
+specification, section 8, gives it.
+
+10. Size
+========
+
+The synthesized cell counts per unit are given in the following table, from
+synthesis with every register kept.
+
+====================== ============ ==========
+Unit                   Logic cells  Registers
+====================== ============ ==========
+Coherent pass          26,021       2,740
+Noncoherent pass       22,869       3,086
+Chip write             8,517        1,705
+Output queue           5,952        not split
+Scheduler              4,561        615
+Chip buffer            3,949        954
+Remodulation           3,371        553
+Configuration          1,021        not split
+Ingress and FIFO       986          not split
+BIST                   209          not split
+====================== ============ ==========
+
+The datapath counts come from a synthesis of the datapath alone and the others
+from the whole block, so the rows do not add up exactly to the total of
+73,829. A 15 x 8 bit multiply costs about 470 cells, because the library has
+no full-adder cell. ``POINTS_PER_CYCLE`` sets the size, but 24 users need
+W = 8 (users served are 3W), so a smaller width would cut function.

@@ -53,8 +53,8 @@ module demod_bist (
 
     logic bist_clk;
 
-    // The gate is also open in reset, so that the unit is cleared even by a
-    // simulator that applies an asynchronous reset only at a clock edge.
+    // The gate is also open in reset. A reset that is already low at power-up
+    // has no falling edge, and then clears these flops only at clock edges.
     demod_clock_gate u_bist_gate (
         .clk       (clk),
         .enable    (!rst_n || start || state != STATE_IDLE),

@@ -145,9 +145,11 @@ module demod_chip_buffer (
         end
     end
 
+    // The gate is also open in reset, so that the capture registers are
+    // cleared by a reset that has no falling edge.
     demod_clock_gate u_capture_gate (
         .clk       (clk),
-        .enable    (capture_enable),
+        .enable    (!rst_n || capture_enable),
         .test_mode (test_mode),
         .gated_clk (capture_clk)
     );

@@ -118,9 +118,12 @@ module demod_chip_write (
         end
     end
 
+    // The gate is also open in reset. A reset that is low from power-up has
+    // no falling edge, and the user table and queues would keep their
+    // power-up state.
     demod_clock_gate u_gate (
         .clk       (clk),
-        .enable    (gate_enable),
+        .enable    (!rst_n || gate_enable),
         .test_mode (test_mode),
         .gated_clk (write_clk)
     );

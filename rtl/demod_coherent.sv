@@ -29,9 +29,11 @@ module demod_coherent (
 
     logic unit_clk;
 
+    // The gate is also open in reset, so that a reset without a falling edge
+    // still clears the pass at the clock edges.
     demod_clock_gate u_gate (
         .clk       (clk),
-        .enable    (active),
+        .enable    (!rst_n || active),
         .test_mode (test_mode),
         .gated_clk (unit_clk)
     );

@@ -109,8 +109,8 @@ module demod_config (
     logic enable_recent;
     logic gate_enable;
 
-    // The gate is also open in reset, so that the unit is cleared even by a
-    // simulator that applies an asynchronous reset only at a clock edge.
+    // The gate is also open in reset. A reset that is already low at power-up
+    // has no falling edge, and then clears these flops only at clock edges.
     assign gate_enable = !rst_n || config_valid || decode_valid || violation_event || overrun_event ||
                          stall_event || drop_event || ingress_reset_event || reply_valid ||
                          user_cmd_valid || enable_recent || queue_peak_clear || bist_start;

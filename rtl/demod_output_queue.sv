@@ -64,8 +64,8 @@ module demod_output_queue #(
     logic [RESULT_LEVEL-1:0] result_level;
     logic [REPLY_LEVEL-1:0]  reply_level;
 
-    // The gate is also open in reset, so that the unit is cleared even by a
-    // simulator that applies an asynchronous reset only at a clock edge.
+    // The gate is also open in reset. A reset that is already low at power-up
+    // has no falling edge, and then clears these flops only at clock edges.
     demod_clock_gate u_queue_gate (
         .clk       (clk),
         .enable    (!rst_n || capture_valid || reply_valid || output_valid || result_level != '0 || reply_level != '0),

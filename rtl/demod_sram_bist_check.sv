@@ -57,8 +57,8 @@ module demod_sram_bist_check #(
     logic [GROUPS-1:0]  group_has_zero;
     logic               mismatch;
 
-    // The gate is also open in reset, so that the unit is cleared even by a
-    // simulator that applies an asynchronous reset only at a clock edge.
+    // The gate is also open in reset. A reset that is already low at power-up
+    // has no falling edge, and then clears these flops only at clock edges.
     demod_clock_gate u_compare_gate (
         .clk       (clk),
         .enable    (!rst_n || bist_sel || bist_enable),

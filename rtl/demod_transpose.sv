@@ -78,7 +78,8 @@ module demod_transpose #(
     end
 
     // The array has a clock of its own that runs only in shifting cycles,
-    // opened a cycle ahead from the next cycle's input and drain.
+    // opened a cycle ahead from the next cycle's input and drain. It also
+    // runs in reset, so that a reset without a falling edge clears the array.
     assign holding_next   = (shift && phase == 3'd7) ? in_valid : holding;
     assign held_last_next = (shift && phase == 3'd7) ? in_last : held_last;
     assign shift_next     = in_valid_next || (holding_next && held_last_next);
@@ -93,7 +94,7 @@ module demod_transpose #(
 
     demod_clock_gate u_array_gate (
         .clk       (clk),
-        .enable    (shift_enable),
+        .enable    (!rst_n || shift_enable),
         .test_mode (test_mode),
         .gated_clk (array_clk)
     );
