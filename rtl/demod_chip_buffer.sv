@@ -104,6 +104,7 @@ module demod_chip_buffer (
             .din             ({4{write_chip}}),
             .bm              (write_mask),
             .dout            (bank_dout[index]),
+            .captured_dout   (capture[index]),
             .bist_sel        (bist_sel),
             .bist_men        (bist_men),
             .bist_wen        (bist_wen),
@@ -146,10 +147,11 @@ module demod_chip_buffer (
     end
 
     // The gate is also open in reset, so that the capture registers are
-    // cleared by a reset that has no falling edge.
+    // cleared by a reset that has no falling edge. It is open through BIST
+    // as well, because the banks' read compare takes the capture registers.
     demod_clock_gate u_capture_gate (
         .clk       (clk),
-        .enable    (!rst_n || capture_enable),
+        .enable    (!rst_n || capture_enable || bist_sel),
         .test_mode (test_mode),
         .gated_clk (capture_clk)
     );

@@ -72,17 +72,18 @@ module demod_coherent (
 
     assign reads_done = request_valid && request_last;
 
-    // Stage 1: macro access, 2: capture, 3: select, 4: nibble sums
-    logic       read_valid [1:4];
-    logic [3:0] read_word  [1:4];
-    logic [1:0] read_pair  [1:4];
+    // Stage 1: macro access, 2: capture, 3: select, 4: stream sums,
+    // 5: nibble sums
+    logic       read_valid [1:5];
+    logic [3:0] read_word  [1:5];
+    logic [1:0] read_pair  [1:5];
     logic [2:0] read_index_a [1:2];
     logic [2:0] read_index_b [1:2];
     logic [3:0] shift_amount;
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int stage = 1; stage <= 4; stage++) begin
+            for (int stage = 1; stage <= 5; stage++) begin
                 read_valid[stage] <= 1'b0;
                 read_word[stage]  <= '0;
                 read_pair[stage]  <= '0;
@@ -98,7 +99,7 @@ module demod_coherent (
             read_pair[1]    <= request_pair[1:0];
             read_index_a[1] <= request_index_a;
             read_index_b[1] <= request_index_b;
-            for (int stage = 2; stage <= 4; stage++) begin
+            for (int stage = 2; stage <= 5; stage++) begin
                 read_valid[stage] <= read_valid[stage - 1];
                 read_word[stage]  <= read_word[stage - 1];
                 read_pair[stage]  <= read_pair[stage - 1];
@@ -119,13 +120,18 @@ module demod_coherent (
     // =========================================================================
 
     // Gains stay within plus or minus 8,192, so their lower 15 bits carry
-    // the full value. The 15 x 8 products are split at bit 4 of the chip:
-    // one cycle sums the four products of each nibble over the two streams
-    // of a read, the next adds the halves into the running sum.
+    // the full value. The 15 x 8 products are split at bit 4 of the chip.
+    // One cycle sums the I and Q products of each nibble within a stream,
+    // the next adds the two streams of a read, and the third adds the
+    // halves into the running sum.
     logic [31:0]        gain_a;
     logic [31:0]        gain_b;
-    logic signed [20:0] high_sum [4];
-    logic signed [21:0] low_sum  [4];
+    logic signed [19:0] high_stream_a [4];
+    logic signed [19:0] high_stream_b [4];
+    logic signed [20:0] low_stream_a  [4];
+    logic signed [20:0] low_stream_b  [4];
+    logic signed [20:0] high_sum      [4];
+    logic signed [21:0] low_sum       [4];
     logic signed [25:0] total       [4];
     logic signed [25:0] accumulator [4];
     logic               combined_valid;
@@ -138,8 +144,12 @@ module demod_coherent (
             gain_a <= '0;
             gain_b <= '0;
             for (int lane = 0; lane < 4; lane++) begin
-                high_sum[lane] <= '0;
-                low_sum[lane]  <= '0;
+                high_stream_a[lane] <= '0;
+                high_stream_b[lane] <= '0;
+                low_stream_a[lane]  <= '0;
+                low_stream_b[lane]  <= '0;
+                high_sum[lane]      <= '0;
+                low_sum[lane]       <= '0;
             end
         end else begin
             gain_a <= gains[{read_pair[2], 1'b0}];
@@ -154,14 +164,17 @@ module demod_coherent (
                 value_aq = buffer_data[0][16*lane +: 8];
                 value_bi = buffer_data[1][16*lane+8 +: 8];
                 value_bq = buffer_data[1][16*lane +: 8];
-                high_sum[lane] <= 21'($signed(gain_a[30:16]) * $signed(value_ai[7:4])) +
-                                  21'($signed(gain_a[14:0]) * $signed(value_aq[7:4])) +
-                                  21'($signed(gain_b[30:16]) * $signed(value_bi[7:4])) +
-                                  21'($signed(gain_b[14:0]) * $signed(value_bq[7:4]));
-                low_sum[lane]  <= 22'($signed(gain_a[30:16]) * $signed({1'b0, value_ai[3:0]})) +
-                                  22'($signed(gain_a[14:0]) * $signed({1'b0, value_aq[3:0]})) +
-                                  22'($signed(gain_b[30:16]) * $signed({1'b0, value_bi[3:0]})) +
-                                  22'($signed(gain_b[14:0]) * $signed({1'b0, value_bq[3:0]}));
+                high_stream_a[lane] <= 20'($signed(gain_a[30:16]) * $signed(value_ai[7:4])) +
+                                       20'($signed(gain_a[14:0]) * $signed(value_aq[7:4]));
+                high_stream_b[lane] <= 20'($signed(gain_b[30:16]) * $signed(value_bi[7:4])) +
+                                       20'($signed(gain_b[14:0]) * $signed(value_bq[7:4]));
+                low_stream_a[lane]  <= 21'($signed(gain_a[30:16]) * $signed({1'b0, value_ai[3:0]})) +
+                                       21'($signed(gain_a[14:0]) * $signed({1'b0, value_aq[3:0]}));
+                low_stream_b[lane]  <= 21'($signed(gain_b[30:16]) * $signed({1'b0, value_bi[3:0]})) +
+                                       21'($signed(gain_b[14:0]) * $signed({1'b0, value_bq[3:0]}));
+
+                high_sum[lane] <= 21'(high_stream_a[lane]) + 21'(high_stream_b[lane]);
+                low_sum[lane]  <= 22'(low_stream_a[lane]) + 22'(low_stream_b[lane]);
             end
         end
     end
@@ -170,7 +183,7 @@ module demod_coherent (
     // four combined chips.
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            total[lane] = ((read_pair[4] == 2'd0) ? 26'sd0 : accumulator[lane]) +
+            total[lane] = ((read_pair[5] == 2'd0) ? 26'sd0 : accumulator[lane]) +
                           (26'(high_sum[lane]) <<< 4) + 26'(low_sum[lane]);
         end
     end
@@ -185,13 +198,13 @@ module demod_coherent (
                 even_half[lane]   <= '0;
             end
         end else begin
-            combined_valid <= read_valid[4] && read_pair[4] == 2'd3;
-            combined_odd   <= read_word[4][0];
+            combined_valid <= read_valid[5] && read_pair[5] == 2'd3;
+            combined_odd   <= read_word[5][0];
             for (int lane = 0; lane < 4; lane++) begin
-                if (read_valid[4]) begin
+                if (read_valid[5]) begin
                     accumulator[lane] <= total[lane];
                 end
-                if (read_valid[4] && read_pair[4] == 2'd3) begin
+                if (read_valid[5] && read_pair[5] == 2'd3) begin
                     combined[lane] <= total[lane][25:10];
                 end
                 if (combined_valid && !combined_odd) begin

@@ -321,22 +321,38 @@ module demod_noncoherent (
         end
     end
 
+    // The capture also runs through BIST, whose read compare takes it.
+    logic capture_clk;
+
+    demod_clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (!rst_n || active || bist_sel),
+        .test_mode (test_mode),
+        .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int memory = 0; memory < 4; memory++) begin
+                energy_capture[memory] <= '0;
+            end
+        end else begin
+            for (int memory = 0; memory < 4; memory++) begin
+                energy_capture[memory] <= energy_dout[memory];
+            end
+        end
+    end
+
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             energy_read_valid   <= 1'b0;
             energy_read_address <= '0;
-            for (int memory = 0; memory < 4; memory++) begin
-                energy_capture[memory] <= '0;
-            end
             for (int index = 0; index < 8; index++) begin
                 energy_sum[index] <= '0;
             end
         end else begin
             energy_read_valid   <= bin_valid[1] && !bin_first[1];
             energy_read_address <= bin_index[1];
-            for (int memory = 0; memory < 4; memory++) begin
-                energy_capture[memory] <= energy_dout[memory];
-            end
             for (int index = 0; index < 8; index++) begin
                 if (bin_first[4]) begin
                     energy_sum[index] <= term[index];
@@ -357,6 +373,7 @@ module demod_noncoherent (
             .rd_en           (energy_read_valid),
             .rd_addr         ({5'd0, energy_read_address}),
             .rd_data         (energy_dout[memory]),
+            .rd_capture      (energy_capture[memory]),
             .wr_en           (bin_valid[5]),
             .wr_addr         ({5'd0, bin_index[5]}),
             .wr_data         ({energy_sum[2*memory+1], energy_sum[2*memory]}),

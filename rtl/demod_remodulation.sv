@@ -227,11 +227,28 @@ module demod_remodulation (
     assign old_gain_i = $signed(old_gain[31:16]);
     assign old_gain_q = $signed(old_gain[15:0]);
 
+    // The capture also runs through BIST, whose read compare takes it.
+    logic capture_clk;
+
+    demod_clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (!rst_n || active || bist_sel),
+        .test_mode (test_mode),
+        .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            old_gain <= '0;
+        end else begin
+            old_gain <= gain_dout;
+        end
+    end
+
     always_ff @(posedge unit_clk or negedge rst_n) begin
         if (!rst_n) begin
             gain_read_valid   <= 1'b0;
             gain_read_address <= '0;
-            old_gain          <= '0;
             load_direct       <= 1'b0;
             filter_shift      <= '0;
             step_valid        <= 1'b0;
@@ -256,7 +273,6 @@ module demod_remodulation (
 
             gain_read_valid   <= request_valid && request_pair == 3'd4;
             gain_read_address <= {user, request_stream[2:0]};
-            old_gain          <= gain_dout;
 
             step_valid  <= correlation_valid;
             step_stream <= correlation_stream;
@@ -315,6 +331,7 @@ module demod_remodulation (
         .din             (gains[commit_index]),
         .bm              ({32{1'b1}}),
         .dout            (gain_dout),
+        .captured_dout   (old_gain),
         .bist_sel        (bist_sel),
         .bist_men        (bist_men),
         .bist_wen        (bist_wen),

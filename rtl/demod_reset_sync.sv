@@ -20,7 +20,13 @@ module demod_reset_sync (
     end
 
     // In test mode the pin drives every reset directly, so that scan can
-    // control it.
-    assign rst_n = test_mode ? rst_n_pin : sync_stage[1];
+    // control it. The bypass is a kit mux cell because synthesis would build
+    // it of gates that can glitch ahead of the asynchronous clears.
+    sg13g2_mux2_1 u_bypass (
+        .X  (rst_n),
+        .A0 (sync_stage[1]),
+        .A1 (rst_n_pin),
+        .S  (test_mode)
+    );
 
 endmodule

@@ -9,6 +9,7 @@ module demod_sram_2p256x32 (
     input  logic        rd_en,
     input  logic [7:0]  rd_addr,
     output logic [31:0] rd_data,
+    input  logic [31:0] rd_capture,
     input  logic        wr_en,
     input  logic [7:0]  wr_addr,
     input  logic [31:0] wr_data,
@@ -29,6 +30,8 @@ module demod_sram_2p256x32 (
     logic        bist_men_a;
     logic        bist_men_b;
     logic [31:0] port_b_data;
+    logic        port_b_clk;
+    logic [31:0] port_b_capture;
     logic [31:0] bist_read_data;
 
     // ---------------------------------------------------------------------
@@ -39,9 +42,30 @@ module demod_sram_2p256x32 (
     assign bist_men_a    = bist_men && bist_in_range && !bist_port_b;
     assign bist_men_b    = bist_men && bist_in_range && bist_port_b;
 
-    // bist_port_b is constant through a run, so it also selects the read
-    // data one cycle after the read.
-    assign bist_read_data = bist_port_b ? port_b_data : rd_data;
+    // ---------------------------------------------------------------------
+    // Port B capture
+    // ---------------------------------------------------------------------
+
+    // Port B is read by BIST alone, so its output has no capture in the
+    // datapath. This one runs during BIST and in reset only.
+    demod_clock_gate u_port_b_gate (
+        .clk       (clk),
+        .enable    (!rst_n || bist_sel),
+        .test_mode (test_mode),
+        .gated_clk (port_b_clk)
+    );
+
+    always_ff @(posedge port_b_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_b_capture <= '0;
+        end else begin
+            port_b_capture <= port_b_data;
+        end
+    end
+
+    // bist_port_b is constant through a run, so it also selects the captured
+    // data two cycles after the read.
+    assign bist_read_data = bist_port_b ? port_b_capture : rd_capture;
 
     demod_sram_bist_check #(
         .WIDTH (32)
@@ -54,7 +78,7 @@ module demod_sram_2p256x32 (
         .bist_request     (bist_men && (bist_wen || bist_ren)),
         .bist_read        (bist_men && bist_ren && bist_in_range),
         .bist_value       (bist_value),
-        .read_data        (bist_read_data),
+        .captured_data    (bist_read_data),
         .bist_fail_clear  (bist_fail_clear),
         .bist_enable      (bist_enable),
         .access_allowed   (access_allowed),

@@ -13,14 +13,12 @@ module demod_sram_bist_check #(
     input  logic             bist_request,
     input  logic             bist_read,
     input  logic             bist_value,
-    input  logic [WIDTH-1:0] read_data,
+    input  logic [WIDTH-1:0] captured_data,
     input  logic             bist_fail_clear,
     output logic             bist_enable,
     output logic             access_allowed,
     output logic             bist_fail
 );
-
-    localparam int GROUPS = WIDTH / 8;
 
     // -------------------------------------------------------------------------
     // Port select and guard cycles
@@ -48,14 +46,12 @@ module demod_sram_bist_check #(
     // Read compare
     // -------------------------------------------------------------------------
 
-    logic               compare_clk;
-    logic               read_pending;
-    logic               expected_value;
-    logic               check_valid;
-    logic               check_value;
-    logic [GROUPS-1:0]  group_has_one;
-    logic [GROUPS-1:0]  group_has_zero;
-    logic               mismatch;
+    logic compare_clk;
+    logic read_pending;
+    logic expected_value;
+    logic check_valid;
+    logic check_value;
+    logic mismatch;
 
     // The gate is also open in reset. A reset that is already low at power-up
     // has no falling edge, and then clears these flops only at clock edges.
@@ -66,29 +62,24 @@ module demod_sram_bist_check #(
         .gated_clk (compare_clk)
     );
 
-    // Read data leaves the macro late in the cycle, so only an 8-bit
-    // reduction is done before the first register.
+    // The macro output arrives too late in the cycle for any logic, so the
+    // compare takes the datapath's own capture of it, one cycle after the
+    // read data leaves the macro.
     always_ff @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending   <= 1'b0;
             expected_value <= 1'b0;
             check_valid    <= 1'b0;
             check_value    <= 1'b0;
-            group_has_one  <= '0;
-            group_has_zero <= '0;
         end else begin
             read_pending   <= bist_read && bist_enable && access_allowed;
             expected_value <= bist_value;
             check_valid    <= read_pending;
             check_value    <= expected_value;
-            for (int group = 0; group < GROUPS; group++) begin
-                group_has_one[group]  <= |read_data[8*group +: 8];
-                group_has_zero[group] <= ~&read_data[8*group +: 8];
-            end
         end
     end
 
-    assign mismatch = check_valid && (check_value ? |group_has_zero : |group_has_one);
+    assign mismatch = check_valid && (check_value ? !(&captured_data) : |captured_data);
 
     always_ff @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
