@@ -31,9 +31,9 @@ column gives the state at the commit that last changed this file.
      - blocks a requirement
      - Per-stream energy shifted before accumulation so that eight streams
        stay below 2^16, saturating accumulator.
-     - testbench run ``full_scale`` against the floating-point reference,
-       accumulator carry-out assertion
-     - open
+     - run ``full_scale`` with cases checked against the floating-point
+       reference, accumulator carry-out assertion
+     - closed
    * - R2
      - A stream-major word order sends 24 consecutive writes to one bank
        while the bank is free half the time, with no queue depth given.
@@ -42,7 +42,7 @@ column gives the state at the commit that last changed this file.
        queues of four entries derived in the specification (section 4.2),
        overflow counted as a violation.
      - runs ``worst_order`` (peak occupancy, no drop) and ``violation``
-     - open
+     - closed
    * - R3
      - 80 + 94 cycles per user in the second reader give 4,260 cycles for an
        aligned group, and read stalls could pass 5,000.
@@ -51,7 +51,7 @@ column gives the state at the commit that last changed this file.
        when the coherent reads end, noncoherent pass yields on a conflict.
      - ``FIGURE clear_cycles`` in run ``workload``, ``READ_STALL_COUNT`` read
        as zero
-     - open
+     - closed
    * - R4
      - At W = 16 the noncoherent pass needs eight energy reads and writes per
        cycle against four.
@@ -66,7 +66,7 @@ column gives the state at the commit that last changed this file.
      - An ingress reset disables every user and a violation disables its
        user until the host enables it again.
      - runs ``resets`` and ``violation``
-     - open
+     - closed
    * - R6
      - With ``dec_ready`` low across an aligned group the queue drops results
        without trace and a register read stalls the FIFO.
@@ -74,7 +74,7 @@ column gives the state at the commit that last changed this file.
      - Two reply entries apart from the 32 result entries, 2-bit symbol
        count, drop counter.
      - run ``backpressure``
-     - open
+     - closed
    * - R7
      - BIST can start while an aligned group is still in the passes, and an
        enable during BIST is lost.
@@ -82,7 +82,7 @@ column gives the state at the commit that last changed this file.
      - Start only with the block empty, enables refused during BIST, guard
        cycles around ``BIST_EN``, ``BIST_CLK`` on the ``CLK`` net.
      - run ``bist``, guard-cycle assertion in the memory wrappers
-     - open
+     - closed
    * - R8
      - An ingress reset that clears the write pointer while the core runs
        lets the core read stale entries.
@@ -90,20 +90,21 @@ column gives the state at the commit that last changed this file.
      - No pointer clears while the other side reads it unannounced.
        Synchronized hold flags with acknowledgement, flush on the core side.
      - run ``resets`` with the reset edge swept across a core period
-     - open
+     - closed
    * - R9
      - A user disabled while its symbol waits and enabled again sends the old
        symbol as the new call's first word.
      - minor
      - Disabling removes queued and in-flight work of the user.
      - run ``reenable``
-     - open
+     - closed
    * - R10
      - Two symbols completing in one cycle have no service order.
      - minor
-     - Lowest user first.
-     - scheduler assertion, run ``workload``
-     - open
+     - Lowest user first. Completions leave the bank queues in group order,
+       at most one a cycle, so two can never meet in one cycle.
+     - none possible at the ports; the rule stays in the specification
+     - closed
    * - R11
      - TopMetal1 bars along an edge short the other net's straps.
      - blocks a requirement
@@ -116,7 +117,7 @@ column gives the state at the commit that last changed this file.
      - minor
      - Core width floor of 2,440 um, ratio free within 1.3 to 1.5.
      - floorplan check in CI
-     - open
+     - closed
    * - R13
      - Idle power depends on logic outside the unit gates.
      - risk
@@ -131,7 +132,7 @@ column gives the state at the commit that last changed this file.
      - Energy shift derived from each symbol's peak chip magnitude, common to
        the eight streams (specification section 3.1).
      - run ``full_scale`` (weak cases), model self-test
-     - open
+     - closed
    * - S2
      - An enabling word left in the ingress FIFO acts after a core reset and
        frames a user three chips late.
@@ -139,13 +140,14 @@ column gives the state at the commit that last changed this file.
      - A core reset blocks ingress through a synchronized flag with
        acknowledgement, and the core flushes the FIFO after release.
      - run ``resets``
-     - open
+     - closed
    * - S3
      - A stuck hold buffer on a functional input of a memory is seen by
        neither scan (memories disabled) nor BIST (BIST port set).
      - blocks a requirement
-     - Not yet fixed. A functional-port phase of BIST is planned.
-     - none yet
+     - Not fixed. A BIST phase that writes and reads each memory through its
+       functional input registers would cover these pins.
+     - none
      - open
    * - S4
      - A third register read during a long decoder stall has no defined
@@ -154,4 +156,4 @@ column gives the state at the commit that last changed this file.
      - At most two unanswered reads, a third is refused with a sticky flag
        and a counter, replies never use result entries.
      - run ``config``
-     - open
+     - closed
