@@ -688,6 +688,113 @@ def full_scale(random):
     return finish(case)
 
 
+def margin_patterns(random):
+    """Directed symbols whose decision or soft bits turn on one LSB, with
+    their names."""
+    zero = [(0, 0)] * CHIPS_PER_SYMBOL
+
+    def stream_of(part_i, part_q):
+        return [(chip_i, chip_q) for chip_i, chip_q in zip(part_i, part_q)]
+
+    def words(terms):
+        """Sum of level * H[word] over (level, word) terms, one chip per entry."""
+        return [sum(level * model.walsh_sign(word, chip) for level, word in terms)
+                for chip in range(CHIPS_PER_SYMBOL)]
+
+    flat = [0] * CHIPS_PER_SYMBOL
+    patterns = []
+
+    # Exact ties, with the negative transform output on either word
+    for part, name in ((0, "I"), (1, "Q")):
+        for first, second, low, high in ((1, -1, 13, 50), (-1, 1, 22, 41)):
+            chips = words([(first, low), (second, high)])
+            streams = [stream_of(chips, flat) if part == 0 else stream_of(flat, chips)] * model.STREAMS
+            patterns.append(("tie of words %d and %d on %s, %+d and %+d" % (low, high, name, first, second),
+                             streams))
+
+    # Peak of 64 in one part with the other part at plus or minus 1
+    for part, name, other in ((0, "I", "Q"), (1, "Q", "I")):
+        peak = words([(40, 50), (24, 13)])
+        small = words([(1, 7)])
+        streams = [stream_of(peak, small) if part == 0 else stream_of(small, peak)] * model.STREAMS
+        patterns.append(("peak 64 on %s over words 50 and 13, %s of plus or minus 1" % (name, other),
+                         streams))
+
+    # Peaks on each side of the bit-length boundaries
+    for peak in (63, 64, 127, 128):
+        chips = [max(-128, min(127, value)) for value in words([(peak - 33, 29), (33, 3)])]
+        chips[5] = -peak if peak < 128 else -128
+        streams = [stream_of(flat, chips) if stream % 2 else stream_of(chips, flat)
+                   for stream in range(model.STREAMS)]
+        patterns.append(("negative peak of %d with words 29 and 3" % peak, streams))
+
+    # One stream alone carries the word
+    for stream in range(model.STREAMS):
+        word = 8 * stream + 5 - stream % 3
+        streams = [zero] * model.STREAMS
+        streams[stream] = [(chip_i, -chip_q) for chip_i, chip_q in
+                           scaled_symbol(word, [(90, 70)])[0]]
+        patterns.append(("stream %d alone on word %d" % (stream, word), streams))
+
+    # Two words of one level in light noise, kept where the soft bits stay
+    # within range at SOFT_SHIFT 0
+    noise = []
+    while len(noise) < 26:
+        low = random.below(model.POINTS)
+        high = random.below(model.POINTS)
+        level = 1 + random.below(6)
+        sigma = random.between(1.0, 4.0)
+        if low == high:
+            continue
+        symbol = []
+        for _ in range(model.STREAMS):
+            sign = random.sign() * level
+            symbol.append([(clip(sign * (model.walsh_sign(low, chip) + model.walsh_sign(high, chip)) +
+                                 random.noise(sigma)), clip(random.noise(sigma)))
+                           for chip in range(CHIPS_PER_SYMBOL)])
+        outcome = model.process_symbol(symbol, [(0, 0)] * model.STREAMS, False, 3, 0)
+        inside = sum(1 for value in model.dual_max(outcome.spectrum)
+                     if model.SOFT_MIN < value < model.SOFT_MAX)
+        if inside >= 3:
+            noise.append(("words %d and %d at %d in noise of %.1f" % (low, high, level, sigma), symbol))
+    return patterns + noise
+
+
+def margins(random):
+    case = Case("margins", "Margin symbols", "the arithmetic of specification section 3",
+                soft_shift=0)
+    patterns = margin_patterns(random)
+    users = list(range(model.USERS))
+    layout = Layout(random, users, 10, 2, shuffle=False)
+    lead_in(case, users, 0)
+    rows = []
+    for user in users:
+        pair = [patterns[user], patterns[(user + model.USERS) % len(patterns)]]
+        case.call(layout, user, 1, [symbol for _, symbol in pair], random)
+        for number, (name, symbol) in enumerate(pair):
+            decision = model.decide(model.bin_energies(symbol))
+            rows.append([str(user), str(number), name, str(decision)])
+    case.end(1 + 2 * CHIPS_PER_SYMBOL)
+    case.text = [
+        "Twenty-four users send two symbols each whose decision or soft bits change "
+        "with one LSB of an intermediate value. Ties of two words in I or Q alone must "
+        "go to the lower index, with the negative transform output on either word. A "
+        "peak of 64 in one part with the other part at plus or minus 1 sets an energy "
+        "shift of 14 under which the two words stay apart, where a shift of 2 would "
+        "saturate both. Negative peaks of 63, 64, 127 and 128 sit on either side of "
+        "the bit-length boundaries. A single stream carrying the word checks each "
+        "stream's path through the transform store and the accumulation. Noise "
+        "symbols are kept only where at least three dual-max values lie within the "
+        "soft-bit range at SOFT_SHIFT 0, so that one LSB of a combined chip shows in "
+        "the output. The symbols are listed in the following table.",
+        "",
+    ] + rst_table(["User", "Symbol", "Content", "Decision"], rows) + [
+        "",
+        "All results are required.",
+    ]
+    return finish(case)
+
+
 def config(random):
     case = Case("config", "Register settings", "specification section 3 and interface "
                 "section 5.5", gain_shift=1, soft_shift=11)
@@ -1004,6 +1111,7 @@ CASES = [
     ("staggered", staggered),
     ("worst_order", worst_order),
     ("full_scale", full_scale),
+    ("margins", margins),
     ("config", config),
     ("violation", violation),
     ("reenable", reenable),
