@@ -1,0 +1,184 @@
+.. ===========================================================================
+.. checks.rst   Project checks of the targets beside sign-off
+.. ===========================================================================
+
+============================
+Tranent-DEMOD Project Checks
+============================
+
+1. Checks
+=========
+
+Six targets of the specification are not measured by the sign-off command.
+Each has its own check, which prints one line ``check NAME: pass`` or
+``check NAME: fail`` with its figure and writes a short report under
+``build/checks``. ``make checks`` runs all six and fails if any of them
+fails. A check also fails when an input is missing, a line of it cannot be
+read, a tool stops or a result is undecided.
+
+The checks are listed in the following table.
+
+================  =====================================  ==============================
+Target            Limit                                  Report
+================  =====================================  ==============================
+check-em          every supply wire and via under 70%    ``build/checks/em.rpt``
+                  of its DC limit at 1.25 times the
+                  workload's current
+check-idle        idle standard-cell power at most       ``build/checks/idle.rpt``
+                  0.15 of the workload's
+check-reset-x     no control output unknown after reset  ``build/checks/reset_x.rpt``
+check-scan        every chain shifts intact with its     ``build/checks/scan.rpt``
+                  stitched length
+check-tm2         TopMetal2 rule TM2.bR                  ``build/checks/tm2.rpt``
+check-clock-slew  the constraints' clock path slew       ``build/checks/clock_slew.rpt``
+                  limit at every clock network pin
+================  =====================================  ==============================
+
+The checks read the final layout. ``CHECK_STAGE`` selects an earlier stage
+(``3_place``, ``4_cts`` or ``5_route``), and every input can be set as a make
+variable, as listed in the following table. ``STAGE`` stands for the
+selected stage and ``OUT`` for sign-off's output folder
+(``build/signoff/demod``).
+
+===================  ==================================================
+Variable             Default
+===================  ==================================================
+``CHECK_DB``         ``build/flow/results/.../STAGE.odb``
+``EM_CURRENTS``      ``OUT/ir`` (``VDD.current.csv``, ``VSS.current.csv``)
+``EM_LAYOUT``        ``OUT/layout/final.def``
+``POWER_NETLIST``    ``build/checks/netlist/STAGE.v``, written from the
+                     database
+``POWER_SPEF``       ``OUT/parasitics/typ_1p20V_25C.spef``
+``RESET_X_NETLIST``  ``build/synth/demod.v``
+``SCAN_NETLIST``     ``build/checks/netlist/STAGE.v``
+``SCAN_REPORT``      ``build/flow/reports/.../3_scan_chains.rpt``
+``TM2_LAYOUT``       ``build/flow/results/.../6_final.gds``
+``SLEW_SPEF_slow``   ``OUT/parasitics/slow_1p08V_125C.spef``
+``SLEW_SPEF_fast``   ``OUT/parasitics/fast_1p32V_m40C.spef``
+===================  ==================================================
+
+An empty ``POWER_SPEF``, ``SLEW_SPEF_slow`` or ``SLEW_SPEF_fast`` takes the
+placement estimate of the parasitics, and the report marks its figures as
+estimates.
+
+2. Electromigration
+===================
+
+The currents of each supply wire piece and via are sign-off's, in amperes,
+as its grid analysis writes them. Each is multiplied by 1.25 and compared
+with ``DCCURRENTDENSITY`` of its layer in the technology LEF of the flow's
+platform, in mA per um of width for a routing layer and in mA per cut for a
+cut layer. Widths and cut counts are read from the layout that sign-off
+analysed: the supply wires and pins, the enclosures and cuts of every via,
+and the macros' own supply pins.
+
+The width of a straight wire piece is the narrowest along it, where at each
+point the widest supply shape across it counts. A slanted piece joins two
+nodes inside one merged shape, and its width is the smaller side of the
+widest box at 17 points along it. A via element belongs to the nearest via of
+its cut layer within 1 um of one of its ends, because the solver puts a
+via's nodes on the wires beside it. The solver also splits a via array into
+several resistors, so each resistor stands for an equal share of the
+array's cuts. Pieces inside the cells' own supply pins belong to the cells
+and are counted but not judged. Any other element that matches no shape of
+the layout fails the check.
+
+Before sign-off has run, ``make grid-currents`` computes the currents on the
+stage's DEF (``build/views/STAGE.def``) at the instance powers of the last
+``check-idle`` workload run, into ``build/checks/power/STAGE/grid``, which
+``EM_CURRENTS`` can then name, with ``EM_LAYOUT`` set to the stage's
+database. The rails are fed at the taps of ``[power] sources`` in
+``signoff/demod.toml``, each a square as wide as the wire under it and kept
+inside that wire.
+
+3. Idle Power
+=============
+
+The testbench runs ``idle`` and ``workload`` are simulated on the layout's
+netlist, with the kit's cell models, no delays and an unknown start state.
+The simulator dumps every signal of the run. Both runs must end with
+``BENCH PASS`` on the netlist. Power is computed at the typical corner
+(1.20 V, 25 C) with the typical parasitics, in the mode that
+``[power] mode`` names (``func``), and at least 95% of the cells' pins must
+take their activity from the dump. Standard-cell power is the total less the
+macros and pads.
+
+The workload is taken over sign-off's window, which is the whole run unless
+``[power]`` sets ``from_ns`` and ``to_ns``, and the idle run is taken whole.
+Both runs are short enough on the netlist to be simulated in full.
+
+4. Reset
+========
+
+The netlist is simulated in four states from an unknown start, in
+functional mode, with every data and scan input low and ``dec_ready`` high.
+Both resets are asserted 1 ns after the start for 200 ns, the
+specification's minimum, and released together. ``dec_valid`` and
+``scan_out[7:0]`` are sampled at every falling edge of ``core_clk`` from one
+core cycle after assertion until 2,000 core cycles after release, and one
+unknown or floating value fails the check. The synthesized netlist ties
+``scan_out`` low, and the stitched netlist drives it from the last flop of
+each chain.
+
+5. Scan Shift
+=============
+
+``test_mode`` and ``scan_en`` are held high, both clocks run in phase at
+25 MHz, and both resets are held inactive. The chain lengths are read from
+the stitching report, which counts the scan flops of each chain. Lockup
+latches add no cycle. Each chain is shifted a random pattern 256 bits longer
+than the chain, followed by zeros, for three times the longest length plus
+257 cycles. The measured length is the shift delay at which the output
+repeats the whole pattern, and it must equal the reported length for every
+chain.
+
+6. TopMetal2 Spacing
+====================
+
+The GDS is read with KLayout and TopMetal2 (layer 134, datatype 0) is
+merged. The parts wider than 5 um are found by sizing down and up by 2.5 um.
+Every edge of TopMetal2 facing an edge of such a part closer than 5 um over
+a projected run of more than 50 um is a fault. Supply straps and rings are
+drawn on the same layer, so they are included. The report gives the count of
+TopMetal2 shapes and the closest wide pairs within 50 um. The block is meant
+to draw no TopMetal2, and a layout without any shape on Metal1 to TopMetal1
+fails as unreadable.
+
+7. Clock Slew
+=============
+
+Each mode (``func``, ``shift``, ``bist``) is read at each corner (slow and
+fast) in a session of its own. Every ``set_max_transition`` of the mode's
+constraints that names a clock, with ``-clock_path`` or with neither path
+kind, sets a limit for that clock's network, for the edges it names. The
+network is every pin that a clock reaches, with propagated clocks: the
+ports, buffers, inverters, gates and muxes of the tree and the clock pins of
+registers, latches and macros. The larger slew of each edge is compared with
+the tightest limit of the clocks on the pin. The parasitics are sign-off's
+extraction at each corner.
+
+A mode whose constraints set no such limit is read without parasitics. When
+no mode sets one, the check says so and passes.
+
+8. Bad Inputs
+=============
+
+``make checks-bad-inputs`` runs each check on an input made to break it, and
+fails if any check passes there. The cases are listed in the following
+table. The idle and electromigration cases reuse the results of a
+``check-idle`` run and the currents that ``EM_CURRENTS`` names.
+
+================  ==================================================  ===========================
+Check             Bad input                                           Made by
+================  ==================================================  ===========================
+check-reset-x     synthesized netlist with the reset of               ``tests/break_netlist.py``
+                  ``u_output_queue.result_level[0]`` tied inactive
+check-scan        stitched netlist with the scan input of the same    ``tests/break_netlist.py``
+                  register tied low
+check-tm2         two 10 um lines 3 um apart over 100 um, beside      ``tests/make_tm2_case.py``
+                  three legal pairs
+check-em          one element at 1 A, an unreadable line, and a       ``tests/make_em_case.py``
+                  missing folder
+check-idle        the workload's results given as the idle run's      the make target
+check-clock-slew  a 0.05 ns clock path limit on every clock           the make target
+================  ==================================================  ===========================
