@@ -313,8 +313,8 @@ One sequencer sends each operation and address to all memories, which take
 it on their BIST ports. A memory of 256 words ignores addresses 256 to 511.
 The two-port energy memories are tested through port A in a first run of the
 algorithm and through port B in a second. Each memory compares its own read
-data and keeps a sticky fail flag. A run takes 2 x 16 x 512 operations, about
-16,400 ``core_clk`` cycles. At the end ``STATUS.bist_done`` is set and
+data and keeps a sticky fail flag. The sequencer issues one operation per ``core_clk``
+cycle, so a run takes 2 x 16 x 512 operations, about 16,400 cycles. At the end ``STATUS.bist_done`` is set and
 ``STATUS.bist_pass`` tells whether every flag is clear. Memory contents after
 BIST are undefined, which needs no care because no memory is read before it is
 written.

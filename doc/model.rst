@@ -132,6 +132,7 @@ weak         R1      4     129     4,101  8       word 37 at plus or minus 1 and
 staggered            24    152     24,601 48      starts in 24 chip periods
 worst_order  R2      24    129     24,601 48      back-to-back words in the densest bank order
 full_scale   R1      18    129     18,451 36      full scale with the float check
+margins              24    193     36,889 72      one-LSB ties and Q ties on every lane
 config               6     193     9,227  18      shift writes between symbols
 violation    R2, R5  8     129     8,203  13      three violations and restarts
 reenable     R9      24    130     24,603 47      disable of a queued user
@@ -140,7 +141,7 @@ resets       R5, R8  8     283     17,095 26 (6)  three resets in mid-traffic
 idle         R13     0     16      1      0       no user enabled
 ============ ======= ===== ======= ====== ======= ============================================
 
-The eleven cases span 1,676 chip periods, about 655,000 core cycles.
+The twelve cases span 1,869 chip periods, about 730,000 core cycles.
 
 5. Regeneration and Self-Test
 =============================

@@ -712,6 +712,22 @@ def margin_patterns(random):
             patterns.append(("tie of words %d and %d on %s, %+d and %+d" % (low, high, name, first, second),
                              streams))
 
+    # Q ties and near ties with the negative output on the higher word. The
+    # higher words cover every residue and every multiple of 8, so each
+    # transform lane carries one of them. A magnitude of 64 has bit 2 clear.
+    lane_ties = []
+    lane_near_ties = []
+    for lane in range(8):
+        high = 8 * lane + (3 * lane + 1) % 8
+        low = high // 2
+        chips = words([(1, low), (-1, high)])
+        lane_ties.append(("tie of words %d and %d on Q, +1 and -1" % (low, high),
+                          [stream_of(flat, chips)] * model.STREAMS))
+        lead = words([(1, low)])
+        lane_near_ties.append(("words %d and %d on Q, %d ahead by I of plus or minus 1 in stream 0"
+                               % (low, high, low),
+                               [stream_of(lead, chips)] + [stream_of(flat, chips)] * (model.STREAMS - 1)))
+
     # Peak of 64 in one part with the other part at plus or minus 1
     for part, name, other in ((0, "I", "Q"), (1, "Q", "I")):
         peak = words([(40, 50), (24, 13)])
@@ -735,6 +751,8 @@ def margin_patterns(random):
         streams[stream] = [(chip_i, -chip_q) for chip_i, chip_q in
                            scaled_symbol(word, [(90, 70)])[0]]
         patterns.append(("stream %d alone on word %d" % (stream, word), streams))
+
+    patterns += lane_ties + lane_near_ties
 
     # Two words of one level in light noise, kept where the soft bits stay
     # within range at SOFT_SHIFT 0
@@ -768,22 +786,30 @@ def margins(random):
     layout = Layout(random, users, 10, 2, shuffle=False)
     lead_in(case, users, 0)
     rows = []
+    symbols_per_user = 3
     for user in users:
-        pair = [patterns[user], patterns[(user + model.USERS) % len(patterns)]]
-        case.call(layout, user, 1, [symbol for _, symbol in pair], random)
-        for number, (name, symbol) in enumerate(pair):
+        chosen = [patterns[(user + number * model.USERS) % len(patterns)]
+                  for number in range(symbols_per_user)]
+        case.call(layout, user, 1, [symbol for _, symbol in chosen], random)
+        for number, (name, symbol) in enumerate(chosen):
             decision = model.decide(model.bin_energies(symbol))
             rows.append([str(user), str(number), name, str(decision)])
-    case.end(1 + 2 * CHIPS_PER_SYMBOL)
+    case.end(1 + symbols_per_user * CHIPS_PER_SYMBOL)
     case.text = [
-        "Twenty-four users send two symbols each whose decision or soft bits change "
+        "Twenty-four users send three symbols each whose decision or soft bits change "
         "with one LSB of an intermediate value. Ties of two words in I or Q alone must "
         "go to the lower index, with the negative transform output on either word. A "
         "peak of 64 in one part with the other part at plus or minus 1 sets an energy "
         "shift of 14 under which the two words stay apart, where a shift of 2 would "
         "saturate both. Negative peaks of 63, 64, 127 and 128 sit on either side of "
         "the bit-length boundaries. A single stream carrying the word checks each "
-        "stream's path through the transform store and the accumulation. Noise "
+        "stream's path through the transform store and the accumulation. Eight Q "
+        "ties and eight near ties put a negative Q output of magnitude 64 (bit 2 "
+        "clear) on the higher word, which lies in a different residue mod 8 and a "
+        "different multiple of 8 in each. A magnitude that is off by 4 on any one "
+        "transform lane then moves the decision to the higher word. In a near tie "
+        "the lower word leads by 256 of 2,304 through I of plus or minus 1 on "
+        "stream 0. Noise "
         "symbols are kept only where at least three dual-max values lie within the "
         "soft-bit range at SOFT_SHIFT 0, so that one LSB of a combined chip shows in "
         "the output. The symbols are listed in the following table.",
