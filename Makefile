@@ -53,16 +53,16 @@ $(STAMPS)/synth.hash: FORCE
 $(STAMPS)/floorplan.hash: $(SYNTH_DIR)/demod.v FORCE
 	$(call write_stamp,$(SYNTH_DIR)/demod.v $(CONSTRAINTS) $(FLOW_CONFIG) \
 	    flow/outline.tcl flow/scan_cells.tcl flow/scan_insert.tcl flow/make_tracks.tcl \
-	    flow/fastroute.tcl flow/macro_place.tcl flow/pdn.tcl,$(LAYOUT_FLOW))
+	    flow/fastroute.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl,$(LAYOUT_FLOW))
 
 $(STAMPS)/global_place.hash: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_stamp,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl $(FLOW_CONFIG),)
+	$(call write_stamp,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/place_padding.tcl $(FLOW_CONFIG),)
 
 $(STAMPS)/place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_stamp,$(RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG),)
 
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
-	$(call write_stamp,$(RESULTS)/3_place.odb flow/post_cts.tcl $(CONSTRAINTS) $(FLOW_CONFIG),)
+	$(call write_stamp,$(RESULTS)/3_place.odb flow/post_cts.tcl flow/port_buffers.tcl $(CONSTRAINTS) $(FLOW_CONFIG),)
 
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,$(RESULTS)/4_cts.odb $(FLOW_CONFIG),)
@@ -126,6 +126,16 @@ $(VIEWS)/%.def: $(RESULTS)/%.odb
 
 $(VIEWS)/6_final.def: $(RESULTS)/6_final.gds
 
+# Picture of the final layout for the README, drawn by OpenROAD's viewer
+# without a display.
+.PHONY: picture
+picture: $(VIEWS)/demod_layout.png
+
+$(VIEWS)/demod_layout.png: $(VIEWS)/6_final.def flow/layout_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEMOD_DEF=$< DEMOD_IMAGE=$@ DEMOD_IMAGE_WIDTH=800 \
+	    DEMOD_MACRO_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/layout_image.tcl
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
@@ -135,8 +145,12 @@ $(VIEWS)/6_final.def: $(RESULTS)/6_final.gds
 # Fragments of the verification targets add their own prerequisites to ci.
 ci: ci-signoff ci-flow
 
-ci-signoff:
-	signoff run signoff/demod.toml --only lock,design,bench --out $(BUILD)/signoff/ci -j $(THREADS)
+ci-signoff: model-test
+	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+
+.PHONY: model-test
+model-test:
+	python3 model/test_model.py
 
 ci-flow: check-placed check-floorplan equivalence signoff-early
 
@@ -189,7 +203,9 @@ $(PLACED_TIMING)/constraints_%.rpt: $(RESULTS)/3_place.odb $(CONSTRAINTS) flow/c
 
 .PHONY: signoff
 signoff: gds
-	signoff run signoff/demod.toml -j $(THREADS)
+	status=0; signoff run signoff/demod.toml -j $(THREADS) || status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -209,4 +225,4 @@ clean:
 # Verification targets (bench, cases, checks) are defined in these fragments
 # =============================================================================
 
--include tools/sim.mk scripts/checks.mk
+-include tools/sim.mk tools/checks.mk

@@ -48,11 +48,13 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 
 # The core takes the cell area after scan plus the macro area at the
 # utilization below, at the aspect ratio below, and is never narrower than a
-# row of three banks with two channels.
+# row of three banks with two channels. Each facing channel of the energy
+# column holds the capture and accumulation logic of two memories, which did
+# not fit in 60 um and spilled above the column.
 export DEMOD_UTILIZATION    = 0.53
 export DEMOD_ASPECT_RATIO   = 1.4
 export DEMOD_MACRO_CHANNEL  = 40.0
-export DEMOD_ENERGY_CHANNEL = 60.0
+export DEMOD_ENERGY_CHANNEL = 100.0
 export DEMOD_CAPTURE_BAND   = 100.0
 
 export PRE_FLOORPLAN_TCL   = $(DEMOD_ROOT)/flow/outline.tcl
@@ -60,6 +62,7 @@ export POST_FLOORPLAN_TCL  = $(DEMOD_ROOT)/flow/scan_insert.tcl
 export MAKE_TRACKS         = $(DEMOD_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL       = $(DEMOD_ROOT)/flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(DEMOD_ROOT)/flow/macro_place.tcl
+export TAPCELL_TCL         = $(DEMOD_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(DEMOD_ROOT)/flow/pdn.tcl
 
 # Macros keep channels of 40 um or more between them, but cells keep off them
@@ -80,6 +83,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DEMOD_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(DEMOD_ROOT)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(DEMOD_ROOT)/flow/place_padding.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -88,7 +92,19 @@ export PRE_IO_PLACEMENT_TCL          = $(DEMOD_ROOT)/flow/pins.tcl
 # Liberty limits every IHP cell to a fanout of 8, clock buffers included.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_DISTANCE     = 200
+
+# Unbounded, the tree builder spent 1.3 ns of skew on data paths, which puts
+# port registers far from the mean arrival. The skew bound keeps every
+# register within 0.3 ns. A clock slew of 0.15 ns at the slow corner stays
+# below sign-off's 150 ps at typical and shortens the trunk. CTS_ARGS
+# replaces the variables above, so they are repeated as options.
+export CTS_MAX_SKEW = 0.3
+export CTS_MAX_SLEW = 0.15
+export CTS_ARGS     = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                      -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                      -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                      -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
 
 # Timing repair waits for POST_CTS_TCL, which reads the constraints against
 # the built tree.
@@ -102,3 +118,11 @@ export POST_CTS_TCL           = $(DEMOD_ROOT)/flow/post_cts.tcl
 # Hold into the SRAM inputs needs margin beyond the cells' own.
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT   = 100
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain
+# filler cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

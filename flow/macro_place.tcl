@@ -86,26 +86,31 @@ foreach index {0 1 2} x $row_x {
 # -----------------------------------------------------------------------------
 
 # The pair sits at the west end of the middle band, centred in height, with
-# B6 reading north and B7 reading south.
+# B6 reading north and B7 reading south. It keeps one channel from the west
+# edge, so that nets between the edge pins and the ingress logic can pass
+# the pair on either side of it.
 set band_lly [expr {$core_lly + $bank_height}]
 set band_ury [expr {$core_ury - $bank_height}]
+set edge_gap [expr {ceil($channel / $site_width) * $site_width}]
+set pair_x [expr {$core_llx + $edge_gap}]
 set pair_height [expr {2 * $bank_height + $channel}]
 set b7_y [snap [expr {($band_lly + $band_ury - $pair_height) / 2}] $row_height $core_lly]
 set b6_y [expr {$b7_y + $bank_height + $channel}]
 
-place_memory [lindex $banks 6] $core_llx $b6_y MX
-place_memory [lindex $banks 7] $core_llx $b7_y R0
+place_memory [lindex $banks 6] $pair_x $b6_y MX
+place_memory [lindex $banks 7] $pair_x $b7_y R0
 
 # -----------------------------------------------------------------------------
 # Energy memories
 # -----------------------------------------------------------------------------
 
-# Two facing pairs flush with the east edge, E0 over E1 and E2 over E3. The
-# energy logic of each pair sits in its facing channel, and the back-to-back
-# gap between E1 and E2 takes no cells.
+# Two facing pairs one channel from the east edge, E0 over E1 and E2 over E3.
+# The energy logic of each pair sits in its facing channel, the back-to-back
+# gap between E1 and E2 takes no cells, and the decoder nets pass the column
+# along the edge.
 set facing $::env(DEMOD_ENERGY_CHANNEL)
 set stack_height [expr {4 * $energy_height + 2 * $facing + $channel}]
-set energy_x [expr {$core_urx - $energy_width}]
+set energy_x [expr {$core_urx - $edge_gap - $energy_width}]
 set e3_y [snap [expr {($band_lly + $band_ury - $stack_height) / 2}] $row_height $core_lly]
 set e2_y [expr {$e3_y + $energy_height + $facing}]
 set e1_y [expr {$e2_y + $energy_height + $channel}]
@@ -122,7 +127,7 @@ place_memory [lindex $energy 3] $energy_x $e3_y MX
 
 # Centred between the west pair and the energy column, below the north
 # capture band, with its pins facing south to the remodulation logic.
-set gain_x [snap [expr {($core_llx + $bank_width + $energy_x - $gain_width) / 2}] $site_width $core_llx]
+set gain_x [snap [expr {($pair_x + $bank_width + $energy_x - $gain_width) / 2}] $site_width $core_llx]
 set gain_y [snap [expr {$band_ury - $capture_band - $gain_height}] $row_height $core_lly]
 place_memory [lindex $gain 0] $gain_x $gain_y R0
 
@@ -151,5 +156,10 @@ foreach left {0 1} right {1 2} {
         soft_blockage $x1 $south_y $x2 [expr {$south_y + $bank_height}]
     }
 }
-soft_blockage $core_llx [expr {$b7_y + $bank_height}] [expr {$core_llx + $bank_width}] $b6_y
-soft_blockage $energy_x [expr {$e2_y + $energy_height}] $core_urx $e1_y
+soft_blockage $pair_x [expr {$b7_y + $bank_height}] [expr {$pair_x + $bank_width}] $b6_y
+soft_blockage $energy_x [expr {$e2_y + $energy_height}] [expr {$energy_x + $energy_width}] $e1_y
+
+# The edge channels beside the pair and the energy column carry the port nets
+# past them.
+soft_blockage $core_llx $b7_y $pair_x [expr {$b6_y + $bank_height}]
+soft_blockage [expr {$energy_x + $energy_width}] $e3_y $core_urx [expr {$e0_y + $energy_height}]

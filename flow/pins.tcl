@@ -35,29 +35,30 @@ proc port_names {args} {
 }
 
 set banks  [boxes_of RM_IHPSG13_1P_512x64_c2_bm_bist]
-set energy [boxes_of RM_IHPSG13_2P_256x32_c2_bm_bist]
 
+lassign [lindex $banks 0] - b0_lly - -
+lassign [lindex $banks 2] - b2_lly - -
 lassign [lindex $banks 3] - - b3_urx south_top
 lassign [lindex $banks 4] b4_llx - b4_urx -
 lassign [lindex $banks 5] b5_llx - - -
-lassign [lindex $banks 7] - b7_lly - -
-lassign [lindex $energy 3] - e3_lly - -
 
 # -----------------------------------------------------------------------------
 # Ingress, west edge
 # -----------------------------------------------------------------------------
 
-# Below the back-to-back pair, beside the ingress logic
+# Along the middle band, between B3 and B0. Global placement puts the ingress
+# logic above or below the back-to-back pair from one netlist to the next, so
+# the pin placer picks the side, and the edge channel carries the rest.
 set_io_pin_constraint -pin_names [port_names ing_*] \
-    -region [format "left:%.2f-%.2f" [expr {$south_top + $channel}] [expr {$b7_lly - $channel}]]
+    -region [format "left:%.2f-%.2f" [expr {$south_top + $channel}] [expr {$b0_lly - $channel}]]
 
 # -----------------------------------------------------------------------------
 # Decoder, east edge
 # -----------------------------------------------------------------------------
 
-# Below the energy column, beside the output queue
+# Along the middle band, between B5 and B2, beside the output queue
 set_io_pin_constraint -pin_names [port_names dec_*] \
-    -region [format "right:%.2f-%.2f" [expr {$south_top + $channel}] [expr {$e3_lly - $channel}]]
+    -region [format "right:%.2f-%.2f" [expr {$south_top + $channel}] [expr {$b2_lly - $channel}]]
 
 # -----------------------------------------------------------------------------
 # Core clock and reset, south edge

@@ -6,7 +6,10 @@
 # known only once the tree exists, so the constraints are read again here.
 set ::clock_tree_built 1
 read_sdc $::env(DEMOD_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+source $::env(DEMOD_ROOT)/flow/port_buffers.tcl
 
 repair_timing_helper
 detailed_placement

@@ -317,7 +317,9 @@ def check(arguments):
                 loads.setdefault(net, []).append((instance, pin))
 
     def next_scan_sink(net, chain):
-        # Breadth first through buffers to the scan data pins that the net reaches
+        # Breadth first through buffers to the scan data pins that the net
+        # reaches. A register with a wide fanout reaches its successor only
+        # through a buffer tree of several hundred nets.
         found, frontier, visited = [], [net], set()
         while frontier:
             current = frontier.pop(0)
@@ -330,7 +332,7 @@ def check(arguments):
                         found.append("PIN")
                 elif pin == "SCD" or (pin == "D" and components[instance]["master"] == "sg13g2_dllrq_1"):
                     found.append(instance)
-                elif pin == "A" and is_passing(instance) and len(visited) < 256:
+                elif pin == "A" and is_passing(instance) and len(visited) < 4096:
                     frontier.append(output_net.get(instance))
         return sorted(set(found))
 

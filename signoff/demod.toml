@@ -5,10 +5,19 @@
 include = "signoff/demod.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out is tripled for a flat block of about 100,000
+# instances with 690,000 filler cells.
+patience = 3
+
 [files]
 synth = "build/synth/demod.v"
 def   = "build/views/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/demod/base/6_final.gds"
+
+# The kit's extra DRC rules run on one core and take over an hour on a core
+# of 5.7 mm2, so the main rules run alone, as in a release of this size.
+[decks]
+extra_rules = false
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,43 @@
+.. ===========================================================================
+.. README.rst   Layout runs of demod and their figures
+.. ===========================================================================
+
+====
+Runs
+====
+
+1. Table of Runs
+================
+
+Every layout run that decided something is listed in the following table,
+with its record. Setup slack (WNS, TNS) is that of the ``func`` mode at the
+slow corner and hold slack that at the fast corner. Overflow is that of the
+final global route, in tracks. Area is the utilization of the core by cells
+and macros after the stage's repairs.
+
+=====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
+Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area   Record
+=====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
+1      8a17e56   clock tree      0.013   0.00    0.100   --        --     55.9   ``r01_cts_stock``
+2      8a17e56   global route    0.191   0.00    0.100   1,350     --     55.5   ``r02_cts_skew_bound``
+3      1d4af04   global route    0.033   0.00    0.097   544       --     55.6   ``r03_grt_pins``
+4      working   global route    --      --      --      467       --     55.6   ``r03_grt_pins``
+5      40ab187   detailed route  0.187   0.00    0.016   299       0      55.5   ``r05_edge_channels``
+6      40ab187   GDS             --      --      --      110       0      55.5   ``r05_edge_channels``
+7      40ab187   sign-off, part  0.166   0.00    0.040   51        0      55.5   ``r07_routed``
+8      40ab187   GDS             --      --      --      --        0      55.5   ``r07_routed``
+9      40ab187   sign-off        0.271   0.00    0.068   32        0      55.5   ``r07_routed``
+10     40ab187   GDS             0.401   0.00    0.031   38        0      55.5   ``r10_rebuild``
+11     40ab187   GDS             0.552   0.00    0.020   46        0      55.5   ``r11_row_halo``
+=====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
+
+Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
+estimated wires, runs 5 and 9 to 11 on the layout tool's extraction, and
+run 7 by sign-off. Run 4 was built from a working copy of the RTL between two commits
+and is kept only for its routing figures. Runs 5 and 6 were routed in side
+variants of the flow, so that the main database could go on to the next
+floorplan. The overflow of runs 6 to 9 lies under the adjusted capacity
+alone, with free tracks on every edge that it names. DRC is the router's
+count at the end of detailed routing. Sign-off's whole run on run 9 failed
+DRC (rule NW.b1), which run 11 removes by geometry; run 11 itself has not
+been through sign-off. The open items stand in ``signoff/pending``.
