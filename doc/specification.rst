@@ -266,13 +266,13 @@ figures are given in the following table.
 =========================================== ====================
 Item                                        Value
 =========================================== ====================
-Logic cells (buffers and ties aside)        73,829
-Standard-cell area after scan               1,359,764 um2
+Logic cells (buffers and ties aside)        73,258
+Standard-cell area after scan               1,376,266 um2
 Macro area (13 macros)                      1,635,374 um2
-Core (width x height)                       2,812.80 x 2,010.96 um
-Core aspect ratio                           1.399
-Starting utilization                        52.95 %
-Die (width x height)                        2,832.00 x 2,033.64 um
+Core (width x height)                       2,820.96 x 2,014.74 um
+Core aspect ratio                           1.400
+Starting utilization                        52.99 %
+Die (width x height)                        2,840.16 x 2,037.42 um
 Width of a row of three banks               2,433.44 um
 =========================================== ====================
 
@@ -284,9 +284,14 @@ wider than the bank rows need, so the width floor of 2,440 um holds.
 The eight banks sit in rows of three along the north and south core edges
 with their pin edges facing inward, and the last two form a back-to-back pair
 at the west end of the middle band. The energy memories form two facing pairs
-at the east end, and the gain memory faces the remodulation logic. Macros are
-placed by query from the netlist in orientations R0 and MX only, flush with
-the core edge or 40 um from their neighbours. Cells keep 5 um off the macros
+at the east end with a 100 um channel between the pairs, and the gain memory
+faces the remodulation logic. The pair and the energy column stand 40 um off
+the west and east core edges, so that the port nets reach the middle band
+beside them. Macros are placed by query from the netlist in orientations R0
+and MX only, flush with the north or south core edge or 40 um from their
+neighbours. Rows are cut at a 5 um halo around every memory, because the
+memory heights are no multiple of the row height and a filler n-well closer
+than 1.8 um to a memory's own breaks rule NW.b1. Cells keep 5 um off the macros
 so that the capture registers can sit within 30 um of the bank pins.
 Ingress pins are on the west edge, decoder pins on the east and the test and
 core clock pins on the south edge.
@@ -360,6 +365,6 @@ BIST                   209          not split
 
 The datapath counts come from a synthesis of the datapath alone and the others
 from the whole block, so the rows do not add up exactly to the total of
-73,829. A 15 x 8 bit multiply costs about 470 cells, because the library has
+73,258. A 15 x 8 bit multiply costs about 470 cells, because the library has
 no full-adder cell. ``POINTS_PER_CYCLE`` sets the size, but 24 users need
 W = 8 (users served are 3W), so a smaller width would cut function.
