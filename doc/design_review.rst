@@ -110,7 +110,7 @@ column gives the state at the commit that last changed this file.
      - blocks a requirement
      - Full-height TopMetal1 trunks ending at the taps, three per net.
      - grid, IR and LVS checks of the sign-off run, electromigration script
-     - open
+     - closed
    * - R12
      - A smaller netlist would make the outline narrower than a row of three
        banks.
@@ -122,7 +122,9 @@ column gives the state at the commit that last changed this file.
      - Idle power depends on logic outside the unit gates.
      - risk
      - Unit gates near the root with look-ahead enables.
-     - idle power script on the run ``idle``
+     - idle power script on the runs ``idle`` and ``workload``: 36.4 %
+       of full load on run 9, so the risk is real (the clock tree above the
+       unit gates and the ungated scheduler)
      - open
    * - S1
      - Walsh word 37 sent with I and Q of plus or minus 1 gives bin energies
