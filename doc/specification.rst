@@ -318,14 +318,38 @@ current.
 8. Clock Tree and Idle Power
 ============================
 
-Each unit (chip write, noncoherent pass, remodulation, coherent pass, output
-queue, configuration and BIST) has its own clock gate, an ``sg13g2_slgcp_1``
-behind a wrapper, opened one cycle ahead of its work by a registered enable.
-``test_mode`` opens every gate, and so does the core reset, because a reset
-that is low from power-up has no falling edge and clears the flops behind a
-closed gate only at clock edges. The memories take the ungated core clock,
-with ``BIST_CLK`` on the ``CLK`` net. The FIFO storage is clocked only in
-cycles with ``ing_valid``.
+The core clock is gated at two levels. A block gate high in the tree stops
+every core register and memory clock except those of the FIFO read side and
+the core reset synchronizer. Of these, 35 flip-flops run free and the 25 of
+the FIFO word register have a gate of their own. Below the block gate each unit
+(chip write, scheduler, noncoherent pass, remodulation, coherent pass, output
+queue, configuration and BIST) has its own gates, and the transposes have
+gates inside their pass. Every gate is an ``sg13g2_slgcp_1`` behind a
+wrapper. ``test_mode`` opens every gate, and so does the core reset, because
+a reset that is low from power-up has no falling edge and clears the flops
+behind a closed gate only at clock edges.
+
+A unit gate is open in every cycle in which a register behind it can change.
+Its enable is taken from flip-flops only: the unit's own state, the valid
+flags of its inputs, or an enable registered one cycle ahead (chip write).
+Data registers at the unit inputs (the FIFO word, the chip write input
+stage, the output queue capture and the memories' BIST select) have small
+gates of their own, opened by the valid flag of the same cycle.
+
+Each unit also raises a clock request. It is the OR of its gate enables, of
+the flags outside its gates that can change in the next cycle, and of the
+enables of its memories, since the memory clocks are behind the block gate
+too. The block gate opens on the OR of all requests. A closed block gate
+therefore means that no unit gate would open and no memory is accessed, so
+the design behaves as with free-running clocks. The request reaches the
+block gate through a few levels of logic from flip-flops anywhere on the
+die, against the early clock at the gate, and is timed as a clock-gating
+check like any other enable. The placer puts the block gate near the middle
+of the die, between its requests and its loads, so that neither the enable
+wires nor the gated tree cross the whole die.
+
+The ingress side has its FIFO storage clocked only in cycles with
+``ing_valid``. Its input register and write pointer stay on ``ing_clk``.
 
 Standard-cell power with no user enabled must be within 15% of the sustained
 workload's.

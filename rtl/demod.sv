@@ -101,6 +101,7 @@ module demod (
     ) u_ingress_read (
         .clk           (core_clk),
         .rst_n         (core_reset_n),
+        .test_mode     (test_mode),
         .write_gray    (fifo_write_gray),
         .read_address  (fifo_read_address),
         .read_data     (fifo_read_data),
@@ -144,9 +145,14 @@ module demod (
     logic        bist_done;
     logic        bist_pass;
     logic [12:0] bist_fail;
+    logic        block_clk;
+    logic        config_request;
+    logic        bist_request;
+    logic        datapath_request;
+    logic        output_request;
 
     demod_config u_config (
-        .clk              (core_clk),
+        .clk              (block_clk),
         .rst_n            (core_reset_n),
         .test_mode        (test_mode),
         .config_valid     (config_valid),
@@ -178,7 +184,8 @@ module demod (
         .bist_running     (bist_running),
         .bist_done        (bist_done),
         .bist_pass        (bist_pass),
-        .bist_fail        (bist_fail)
+        .bist_fail        (bist_fail),
+        .clock_request    (config_request)
     );
 
     // -------------------------------------------------------------------------
@@ -196,7 +203,7 @@ module demod (
     logic       bist_fail_clear;
 
     demod_bist u_bist (
-        .clk             (core_clk),
+        .clk             (block_clk),
         .rst_n           (core_reset_n),
         .test_mode       (test_mode),
         .start           (bist_start),
@@ -212,7 +219,8 @@ module demod (
         .bist_ren        (bist_ren),
         .bist_addr       (bist_addr),
         .bist_value      (bist_value),
-        .bist_fail_clear (bist_fail_clear)
+        .bist_fail_clear (bist_fail_clear),
+        .clock_request   (bist_request)
     );
 
     // -------------------------------------------------------------------------
@@ -225,7 +233,7 @@ module demod (
     logic [35:0] result_soft;
 
     demod_datapath u_datapath (
-        .clk              (core_clk),
+        .clk              (block_clk),
         .rst_n            (core_reset_n),
         .test_mode        (test_mode),
         .word_valid       (word_valid),
@@ -257,7 +265,8 @@ module demod (
         .bist_addr        (bist_addr),
         .bist_value       (bist_value),
         .bist_fail_clear  (bist_fail_clear),
-        .bist_fail        (bist_fail)
+        .bist_fail        (bist_fail),
+        .clock_request    (datapath_request)
     );
 
     // -------------------------------------------------------------------------
@@ -265,7 +274,7 @@ module demod (
     // -------------------------------------------------------------------------
 
     demod_output_queue u_output_queue (
-        .clk            (core_clk),
+        .clk            (block_clk),
         .rst_n          (core_reset_n),
         .test_mode      (test_mode),
         .result_valid   (result_valid),
@@ -280,7 +289,23 @@ module demod (
         .empty          (output_empty),
         .dec_valid      (dec_valid),
         .dec_ready      (dec_ready),
-        .dec_data       (dec_data)
+        .dec_data       (dec_data),
+        .clock_request  (output_request)
+    );
+
+    // -------------------------------------------------------------------------
+    // Block clock gate
+    // -------------------------------------------------------------------------
+
+    // Only the FIFO read side and the reset synchronizer run on the free
+    // core clock. Everything else, memories included, takes this gate near
+    // the root, which opens in every cycle in which some unit asks for the
+    // clock, so an idle block stops its whole core tree below the gate.
+    demod_clock_gate u_block_gate (
+        .clk       (core_clk),
+        .enable    (!core_reset_n || config_request || bist_request || datapath_request || output_request),
+        .test_mode (test_mode),
+        .gated_clk (block_clk)
     );
 
     // -------------------------------------------------------------------------

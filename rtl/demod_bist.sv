@@ -21,7 +21,8 @@ module demod_bist (
     output logic        bist_ren,
     output logic [8:0]  bist_addr,
     output logic        bist_value,
-    output logic        bist_fail_clear
+    output logic        bist_fail_clear,
+    output logic        clock_request
 );
 
     typedef enum logic [2:0] {
@@ -55,9 +56,11 @@ module demod_bist (
 
     // The gate is also open in reset. A reset that is already low at power-up
     // has no falling edge, and then clears these flops only at clock edges.
+    assign clock_request = start || state != STATE_IDLE;
+
     demod_clock_gate u_bist_gate (
         .clk       (clk),
-        .enable    (!rst_n || start || state != STATE_IDLE),
+        .enable    (!rst_n || clock_request),
         .test_mode (test_mode),
         .gated_clk (bist_clk)
     );

@@ -34,7 +34,8 @@ module demod_chip_buffer (
     input  logic [8:0]       bist_addr,
     input  logic             bist_value,
     input  logic             bist_fail_clear,
-    output logic [7:0]       bist_fail
+    output logic [7:0]       bist_fail,
+    output logic             clock_request
 );
 
     // =========================================================================
@@ -68,6 +69,7 @@ module demod_chip_buffer (
     logic        read_any_q;
     logic        capture_enable;
     logic        capture_clk;
+    logic [7:0]  bank_request;
 
     for (genvar index = 0; index < 8; index++) begin : bank
         logic        second_a;
@@ -112,7 +114,8 @@ module demod_chip_buffer (
             .bist_addr       (bist_addr),
             .bist_value      (bist_value),
             .bist_fail_clear (bist_fail_clear),
-            .bist_fail       (bist_fail[index])
+            .bist_fail       (bist_fail[index]),
+            .clock_request   (bank_request[index])
         );
 
         one_reader_per_bank : assert property (
@@ -145,6 +148,8 @@ module demod_chip_buffer (
             capture_enable <= read_any || read_any_q;
         end
     end
+
+    assign clock_request = read_any || read_any_q || capture_enable || bist_sel || bank_request != '0;
 
     // The gate is also open in reset, so that the capture registers are
     // cleared by a reset that has no falling edge. It is open through BIST

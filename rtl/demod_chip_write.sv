@@ -31,7 +31,8 @@ module demod_chip_write (
     output logic             guard_valid,
     output logic [4:0]       guard_user,
     output logic [4:0]       guard_word,
-    output logic             idle
+    output logic             idle,
+    output logic             clock_request
 );
 
     localparam int USERS = 24;
@@ -74,31 +75,31 @@ module demod_chip_write (
     logic        gate_enable;
     logic        busy_next;
     logic        write_clk;
+    logic        input_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The data registers take an edge only when a word is passing, so they
+    // have a gate of their own, opened by the two valid flags.
+    demod_clock_gate u_input_gate (
+        .clk       (clk),
+        .enable    (!rst_n || word_valid || arrival_valid),
+        .test_mode (test_mode),
+        .gated_clk (input_clk)
+    );
+
+    always_ff @(posedge input_clk or negedge rst_n) begin
         if (!rst_n) begin
-            arrival_valid    <= 1'b0;
             arrival_data     <= '0;
-            word_valid_q     <= 1'b0;
             word_user        <= '0;
             word_stream      <= '0;
             word_chip        <= '0;
             word_base        <= '0;
             word_bank_offset <= '0;
             word_peak_bits   <= '0;
-            command_valid    <= 1'b0;
-            command_enable   <= 1'b0;
-            command_user     <= '0;
-            disable_all_now  <= 1'b0;
-            peak_clear_q     <= 1'b0;
-            gate_enable      <= 1'b0;
         end else begin
-            arrival_valid <= word_valid;
             if (word_valid) begin
                 arrival_data <= word_data;
             end
 
-            word_valid_q <= arrival_valid;
             if (arrival_valid) begin
                 word_user        <= arrival_data[23:19];
                 word_stream      <= arrival_data[18:16];
@@ -108,15 +109,38 @@ module demod_chip_write (
                 word_peak_bits   <= bit_length(magnitude(arrival_data[15:8]) > magnitude(arrival_data[7:0]) ?
                                                magnitude(arrival_data[15:8]) : magnitude(arrival_data[7:0]));
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrival_valid    <= 1'b0;
+            word_valid_q     <= 1'b0;
+            command_valid    <= 1'b0;
+            command_enable   <= 1'b0;
+            command_user     <= '0;
+            disable_all_now  <= 1'b0;
+            peak_clear_q     <= 1'b0;
+            gate_enable      <= 1'b0;
+        end else begin
+            arrival_valid <= word_valid;
+            word_valid_q  <= arrival_valid;
 
             command_valid   <= user_cmd_valid;
-            command_enable  <= user_cmd_enable;
-            command_user    <= user_cmd_user;
+            if (user_cmd_valid) begin
+                command_enable <= user_cmd_enable;
+                command_user   <= user_cmd_user;
+            end
             disable_all_now <= disable_all;
             peak_clear_q    <= queue_peak_clear;
             gate_enable     <= arrival_valid || user_cmd_valid || disable_all || queue_peak_clear || busy_next;
         end
     end
+
+    // The registers above change only with these flags set, so the block's
+    // own gate may stop them otherwise.
+    assign clock_request = word_valid || arrival_valid || word_valid_q || user_cmd_valid || command_valid ||
+                           disable_all || disable_all_now || queue_peak_clear || peak_clear_q || gate_enable;
 
     // The gate is also open in reset. A reset that is low from power-up has
     // no falling edge, and the user table and queues would keep their

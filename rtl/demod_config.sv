@@ -41,7 +41,8 @@ module demod_config (
     input  logic        bist_running,
     input  logic        bist_done,
     input  logic        bist_pass,
-    input  logic [12:0] bist_fail
+    input  logic [12:0] bist_fail,
+    output logic        clock_request
 );
 
     // -------------------------------------------------------------------------
@@ -92,7 +93,9 @@ module demod_config (
             ingress_reset_event  <= 1'b0;
         end else begin
             violation_event      <= violation_valid;
-            violation_event_user <= violation_user;
+            if (violation_valid) begin
+                violation_event_user <= violation_user;
+            end
             overrun_event        <= overrun_valid;
             stall_event          <= read_stall;
             drop_event           <= result_dropped;
@@ -114,6 +117,9 @@ module demod_config (
     assign gate_enable = !rst_n || config_valid || decode_valid || violation_event || overrun_event ||
                          stall_event || drop_event || ingress_reset_event || reply_valid ||
                          user_cmd_valid || enable_recent || queue_peak_clear || bist_start;
+
+    assign clock_request = gate_enable || violation_valid || overrun_valid || read_stall || result_dropped ||
+                           ingress_reset;
 
     demod_clock_gate u_config_gate (
         .clk       (clk),

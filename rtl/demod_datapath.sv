@@ -37,7 +37,8 @@ module demod_datapath #(
     input  logic [8:0]  bist_addr,
     input  logic        bist_value,
     input  logic        bist_fail_clear,
-    output logic [12:0] bist_fail
+    output logic [12:0] bist_fail,
+    output logic        clock_request
 );
 
     // =========================================================================
@@ -59,6 +60,7 @@ module demod_datapath #(
     logic [4:0]       guard_user;
     logic [4:0]       guard_word;
     logic             write_idle;
+    logic             write_request;
 
     demod_chip_write u_chip_write (
         .clk                   (clk),
@@ -89,7 +91,8 @@ module demod_datapath #(
         .guard_valid           (guard_valid),
         .guard_user            (guard_user),
         .guard_word            (guard_word),
-        .idle                  (write_idle)
+        .idle                  (write_idle),
+        .clock_request         (write_request)
     );
 
     // =========================================================================
@@ -122,10 +125,12 @@ module demod_datapath #(
     logic [4:0]  commit_user;
     logic        commit_done;
     logic        scheduler_busy;
+    logic        scheduler_request;
 
     demod_scheduler u_scheduler (
         .clk                     (clk),
         .rst_n                   (rst_n),
+        .test_mode               (test_mode),
         .completion_valid        (completion_valid),
         .completion_user         (completion_user),
         .completion_start_word   (completion_start_word),
@@ -169,7 +174,8 @@ module demod_datapath #(
         .result_user             (result_user),
         .result_count            (result_count),
         .result_soft             (result_soft),
-        .busy                    (scheduler_busy)
+        .busy                    (scheduler_busy),
+        .clock_request           (scheduler_request)
     );
 
     assign idle = write_idle && !scheduler_busy;
@@ -205,6 +211,9 @@ module demod_datapath #(
     logic [2:0]       coherent_select_b;
 
     logic [1:0][63:0] second_data;
+    logic             buffer_request;
+    logic             noncoherent_request;
+    logic             remodulation_request;
 
     // Remodulation and the coherent pass never read in the same cycle, and
     // an idle reader drives zeros, so their requests merge by OR.
@@ -242,7 +251,8 @@ module demod_datapath #(
         .bist_addr             (bist_addr),
         .bist_value            (bist_value),
         .bist_fail_clear       (bist_fail_clear),
-        .bist_fail             (bist_fail[7:0])
+        .bist_fail             (bist_fail[7:0]),
+        .clock_request         (buffer_request)
     );
 
     // =========================================================================
@@ -278,7 +288,8 @@ module demod_datapath #(
         .bist_addr         (bist_addr),
         .bist_value        (bist_value),
         .bist_fail_clear   (bist_fail_clear),
-        .bist_fail         (bist_fail[11:8])
+        .bist_fail         (bist_fail[11:8]),
+        .clock_request     (noncoherent_request)
     );
 
     // =========================================================================
@@ -322,7 +333,8 @@ module demod_datapath #(
         .bist_addr         (bist_addr),
         .bist_value        (bist_value),
         .bist_fail_clear   (bist_fail_clear),
-        .bist_fail         (bist_fail[12])
+        .bist_fail         (bist_fail[12]),
+        .clock_request     (remodulation_request)
     );
 
     // =========================================================================
@@ -353,6 +365,16 @@ module demod_datapath #(
         .result_valid      (coherent_result_valid),
         .result_soft       (coherent_result_soft)
     );
+
+    // =========================================================================
+    // Clock request
+    // =========================================================================
+
+    // The block's gate stops every register and memory of the datapath. A
+    // unit asks for the clock in each cycle in which its own gates are open,
+    // its flags outside them may change, or one of its memories is accessed.
+    assign clock_request = write_request || scheduler_request || buffer_request || noncoherent_request ||
+                           remodulation_request || coherent_active;
 
     // =========================================================================
     // Assertions

@@ -7,6 +7,7 @@ module demod_ingress_read #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     test_mode,
 
     input  logic [$clog2(DEPTH):0]   write_gray,
     output logic [$clog2(DEPTH)-1:0] read_address,
@@ -40,7 +41,9 @@ module demod_ingress_read #(
     logic                    discard;
     logic                    word_available;
     logic                    word_valid;
+    logic                    word_taken;
     logic                    word_tag;
+    logic                    word_clk;
 
     // -------------------------------------------------------------------------
     // Synchronizers
@@ -132,6 +135,7 @@ module demod_ingress_read #(
     assign read_gray      = read_pointer ^ (read_pointer >> 1);
     assign word_available = read_gray != write_gray_seen;
     assign read_address   = read_pointer[POINTER_BITS-2:0];
+    assign word_taken     = !discard && word_available;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -148,16 +152,27 @@ module demod_ingress_read #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid <= 1'b0;
-            word_tag   <= 1'b0;
-            word       <= '0;
             fifo_empty <= 1'b1;
         end else begin
             word_valid <= !discard && word_available;
-            if (!discard && word_available) begin
-                word_tag <= read_data[24];
-                word     <= read_data[23:0];
-            end
             fifo_empty <= !word_available;
+        end
+    end
+
+    demod_clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (!rst_n || word_taken),
+        .test_mode (test_mode),
+        .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_tag <= 1'b0;
+            word     <= '0;
+        end else if (word_taken) begin
+            word_tag <= read_data[24];
+            word     <= read_data[23:0];
         end
     end
 

@@ -31,10 +31,12 @@ module demod_noncoherent (
     input  logic [8:0]       bist_addr,
     input  logic             bist_value,
     input  logic             bist_fail_clear,
-    output logic [3:0]       bist_fail
+    output logic [3:0]       bist_fail,
+    output logic             clock_request
 );
 
-    logic unit_clk;
+    logic       unit_clk;
+    logic [3:0] energy_request;
 
     // The gate is also open in reset, so that a reset without a falling edge
     // still clears the pass at the clock edges.
@@ -44,6 +46,8 @@ module demod_noncoherent (
         .test_mode (test_mode),
         .gated_clk (unit_clk)
     );
+
+    assign clock_request = active || bist_sel || energy_request != '0;
 
     // =========================================================================
     // Buffer reads
@@ -385,7 +389,8 @@ module demod_noncoherent (
             .bist_addr       (bist_addr),
             .bist_value      (bist_value),
             .bist_fail_clear (bist_fail_clear),
-            .bist_fail       (bist_fail[memory])
+            .bist_fail       (bist_fail[memory]),
+            .clock_request   (energy_request[memory])
         );
 
         assign energy_carry[memory] = bin_valid[4] && !bin_first[4] &&

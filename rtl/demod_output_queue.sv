@@ -24,7 +24,8 @@ module demod_output_queue #(
 
     output logic        dec_valid,
     input  logic        dec_ready,
-    output logic [43:0] dec_data
+    output logic [43:0] dec_data,
+    output logic        clock_request
 );
 
     localparam int RESULT_BITS   = 43;
@@ -40,16 +41,28 @@ module demod_output_queue #(
 
     logic                   capture_valid;
     logic [RESULT_BITS-1:0] capture_word;
+    logic                   capture_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_valid <= 1'b0;
-            capture_word  <= '0;
         end else begin
             capture_valid <= result_valid;
-            if (result_valid) begin
-                capture_word <= {result_user, result_count, result_soft};
-            end
+        end
+    end
+
+    demod_clock_gate u_capture_gate (
+        .clk       (clk),
+        .enable    (!rst_n || result_valid),
+        .test_mode (test_mode),
+        .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_word <= '0;
+        end else if (result_valid) begin
+            capture_word <= {result_user, result_count, result_soft};
         end
     end
 
@@ -96,8 +109,9 @@ module demod_output_queue #(
     assign take_reply  = output_load && reply_level != '0;
     assign take_result = output_load && reply_level == '0 && result_level != '0;
 
-    assign reply_count = 2'(reply_level) + 2'(output_has_reply);
-    assign empty       = !capture_valid && !output_valid && result_level == '0 && reply_level == '0;
+    assign reply_count   = 2'(reply_level) + 2'(output_has_reply);
+    assign empty         = !capture_valid && !output_valid && result_level == '0 && reply_level == '0;
+    assign clock_request = !empty || result_valid || reply_valid;
 
     // -------------------------------------------------------------------------
     // Result queue

@@ -36,10 +36,12 @@ module demod_remodulation (
     input  logic [8:0]       bist_addr,
     input  logic             bist_value,
     input  logic             bist_fail_clear,
-    output logic             bist_fail
+    output logic             bist_fail,
+    output logic             clock_request
 );
 
     logic unit_clk;
+    logic gain_request;
 
     // The gate is also open in reset, so that a reset without a falling edge
     // still clears the pass at the clock edges.
@@ -49,6 +51,8 @@ module demod_remodulation (
         .test_mode (test_mode),
         .gated_clk (unit_clk)
     );
+
+    assign clock_request = active || bist_sel || gain_request;
 
     // =========================================================================
     // Buffer reads
@@ -339,7 +343,8 @@ module demod_remodulation (
         .bist_addr       (bist_addr),
         .bist_value      (bist_value),
         .bist_fail_clear (bist_fail_clear),
-        .bist_fail       (bist_fail)
+        .bist_fail       (bist_fail),
+        .clock_request   (gain_request)
     );
 
     // =========================================================================

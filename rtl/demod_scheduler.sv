@@ -5,6 +5,7 @@
 module demod_scheduler (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        completion_valid,
     input  logic [4:0]  completion_user,
     input  logic [4:0]  completion_start_word,
@@ -48,7 +49,8 @@ module demod_scheduler (
     output logic [4:0]  result_user,
     output logic [1:0]  result_count,
     output logic [35:0] result_soft,
-    output logic        busy
+    output logic        busy,
+    output logic        clock_request
 );
 
     localparam int USERS = 24;
@@ -75,6 +77,30 @@ module demod_scheduler (
     function automatic logic [8:0] user_base(input logic [4:0] user);
         return 9'(user) * 9'd21;
     endfunction
+
+    // =========================================================================
+    // Unit clock gate
+    // =========================================================================
+
+    // With no symbol in flight and no input event, no register here can
+    // change, so the gate follows the state and the input flags of this
+    // cycle. It is also open in reset, which may have no falling edge.
+    logic scheduler_clk;
+    logic gate_enable;
+
+    assign gate_enable = !rst_n || busy || completion_valid || command_valid || violation_valid ||
+                         guard_valid || disable_all || decision_valid || remodulation_reads_done ||
+                         remodulation_gains_done || coherent_reads_done || coherent_result_valid ||
+                         commit_done;
+
+    assign clock_request = gate_enable;
+
+    demod_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (gate_enable),
+        .test_mode (test_mode),
+        .gated_clk (scheduler_clk)
+    );
 
     // =========================================================================
     // Ready queue
@@ -190,7 +216,7 @@ module demod_scheduler (
         ready_push         = completion_valid && !removed[completion_user];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scheduler_clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_valid     <= '0;
             ready_head      <= '0;
@@ -222,7 +248,7 @@ module demod_scheduler (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scheduler_clk or negedge rst_n) begin
         if (!rst_n) begin
             noncoherent_active     <= 1'b0;
             noncoherent_start      <= 1'b0;
@@ -253,7 +279,7 @@ module demod_scheduler (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scheduler_clk or negedge rst_n) begin
         if (!rst_n) begin
             decided_valid     <= '0;
             decided_head      <= 1'b0;
@@ -333,7 +359,7 @@ module demod_scheduler (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scheduler_clk or negedge rst_n) begin
         if (!rst_n) begin
             second_active       <= 1'b0;
             second_valid        <= 1'b0;
@@ -387,7 +413,7 @@ module demod_scheduler (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scheduler_clk or negedge rst_n) begin
         if (!rst_n) begin
             gains_loaded <= '0;
         end else begin
@@ -405,7 +431,7 @@ module demod_scheduler (
     // Second transform, dual-max and result
     // =========================================================================
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scheduler_clk or negedge rst_n) begin
         if (!rst_n) begin
             tail_active  <= 1'b0;
             tail_valid   <= 1'b0;
@@ -446,7 +472,7 @@ module demod_scheduler (
     assign guard_hit = (ready_valid & ready_guarded) != '0 || (decided_valid & decided_guarded) != '0 ||
                        (noncoherent_valid && noncoherent_guarded) || (second_valid && second_guarded);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scheduler_clk or negedge rst_n) begin
         if (!rst_n) begin
             overrun_valid <= 1'b0;
         end else begin

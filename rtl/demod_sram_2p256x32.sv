@@ -21,11 +21,13 @@ module demod_sram_2p256x32 (
     input  logic [8:0]  bist_addr,
     input  logic        bist_value,
     input  logic        bist_fail_clear,
-    output logic        bist_fail
+    output logic        bist_fail,
+    output logic        clock_request
 );
 
     logic        bist_enable;
     logic        access_allowed;
+    logic        check_request;
     logic        bist_in_range;
     logic        bist_men_a;
     logic        bist_men_b;
@@ -82,8 +84,13 @@ module demod_sram_2p256x32 (
         .bist_fail_clear  (bist_fail_clear),
         .bist_enable      (bist_enable),
         .access_allowed   (access_allowed),
-        .bist_fail        (bist_fail)
+        .bist_fail        (bist_fail),
+        .clock_request    (check_request)
     );
+
+    // The macro's clock comes from the block's own gate, which must be open
+    // for every access.
+    assign clock_request = check_request || rd_en || wr_en || bist_men;
 
     // ---------------------------------------------------------------------
     // Macro

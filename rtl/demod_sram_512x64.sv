@@ -21,11 +21,13 @@ module demod_sram_512x64 (
     input  logic [8:0]  bist_addr,
     input  logic        bist_value,
     input  logic        bist_fail_clear,
-    output logic        bist_fail
+    output logic        bist_fail,
+    output logic        clock_request
 );
 
     logic bist_enable;
     logic access_allowed;
+    logic check_request;
 
     demod_sram_bist_check #(
         .WIDTH (64)
@@ -42,8 +44,13 @@ module demod_sram_512x64 (
         .bist_fail_clear  (bist_fail_clear),
         .bist_enable      (bist_enable),
         .access_allowed   (access_allowed),
-        .bist_fail        (bist_fail)
+        .bist_fail        (bist_fail),
+        .clock_request    (check_request)
     );
+
+    // The macro's clock comes from the block's own gate, which must be open
+    // for every access.
+    assign clock_request = check_request || men || bist_men;
 
     // BIST_CLK shares the CLK net because read data is timed from CLK only.
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (

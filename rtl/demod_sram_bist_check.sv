@@ -17,7 +17,8 @@ module demod_sram_bist_check #(
     input  logic             bist_fail_clear,
     output logic             bist_enable,
     output logic             access_allowed,
-    output logic             bist_fail
+    output logic             bist_fail,
+    output logic             clock_request
 );
 
     // -------------------------------------------------------------------------
@@ -26,8 +27,20 @@ module demod_sram_bist_check #(
 
     logic bist_changed;
     logic guard;
+    logic compare_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The gate is also open in reset. A reset that is already low at power-up
+    // has no falling edge, and then clears these flops only at clock edges.
+    demod_clock_gate u_compare_gate (
+        .clk       (clk),
+        .enable    (!rst_n || bist_sel || bist_enable || bist_changed),
+        .test_mode (test_mode),
+        .gated_clk (compare_clk)
+    );
+
+    assign clock_request = bist_sel || bist_enable || bist_changed;
+
+    always_ff @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_enable  <= 1'b0;
             bist_changed <= 1'b0;
@@ -46,21 +59,11 @@ module demod_sram_bist_check #(
     // Read compare
     // -------------------------------------------------------------------------
 
-    logic compare_clk;
     logic read_pending;
     logic expected_value;
     logic check_valid;
     logic check_value;
     logic mismatch;
-
-    // The gate is also open in reset. A reset that is already low at power-up
-    // has no falling edge, and then clears these flops only at clock edges.
-    demod_clock_gate u_compare_gate (
-        .clk       (clk),
-        .enable    (!rst_n || bist_sel || bist_enable),
-        .test_mode (test_mode),
-        .gated_clk (compare_clk)
-    );
 
     // The macro output arrives too late in the cycle for any logic, so the
     // compare takes the datapath's own capture of it, one cycle after the
