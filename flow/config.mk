@@ -46,13 +46,14 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The core takes the cell area after scan plus the macro area at the
-# utilization below, at the aspect ratio below, and is never narrower than a
-# row of three banks with two channels. Each facing channel of the energy
-# column holds the capture and accumulation logic of two memories, which did
-# not fit in 60 um and spilled above the column.
-export DEMOD_UTILIZATION    = 0.53
-export DEMOD_ASPECT_RATIO   = 1.4
+# Outline frozen at RTL freeze: the cell area after scan (1,376,937 um2)
+# plus the macro area (1,635,374 um2) at 53% utilization and an aspect ratio
+# of 1.4, in whole sites and rows. It is wider than a row of three banks
+# with two channels (2,433.44 um). Each facing channel of the energy column
+# holds the capture and accumulation logic of two memories, which did not
+# fit in 60 um and spilled above the column.
+export DEMOD_CORE_WIDTH     = 2820.96
+export DEMOD_CORE_HEIGHT    = 2014.74
 export DEMOD_MACRO_CHANNEL  = 40.0
 export DEMOD_ENERGY_CHANNEL = 100.0
 export DEMOD_CAPTURE_BAND   = 100.0

@@ -1,5 +1,5 @@
 # =============================================================================
-# outline.tcl   Die and core outline from the netlist's area
+# outline.tcl   Frozen die and core outline
 # =============================================================================
 
 source $::env(DEMOD_ROOT)/flow/scan_cells.tcl
@@ -36,17 +36,22 @@ foreach inst [$block getInsts] {
 # Core size
 # -----------------------------------------------------------------------------
 
+# The core was sized at RTL freeze from the area above at the planned
+# utilization and aspect ratio, and stays fixed from then on. The report
+# gives the utilization that the netlist of the day reaches in it.
 set bank_master [$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist]
 set bank_width  [expr {double([$bank_master getWidth]) / $dbu}]
 set row_need    [expr {3 * $bank_width + 2 * $::env(DEMOD_MACRO_CHANNEL)}]
 
-set core_area [expr {($cell_area + $macro_area) / $::env(DEMOD_UTILIZATION)}]
-set width     [expr {sqrt($core_area * $::env(DEMOD_ASPECT_RATIO))}]
-if {$width < $row_need} {
-    set width $row_need
+set width  $::env(DEMOD_CORE_WIDTH)
+set height $::env(DEMOD_CORE_HEIGHT)
+if {abs($width / $site_width - round($width / $site_width)) > 1e-6 ||
+    abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    error "The core of $width x $height um is not a whole number of sites and rows."
 }
-set width  [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {round($core_area / $width / $row_height) * $row_height}]
+if {$width < $row_need} {
+    error "The core width of $width um is below the $row_need um of a bank row."
+}
 
 # The die margin holds the pins and the ends of the supply trunks. It is a
 # whole number of sites across and of rows high, and a row is nine Metal3
