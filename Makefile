@@ -201,9 +201,12 @@ $(PLACED_TIMING)/constraints_%.rpt: $(RESULTS)/3_place.odb $(CONSTRAINTS) flow/c
 # Sign-off
 # -----------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: gds
-	status=0; signoff run signoff/demod.toml -j $(THREADS) || status=$$?; \
+	status=0; signoff run signoff/demod.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
