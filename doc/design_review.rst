@@ -10,8 +10,9 @@ Tranent-DEMOD Design Review
 ===========
 
 The plan was reviewed before design work against the requirements, by working
-concrete cases through it. A second set of cases was raised later against the
-same plan. Each finding is listed in the following table with its failing
+concrete cases through it. A second set of cases (S) was raised later against
+the same plan, and a third (C) against the block clock gate, which changed the
+clock architecture. Each finding is listed in the following table with its failing
 case, severity, the fix taken and the test or run that covers it. The status
 column gives the state at the commit that last changed this file.
 
@@ -121,11 +122,13 @@ column gives the state at the commit that last changed this file.
    * - R13
      - Idle power depends on logic outside the unit gates.
      - risk
-     - Unit gates near the root with look-ahead enables.
-     - idle power script on the runs ``idle`` and ``workload``: 36.4 %
-       of full load on run 9, so the risk is real (the clock tree above the
-       unit gates and the ungated scheduler)
-     - open
+     - Unit gates opened by registered flags, a gate for the scheduler and a
+       block gate high in the core tree that stops every core register and
+       memory clock outside the FIFO read side (specification section 8).
+     - idle power script on the runs ``idle`` and ``workload``: 36.4 % of
+       full load on run 9, 7.5 % on run 13 (placement estimate), and the
+       sign-off figure in the README
+     - closed
    * - S1
      - Walsh word 37 sent with I and Q of plus or minus 1 gives bin energies
        of 8,192, which a fixed shift of 15 turns into zero, so word 0 is
@@ -159,3 +162,35 @@ column gives the state at the commit that last changed this file.
        and a counter, replies never use result entries.
      - run ``config``
      - closed
+   * - C1
+     - The block gate's enable is one endpoint fed from 173 flip-flops
+       across the die through up to 16 levels of logic, against the early
+       clock at the gate.
+     - risk
+     - None needed. The path is timed as a clock-gating check.
+     - sign-off slack in every mode and corner: the gate's enable is not
+       among the worst paths of run 13
+     - closed
+   * - C2
+     - The specification placed the block gate next to the clock root,
+       which no script does.
+     - minor
+     - Specification section 8 says that the placer puts it between its
+       requests and its loads, near the middle of the die.
+     - layout of run 13 (gate at 1,272 x 1,074 um)
+     - closed
+   * - C3
+     - The specification gave 35 flip-flops outside the block gate, where
+       the FIFO word register adds 25 behind a gate of its own.
+     - minor
+     - Both counts given in specification section 8.
+     - none needed
+     - closed
+
+The review of the block gate also simulated the 12 bench runs in lockstep
+against a copy of the block with the block gate held open, comparing the
+outputs, the unit flags and two configuration counters in every core cycle.
+It found no difference, and the comparison failed within 87 cycles of the
+``config`` run when the configuration's clock request was left out of the
+gate's enable. That lockstep simulation was a one-off and is not kept in the
+repository.

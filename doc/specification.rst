@@ -260,21 +260,25 @@ Mode       ``test_mode`` ``scan_en`` Use
 6. Floorplan
 ============
 
-The outline was fixed from the synthesized netlist of the full design. The
-figures are given in the following table.
+The RTL is frozen at commit ad27330, and the outline was fixed at that
+point from the synthesized netlist. A later RTL change needs a reason from a
+report, a review or a failing test. The figures are given in the following
+table.
 
-=========================================== ====================
+=========================================== ======================
 Item                                        Value
-=========================================== ====================
-Logic cells (buffers and ties aside)        73,258
-Standard-cell area after scan               1,376,266 um2
+=========================================== ======================
+Logic cells (buffers and ties aside)        74,202
+Standard-cell area after scan               1,376,937 um2
 Macro area (13 macros)                      1,635,374 um2
 Core (width x height)                       2,820.96 x 2,014.74 um
+Core area                                   5,683,501 um2
 Core aspect ratio                           1.400
-Starting utilization                        52.99 %
+Starting utilization                        53.00 %
 Die (width x height)                        2,840.16 x 2,037.42 um
+Die area                                    5,786,599 um2
 Width of a row of three banks               2,433.44 um
-=========================================== ====================
+=========================================== ======================
 
 The cell count is 2.4 times the estimate of 31,000. The transforms, the 16
 squares of the energy path and the 16 weighting multipliers of the coherent
@@ -388,7 +392,7 @@ BIST                   209          not split
 ====================== ============ ==========
 
 The datapath counts come from a synthesis of the datapath alone and the others
-from the whole block, so the rows do not add up exactly to the total of
-73,258. A 15 x 8 bit multiply costs about 470 cells, because the library has
+from the whole block, both before the clock gates of section 8 were added, so
+the rows do not add up exactly to the frozen netlist's 74,202. A 15 x 8 bit multiply costs about 470 cells, because the library has
 no full-adder cell. ``POINTS_PER_CYCLE`` sets the size, but 24 users need
 W = 8 (users served are 3W), so a smaller width would cut function.

@@ -29,15 +29,17 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 9      40ab187   sign-off        0.271   0.00    0.068   32        0      55.5   ``r07_routed``
 10     40ab187   GDS             0.401   0.00    0.031   38        0      55.5   ``r10_rebuild``
 11     40ab187   GDS             0.552   0.00    0.020   46        0      55.5   ``r11_row_halo``
+12     working   GDS             0.36    0.00    --      --        0      55.6   ``r12_unit_gates``
+13     ad27330   GDS             0.34    0.00    0.04    63        0      55.6   ``r13_block_gate``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
-estimated wires, runs 5 and 9 to 11 on the layout tool's extraction, and
-run 7 by sign-off. Run 4 was built from a working copy of the RTL between two commits
-and is kept only for its routing figures. Runs 5 and 6 were routed in side
-variants of the flow, so that the main database could go on to the next
-floorplan. The overflow of runs 6 to 9 lies under the adjusted capacity
-alone, with free tracks on every edge that it names. DRC is the router's
-count at the end of detailed routing. Sign-off's whole run on run 9 failed
-DRC (rule NW.b1), which run 11 removes by geometry; run 11 itself has not
-been through sign-off. The open items stand in ``signoff/pending``.
+estimated wires, runs 5 and 9 to 13 on the layout tool's extraction, and
+run 7 by sign-off. Runs 4 and 12 were built from a working copy of the RTL
+between two commits and are kept only for their routing and idle power
+figures. Runs 5 and 6 were routed in side variants of the flow, so that the
+main database could go on to the next floorplan. The overflow of runs 6 to
+13 lies under the adjusted capacity alone, with free tracks on every edge
+that it names. DRC is the router's count at the end of detailed routing.
+Sign-off's whole run on run 9 failed DRC (rule NW.b1), which run 11 removes
+by geometry. The open items stand in ``signoff/pending``.
