@@ -57,6 +57,7 @@
   "bench": {
     "top": "demod_tb",
     "files": [
+      "tb/models/memory_model_activity.sv",
       "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv",
       "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
       "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
