@@ -37,7 +37,7 @@ CHECK_MACROS   := RM_IHPSG13_1P_512x64_c2_bm_bist \
                   RM_IHPSG13_1P_256x32_c2_bm_bist
 CHECK_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
-MACRO_MODELS   := $(foreach macro,$(CHECK_MACROS),tb/models/$(macro).sv)
+MACRO_MODELS   := tb/models/memory_model_activity.sv $(foreach macro,$(CHECK_MACROS),tb/models/$(macro).sv)
 CHECK_LEFS     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                   $(foreach macro,$(CHECK_MACROS),$(CHECK_SRAM_DIR)/lef/$(macro).lef)
 
