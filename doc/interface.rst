@@ -263,10 +263,19 @@ passes that start after it.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The minimum assertion length of either reset
-is 200 ns, which covers 16 cycles of the slower clock. The block takes
-ingress words again at most 400 ns after the later release. Words that arrive
-earlier are dropped. The first output word can appear no earlier than the
-first ingress word that causes it.
+is 200 ns, which covers 16 cycles of the slower clock. The time from the
+later release to the first ingress word that the block takes is given in the
+following table, at the clock frequencies of section 1. The block takes every
+word from that one on and drops the words that arrive earlier. The first
+output word can appear no earlier than the first ingress word that causes it.
+
+=================================== ========== ==========
+Reset                               Earliest   Latest
+=================================== ========== ==========
+Core reset alone                    110 ns     139 ns
+Ingress reset alone                 130 ns     183 ns
+Both resets                         150 ns     213 ns
+=================================== ========== ==========
 
 A core reset alone clears every user (all disabled, no gains loaded), the
 scheduler, the passes, the output queue, the registers, counters and flags,

@@ -226,21 +226,27 @@ During an ingress hold it also disables every user. After a core reset it
 first waits for the write side's acknowledgement, then discards for eight
 cycles and then clears its own hold flag.
 
-The derived times from release to the first accepted word are given in the
-following table, with the worst times seen in simulation.
+The times from release to the first accepted word are given in the
+following table, derived from the synchronizer stages and the eight discard
+cycles (core period Tc, ingress period Ti), and as simulated over a grid of
+32 x 32 phases of the two clocks at the release.
 
-=================================== ============== =============
-Case                                Derived bound  Simulated
-=================================== ============== =============
-Core reset alone                    139 ns         130 ns
-Ingress reset alone                 183 ns         152 ns
-Both, core released last            213 ns         not simulated
-Both, ingress released last         183 ns         180 ns
-=================================== ============== =============
+=================================== =============== ============== ===============
+Case                                Derived         Derived bound  Simulated
+                                    earliest                       range
+=================================== =============== ============== ===============
+Core reset alone                    11 Tc + 2 Ti    139 ns         112 to 130 ns
+Ingress reset alone                 13 Ti           183 ns         132 to 153 ns
+Both, core released last            not derived     213 ns         not simulated
+Both, released together             not derived     213 ns         156 to 180 ns
+=================================== =============== ============== ===============
+
+The interface specification gives these as earliest and latest times,
+rounded outward, and the testbench measures them on an 8 x 8 phase grid.
 
 The ingress reset needs one ``ing_clk`` edge and the core reset about four
-``ing_clk`` periods (41 ns). The specified minimum of 200 ns and the ready time
-of 400 ns therefore hold with a margin of about two. The FIFO has eight
+``ing_clk`` periods (41 ns), so the specified minimum of 200 ns holds with a
+wide margin, and every latest time lies within 400 ns. The FIFO has eight
 entries, because a word frees its entry within about six core cycles and at
 most six words arrive in that time.
 
@@ -351,6 +357,10 @@ die, against the early clock at the gate, and is timed as a clock-gating
 check like any other enable. The placer puts the block gate near the middle
 of the die, between its requests and its loads, so that neither the enable
 wires nor the gated tree cross the whole die.
+
+In an idle block every request falls once the last output word has been
+taken, so the block gate closes at the next edge and the memories see no
+clock edge until the next ingress word arrives.
 
 The ingress side has its FIFO storage clocked only in cycles with
 ``ing_valid``. Its input register and write pointer stay on ``ing_clk``.
