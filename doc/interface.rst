@@ -310,7 +310,8 @@ With ``scan_en`` high as well, the eight scan chains shift from ``scan_in`` to
 BIST is started by writing 1 to bit 0 of ``BIST_CONTROL``. The start is
 refused, and ``STATUS.bist_refused`` set, unless every user is disabled and
 the ingress FIFO, the bank write queues, the passes and both output queues are
-empty. While BIST runs, enabling writes are refused. Register reads are
+empty. A pass counts until it has ended, even when its symbol has been removed
+by disabling. While BIST runs, enabling writes are refused. Register reads are
 answered during BIST.
 
 BIST runs March LR over all thirteen memories, with solid data backgrounds:
