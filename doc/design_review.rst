@@ -126,8 +126,8 @@ column gives the state at the commit that last changed this file.
        block gate high in the core tree that stops every core register and
        memory clock outside the FIFO read side (specification section 8).
      - idle power script on the runs ``idle`` and ``workload``: 36.4 % of
-       full load on run 9, 7.5 % on run 13 (placement estimate), and the
-       sign-off figure in the README
+       full load on run 9, 8.0 % on run 14 with sign-off's parasitics, and
+       the idle run's check that the memory clocks stop
      - closed
    * - S1
      - Walsh word 37 sent with I and Q of plus or minus 1 gives bin energies
@@ -169,7 +169,7 @@ column gives the state at the commit that last changed this file.
      - risk
      - None needed. The path is timed as a clock-gating check.
      - sign-off slack in every mode and corner: the gate's enable is not
-       among the worst paths of run 13
+       among the worst paths of runs 13 and 14
      - closed
    * - C2
      - The specification placed the block gate next to the clock root,

@@ -31,15 +31,22 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 11     40ab187   GDS             0.552   0.00    0.020   46        0      55.5   ``r11_row_halo``
 12     working   GDS             0.36    0.00    --      --        0      55.6   ``r12_unit_gates``
 13     ad27330   GDS             0.34    0.00    0.04    63        0      55.6   ``r13_block_gate``
+14     ad27330   sign-off        0.277   0.00    0.045   63        0      55.6   ``r14_signoff``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
 estimated wires, runs 5 and 9 to 13 on the layout tool's extraction, and
-run 7 by sign-off. Runs 4 and 12 were built from a working copy of the RTL
-between two commits and are kept only for their routing and idle power
-figures. Runs 5 and 6 were routed in side variants of the flow, so that the
+runs 7 and 14 by sign-off. Runs 4 and 12 were built from a working copy of
+the RTL between two commits and are kept only for their routing and idle
+power figures. Runs 5 and 6 were routed in side variants of the flow, so that the
 main database could go on to the next floorplan. The overflow of runs 6 to
 13 lies under the adjusted capacity alone, with free tracks on every edge
 that it names. DRC is the router's count at the end of detailed routing.
 Sign-off's whole run on run 9 failed DRC (rule NW.b1), which run 11 removes
-by geometry. The open items stand in ``signoff/pending``.
+by geometry, and DRC passed in run 14. Open items would stand in
+``signoff/pending``, which is empty since run 14.
+
+The figures that sign-off's ``record`` check compares stand in
+``runs/signoff.csv``. The file is written by the sign-off command itself,
+with ``make signoff SIGNOFF_FLAGS=--record``, and is not edited by hand. It
+holds the figures of run 14.
