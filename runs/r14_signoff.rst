@@ -82,6 +82,10 @@ Clock slew          no clock path slew limit set                  pass
 4. Notes
 ========
 
+Hold repair placed 1,390 buffers, 582 of them in chains that end on a memory
+input, far below the 3,000 at which the macro input registers would move to
+the falling edge.
+
 Three mutants of the all draw survive: two registers that are never reset
 but are always written before they are read (``ready_peak_bits`` of the
 scheduler, ``output_is_reply`` of the output queue) and ``test_mode`` stuck
