@@ -323,11 +323,44 @@ One sequencer sends each operation and address to all memories, which take
 it on their BIST ports. A memory of 256 words ignores addresses 256 to 511.
 The two-port energy memories are tested through port A in a first run of the
 algorithm and through port B in a second. Each memory compares its own read
-data and keeps a sticky fail flag. The sequencer issues one operation per ``core_clk``
-cycle, so a run takes 2 x 16 x 512 operations, about 16,400 cycles. At the end ``STATUS.bist_done`` is set and
-``STATUS.bist_pass`` tells whether every flag is clear. Memory contents after
-BIST are undefined, which needs no care because no memory is read before it is
-written.
+data and keeps a sticky fail flag.
+
+After the second run of March LR the sequencer lowers ``BIST_EN``, leaves each
+memory idle in the cycle before and the cycle after that change, and runs a
+functional-input test. Its operations reach each memory through the memory's
+functional inputs (enable, write enable, read enable, address, data and, on
+the banks, the bit mask), selected in the memory's wrapper next to the
+macro, so that every cell between that selection and the macro's pins is
+used. The energy memories are written through port B and read through port A,
+as in operation. The read data take the functional path to the capture
+registers of the datapath, and the same comparators set the same fail flags.
+The test walks the addresses upward in three elements. ``D`` is bit 0 of the
+address, and a full write sets every bit of the word:
+
+   up (w D); up (r D, w not D);
+   up (r not D, w0 D, r, w1 D, r, w2 D, r, w3 D, r, w1 not D, r)
+
+``wL v`` writes value ``v`` to the 16-bit lane ``L`` of a bank word (bits
+16L + 15 to 16L) with the other lanes' mask bits low, while the data input
+carries ``v`` on all 64 bits. On the gain and energy memories, whose mask is
+held high in operation, the same operation writes the whole word. Each read
+expects the word that the element's writes have left, lane by lane on the
+banks. During a read the data inputs carry the complement of lane 0's
+expected value and every mask bit is high. The test takes 14 operations a word
+over 512 words; a memory of 256 words ignores addresses 256 to 511. It finds
+a stuck-at-0 or stuck-at-1 on every data, mask and address input, a stuck-at-0
+on every enable, write enable and read enable, and a stuck-at-1 on a write
+enable, of every memory. A stuck-at-1 on an enable or a read enable, with the
+other controls low, changes nothing that the memory does and is not found.
+The inputs that are tied in operation (the energy memories' port A write
+enable, data and mask and port B read enable and mask, the gain memory's mask
+and every ``DLY`` input) are not tested.
+
+The sequencer issues one operation per ``core_clk`` cycle, so a BIST run takes
+2 x 16 x 512 + 14 x 512 operations, about 23,600 cycles. At the end
+``STATUS.bist_done`` is set and ``STATUS.bist_pass`` tells whether every flag
+is clear. Memory contents after BIST are undefined, which needs no care
+because no memory is read before it is written.
 
 9. Outcome of Competing Requests
 ================================

@@ -34,6 +34,10 @@ module demod_chip_buffer (
     input  logic [8:0]       bist_addr,
     input  logic             bist_value,
     input  logic             bist_fail_clear,
+    input  logic             function_test,
+    input  logic             function_men,
+    input  logic [3:0]       function_lanes,
+    input  logic [3:0]       function_expect,
     output logic [7:0]       bist_fail,
     output logic             clock_request
 );
@@ -114,6 +118,10 @@ module demod_chip_buffer (
             .bist_addr       (bist_addr),
             .bist_value      (bist_value),
             .bist_fail_clear (bist_fail_clear),
+            .function_test   (function_test),
+            .function_men    (function_men),
+            .function_lanes  (function_lanes),
+            .function_expect (function_expect),
             .bist_fail       (bist_fail[index]),
             .clock_request   (bank_request[index])
         );
@@ -149,14 +157,14 @@ module demod_chip_buffer (
         end
     end
 
-    assign clock_request = read_any || read_any_q || capture_enable || bist_sel || bank_request != '0;
+    assign clock_request = read_any || read_any_q || capture_enable || bist_sel || function_test || bank_request != '0;
 
     // The gate is also open in reset, so that the capture registers are
     // cleared by a reset that has no falling edge. It is open through BIST
     // as well, because the banks' read compare takes the capture registers.
     demod_clock_gate u_capture_gate (
         .clk       (clk),
-        .enable    (!rst_n || capture_enable || bist_sel),
+        .enable    (!rst_n || capture_enable || bist_sel || function_test),
         .test_mode (test_mode),
         .gated_clk (capture_clk)
     );

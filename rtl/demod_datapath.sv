@@ -37,6 +37,11 @@ module demod_datapath #(
     input  logic [8:0]  bist_addr,
     input  logic        bist_value,
     input  logic        bist_fail_clear,
+    input  logic        function_test,
+    input  logic        function_men,
+    input  logic [3:0]  function_lanes,
+    input  logic [3:0]  function_expect,
+    input  logic        function_expect_full,
     output logic [12:0] bist_fail,
     output logic        clock_request
 );
@@ -237,22 +242,26 @@ module demod_datapath #(
                                 (coherent_valid ? coherent_address_a : 9'd0)),
         .second_address_b      ((remodulation_valid ? remodulation_address_b : 9'd0) |
                                 (coherent_valid ? coherent_address_b : 9'd0)),
-        .second_select_a       (remodulation_select_a | coherent_select_a),
-        .second_select_b       (remodulation_select_b | coherent_select_b),
-        .second_data           (second_data),
-        .write_valid           (write_valid),
-        .write_entry           (write_entry),
-        .write_grant           (write_grant),
-        .read_stall            (read_stall),
-        .bist_sel              (bist_sel),
-        .bist_men              (bist_men_1p),
-        .bist_wen              (bist_wen),
-        .bist_ren              (bist_ren),
-        .bist_addr             (bist_addr),
-        .bist_value            (bist_value),
-        .bist_fail_clear       (bist_fail_clear),
-        .bist_fail             (bist_fail[7:0]),
-        .clock_request         (buffer_request)
+        .second_select_a (remodulation_select_a | coherent_select_a),
+        .second_select_b (remodulation_select_b | coherent_select_b),
+        .second_data     (second_data),
+        .write_valid     (write_valid),
+        .write_entry     (write_entry),
+        .write_grant     (write_grant),
+        .read_stall      (read_stall),
+        .bist_sel        (bist_sel),
+        .bist_men        (bist_men_1p),
+        .bist_wen        (bist_wen),
+        .bist_ren        (bist_ren),
+        .bist_addr       (bist_addr),
+        .bist_value      (bist_value),
+        .bist_fail_clear (bist_fail_clear),
+        .function_test   (function_test),
+        .function_men    (function_men),
+        .function_lanes  (function_lanes),
+        .function_expect (function_expect),
+        .bist_fail       (bist_fail[7:0]),
+        .clock_request   (buffer_request)
     );
 
     // =========================================================================
@@ -288,6 +297,9 @@ module demod_datapath #(
         .bist_addr         (bist_addr),
         .bist_value        (bist_value),
         .bist_fail_clear   (bist_fail_clear),
+        .function_test     (function_test),
+        .function_men      (function_men),
+        .function_expect   (function_expect_full),
         .bist_fail         (bist_fail[11:8]),
         .clock_request     (noncoherent_request)
     );
@@ -333,6 +345,9 @@ module demod_datapath #(
         .bist_addr         (bist_addr),
         .bist_value        (bist_value),
         .bist_fail_clear   (bist_fail_clear),
+        .function_test     (function_test),
+        .function_men      (function_men),
+        .function_expect   (function_expect_full),
         .bist_fail         (bist_fail[12]),
         .clock_request     (remodulation_request)
     );

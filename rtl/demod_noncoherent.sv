@@ -31,6 +31,9 @@ module demod_noncoherent (
     input  logic [8:0]       bist_addr,
     input  logic             bist_value,
     input  logic             bist_fail_clear,
+    input  logic             function_test,
+    input  logic             function_men,
+    input  logic             function_expect,
     output logic [3:0]       bist_fail,
     output logic             clock_request
 );
@@ -47,7 +50,7 @@ module demod_noncoherent (
         .gated_clk (unit_clk)
     );
 
-    assign clock_request = active || bist_sel || energy_request != '0;
+    assign clock_request = active || bist_sel || function_test || energy_request != '0;
 
     // =========================================================================
     // Buffer reads
@@ -330,7 +333,7 @@ module demod_noncoherent (
 
     demod_clock_gate u_capture_gate (
         .clk       (clk),
-        .enable    (!rst_n || active || bist_sel),
+        .enable    (!rst_n || active || bist_sel || function_test),
         .test_mode (test_mode),
         .gated_clk (capture_clk)
     );
@@ -389,6 +392,9 @@ module demod_noncoherent (
             .bist_addr       (bist_addr),
             .bist_value      (bist_value),
             .bist_fail_clear (bist_fail_clear),
+            .function_test   (function_test),
+            .function_men    (function_men),
+            .function_expect (function_expect),
             .bist_fail       (bist_fail[memory]),
             .clock_request   (energy_request[memory])
         );

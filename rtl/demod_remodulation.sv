@@ -36,6 +36,9 @@ module demod_remodulation (
     input  logic [8:0]       bist_addr,
     input  logic             bist_value,
     input  logic             bist_fail_clear,
+    input  logic             function_test,
+    input  logic             function_men,
+    input  logic             function_expect,
     output logic             bist_fail,
     output logic             clock_request
 );
@@ -52,7 +55,7 @@ module demod_remodulation (
         .gated_clk (unit_clk)
     );
 
-    assign clock_request = active || bist_sel || gain_request;
+    assign clock_request = active || bist_sel || function_test || gain_request;
 
     // =========================================================================
     // Buffer reads
@@ -236,7 +239,7 @@ module demod_remodulation (
 
     demod_clock_gate u_capture_gate (
         .clk       (clk),
-        .enable    (!rst_n || active || bist_sel),
+        .enable    (!rst_n || active || bist_sel || function_test),
         .test_mode (test_mode),
         .gated_clk (capture_clk)
     );
@@ -343,6 +346,9 @@ module demod_remodulation (
         .bist_addr       (bist_addr),
         .bist_value      (bist_value),
         .bist_fail_clear (bist_fail_clear),
+        .function_test   (function_test),
+        .function_men    (function_men),
+        .function_expect (function_expect),
         .bist_fail       (bist_fail),
         .clock_request   (gain_request)
     );

@@ -21,18 +21,48 @@ module demod_sram_256x32 (
     input  logic [8:0]  bist_addr,
     input  logic        bist_value,
     input  logic        bist_fail_clear,
+    input  logic        function_test,
+    input  logic        function_men,
+    input  logic        function_expect,
     output logic        bist_fail,
     output logic        clock_request
 );
 
-    logic bist_enable;
-    logic access_allowed;
-    logic check_request;
-    logic bist_in_range;
+    logic        bist_enable;
+    logic        access_allowed;
+    logic        check_request;
+    logic        bist_in_range;
+    logic        macro_men;
+    logic        macro_wen;
+    logic        macro_ren;
+    logic [7:0]  macro_addr;
+    logic [31:0] macro_din;
 
     // The sequencer walks 512 addresses, of which this memory takes the
     // lower half.
     assign bist_in_range = !bist_addr[8];
+
+    // ---------------------------------------------------------------------
+    // Functional inputs
+    // ---------------------------------------------------------------------
+
+    // The mask is held high in operation, so the functional-input test
+    // writes whole words here.
+    always_comb begin
+        if (function_test) begin
+            macro_men  = function_men && bist_in_range;
+            macro_wen  = bist_wen;
+            macro_ren  = bist_ren;
+            macro_addr = bist_addr[7:0];
+            macro_din  = {32{bist_value}};
+        end else begin
+            macro_men  = men;
+            macro_wen  = wen;
+            macro_ren  = ren;
+            macro_addr = addr;
+            macro_din  = din;
+        end
+    end
 
     demod_sram_bist_check #(
         .WIDTH (32)
@@ -41,10 +71,13 @@ module demod_sram_256x32 (
         .rst_n            (rst_n),
         .test_mode        (test_mode),
         .bist_sel         (bist_sel),
-        .function_request (men && (wen || ren)),
+        .function_request (macro_men && (macro_wen || macro_ren)),
         .bist_request     (bist_men && (bist_wen || bist_ren)),
         .bist_read        (bist_men && bist_ren && bist_in_range),
         .bist_value       (bist_value),
+        .function_test    (function_test),
+        .function_read    (function_men && bist_ren && bist_in_range),
+        .function_expect  ({2{function_expect}}),
         .captured_data    (captured_dout),
         .bist_fail_clear  (bist_fail_clear),
         .bist_enable      (bist_enable),
@@ -60,11 +93,11 @@ module demod_sram_256x32 (
     // BIST_CLK shares the CLK net because read data is timed from CLK only.
     RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (men && access_allowed),
-        .A_WEN       (wen),
-        .A_REN       (ren),
-        .A_ADDR      (addr),
-        .A_DIN       (din),
+        .A_MEN       (macro_men && access_allowed),
+        .A_WEN       (macro_wen),
+        .A_REN       (macro_ren),
+        .A_ADDR      (macro_addr),
+        .A_DIN       (macro_din),
         .A_DLY       (1'b1),
         .A_DOUT      (dout),
         .A_BM        (bm),

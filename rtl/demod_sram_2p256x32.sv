@@ -21,6 +21,9 @@ module demod_sram_2p256x32 (
     input  logic [8:0]  bist_addr,
     input  logic        bist_value,
     input  logic        bist_fail_clear,
+    input  logic        function_test,
+    input  logic        function_men,
+    input  logic        function_expect,
     output logic        bist_fail,
     output logic        clock_request
 );
@@ -35,6 +38,13 @@ module demod_sram_2p256x32 (
     logic        port_b_clk;
     logic [31:0] port_b_capture;
     logic [31:0] bist_read_data;
+    logic        read_men;
+    logic        read_ren;
+    logic [7:0]  read_addr;
+    logic        write_men;
+    logic        write_wen;
+    logic [7:0]  write_addr;
+    logic [31:0] write_din;
 
     // ---------------------------------------------------------------------
     // BIST port choice
@@ -43,6 +53,32 @@ module demod_sram_2p256x32 (
     assign bist_in_range = !bist_addr[8];
     assign bist_men_a    = bist_men && bist_in_range && !bist_port_b;
     assign bist_men_b    = bist_men && bist_in_range && bist_port_b;
+
+    // ---------------------------------------------------------------------
+    // Functional inputs
+    // ---------------------------------------------------------------------
+
+    // The functional-input test reads through port A and writes through
+    // port B, as the noncoherent pass does.
+    always_comb begin
+        if (function_test) begin
+            read_men   = function_men && bist_ren && bist_in_range;
+            read_ren   = bist_ren;
+            read_addr  = bist_addr[7:0];
+            write_men  = function_men && bist_wen && bist_in_range;
+            write_wen  = bist_wen;
+            write_addr = bist_addr[7:0];
+            write_din  = {32{bist_value}};
+        end else begin
+            read_men   = rd_en;
+            read_ren   = rd_en;
+            read_addr  = rd_addr;
+            write_men  = wr_en;
+            write_wen  = wr_en;
+            write_addr = wr_addr;
+            write_din  = wr_data;
+        end
+    end
 
     // ---------------------------------------------------------------------
     // Port B capture
@@ -76,10 +112,13 @@ module demod_sram_2p256x32 (
         .rst_n            (rst_n),
         .test_mode        (test_mode),
         .bist_sel         (bist_sel),
-        .function_request (rd_en || wr_en),
+        .function_request (read_men || write_men),
         .bist_request     (bist_men && (bist_wen || bist_ren)),
         .bist_read        (bist_men && bist_ren && bist_in_range),
         .bist_value       (bist_value),
+        .function_test    (function_test),
+        .function_read    (read_men),
+        .function_expect  ({2{function_expect}}),
         .captured_data    (bist_read_data),
         .bist_fail_clear  (bist_fail_clear),
         .bist_enable      (bist_enable),
@@ -99,10 +138,10 @@ module demod_sram_2p256x32 (
     // BIST_CLK shares the CLK net because read data is timed from CLK only.
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (rd_en && access_allowed),
+        .A_MEN       (read_men && access_allowed),
         .A_WEN       (1'b0),
-        .A_REN       (rd_en),
-        .A_ADDR      (rd_addr),
+        .A_REN       (read_ren),
+        .A_ADDR      (read_addr),
         .A_DIN       (32'd0),
         .A_DLY       (1'b1),
         .A_DOUT      (rd_data),
@@ -116,11 +155,11 @@ module demod_sram_2p256x32 (
         .A_BIST_DIN  ({32{bist_value}}),
         .A_BIST_BM   ({32{1'b1}}),
         .B_CLK       (clk),
-        .B_MEN       (wr_en && access_allowed),
-        .B_WEN       (wr_en),
+        .B_MEN       (write_men && access_allowed),
+        .B_WEN       (write_wen),
         .B_REN       (1'b0),
-        .B_ADDR      (wr_addr),
-        .B_DIN       (wr_data),
+        .B_ADDR      (write_addr),
+        .B_DIN       (write_din),
         .B_DLY       (1'b1),
         .B_DOUT      (port_b_data),
         .B_BM        ({32{1'b1}}),

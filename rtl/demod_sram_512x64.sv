@@ -21,13 +21,49 @@ module demod_sram_512x64 (
     input  logic [8:0]  bist_addr,
     input  logic        bist_value,
     input  logic        bist_fail_clear,
+    input  logic        function_test,
+    input  logic        function_men,
+    input  logic [3:0]  function_lanes,
+    input  logic [3:0]  function_expect,
     output logic        bist_fail,
     output logic        clock_request
 );
 
-    logic bist_enable;
-    logic access_allowed;
-    logic check_request;
+    logic        bist_enable;
+    logic        access_allowed;
+    logic        check_request;
+    logic        macro_men;
+    logic        macro_wen;
+    logic        macro_ren;
+    logic [8:0]  macro_addr;
+    logic [63:0] macro_din;
+    logic [63:0] macro_bm;
+
+    // ---------------------------------------------------------------------
+    // Functional inputs
+    // ---------------------------------------------------------------------
+
+    // The functional-input test drives the functional pins from here, so
+    // that every cell between this selection and the pins is exercised.
+    always_comb begin
+        if (function_test) begin
+            macro_men  = function_men;
+            macro_wen  = bist_wen;
+            macro_ren  = bist_ren;
+            macro_addr = bist_addr;
+            macro_din  = {64{bist_value}};
+            for (int lane = 0; lane < 4; lane++) begin
+                macro_bm[16*lane +: 16] = {16{function_lanes[lane]}};
+            end
+        end else begin
+            macro_men  = men;
+            macro_wen  = wen;
+            macro_ren  = ren;
+            macro_addr = addr;
+            macro_din  = din;
+            macro_bm   = bm;
+        end
+    end
 
     demod_sram_bist_check #(
         .WIDTH (64)
@@ -36,10 +72,13 @@ module demod_sram_512x64 (
         .rst_n            (rst_n),
         .test_mode        (test_mode),
         .bist_sel         (bist_sel),
-        .function_request (men && (wen || ren)),
+        .function_request (macro_men && (macro_wen || macro_ren)),
         .bist_request     (bist_men && (bist_wen || bist_ren)),
         .bist_read        (bist_men && bist_ren),
         .bist_value       (bist_value),
+        .function_test    (function_test),
+        .function_read    (function_men && bist_ren),
+        .function_expect  (function_expect),
         .captured_data    (captured_dout),
         .bist_fail_clear  (bist_fail_clear),
         .bist_enable      (bist_enable),
@@ -55,14 +94,14 @@ module demod_sram_512x64 (
     // BIST_CLK shares the CLK net because read data is timed from CLK only.
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (men && access_allowed),
-        .A_WEN       (wen),
-        .A_REN       (ren),
-        .A_ADDR      (addr),
-        .A_DIN       (din),
+        .A_MEN       (macro_men && access_allowed),
+        .A_WEN       (macro_wen),
+        .A_REN       (macro_ren),
+        .A_ADDR      (macro_addr),
+        .A_DIN       (macro_din),
         .A_DLY       (1'b1),
         .A_DOUT      (dout),
-        .A_BM        (bm),
+        .A_BM        (macro_bm),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_enable),
         .A_BIST_MEN  (bist_men && access_allowed),

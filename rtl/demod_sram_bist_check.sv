@@ -3,7 +3,8 @@
 // =============================================================================
 
 module demod_sram_bist_check #(
-    parameter int WIDTH = 64
+    parameter int WIDTH = 64,
+    parameter int LANES = WIDTH / 16
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -13,6 +14,9 @@ module demod_sram_bist_check #(
     input  logic             bist_request,
     input  logic             bist_read,
     input  logic             bist_value,
+    input  logic             function_test,
+    input  logic             function_read,
+    input  logic [LANES-1:0] function_expect,
     input  logic [WIDTH-1:0] captured_data,
     input  logic             bist_fail_clear,
     output logic             bist_enable,
@@ -33,12 +37,12 @@ module demod_sram_bist_check #(
     // has no falling edge, and then clears these flops only at clock edges.
     demod_clock_gate u_compare_gate (
         .clk       (clk),
-        .enable    (!rst_n || bist_sel || bist_enable || bist_changed),
+        .enable    (!rst_n || bist_sel || bist_enable || bist_changed || function_test),
         .test_mode (test_mode),
         .gated_clk (compare_clk)
     );
 
-    assign clock_request = bist_sel || bist_enable || bist_changed;
+    assign clock_request = bist_sel || bist_enable || bist_changed || function_test;
 
     always_ff @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -59,30 +63,38 @@ module demod_sram_bist_check #(
     // Read compare
     // -------------------------------------------------------------------------
 
-    logic read_pending;
-    logic expected_value;
-    logic check_valid;
-    logic check_value;
-    logic mismatch;
+    logic             read_pending;
+    logic [LANES-1:0] expected_lanes;
+    logic             check_valid;
+    logic [LANES-1:0] check_lanes;
+    logic [WIDTH-1:0] check_word;
+    logic             mismatch;
 
     // The macro output arrives too late in the cycle for any logic, so the
     // compare takes the datapath's own capture of it, one cycle after the
-    // read data leaves the macro.
+    // read data leaves the macro. March LR expects a solid word, the
+    // functional-input test one level for each 16-bit lane.
     always_ff @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pending   <= 1'b0;
-            expected_value <= 1'b0;
+            expected_lanes <= '0;
             check_valid    <= 1'b0;
-            check_value    <= 1'b0;
+            check_lanes    <= '0;
         end else begin
-            read_pending   <= bist_read && bist_enable && access_allowed;
-            expected_value <= bist_value;
+            read_pending   <= ((bist_read && bist_enable) || (function_read && function_test && !bist_enable)) && access_allowed;
+            expected_lanes <= function_test ? function_expect : {LANES{bist_value}};
             check_valid    <= read_pending;
-            check_value    <= expected_value;
+            check_lanes    <= expected_lanes;
         end
     end
 
-    assign mismatch = check_valid && (check_value ? !(&captured_data) : |captured_data);
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            check_word[16*lane +: 16] = {16{check_lanes[lane]}};
+        end
+    end
+
+    assign mismatch = check_valid && captured_data != check_word;
 
     always_ff @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
