@@ -151,6 +151,7 @@ ci-signoff: model-test
 .PHONY: model-test
 model-test:
 	python3 model/test_model.py
+	python3 model/function_test_faults.py
 
 ci-flow: check-placed check-floorplan equivalence signoff-early
 
