@@ -345,16 +345,20 @@ address, and a full write sets every bit of the word:
 carries ``v`` on all 64 bits. On the gain and energy memories, whose mask is
 held high in operation, the same operation writes the whole word. Each read
 expects the word that the element's writes have left, lane by lane on the
-banks. During a read the data inputs carry the complement of lane 0's
-expected value and every mask bit is high. The test takes 14 operations a word
-over 512 words; a memory of 256 words ignores addresses 256 to 511. It finds
-a stuck-at-0 or stuck-at-1 on every data, mask and address input, a stuck-at-0
-on every enable, write enable and read enable, and a stuck-at-1 on a write
-enable, of every memory. A stuck-at-1 on an enable or a read enable, with the
-other controls low, changes nothing that the memory does and is not found.
-The inputs that are tied in operation (the energy memories' port A write
-enable, data and mask and port B read enable and mask, the gain memory's mask
-and every ``DLY`` input) are not tested.
+banks. The read data output must hold its word through a write, as the
+remodulation relies on for the gain memory, so the compare after ``w1 not D``
+expects the word of the read before it. During a read the data inputs carry
+the complement of lane 0's expected value and every mask bit is high. The
+test takes 14 operations a word over 512 words; a memory of 256 words ignores
+addresses 256 to 511. It finds a stuck-at-0 or stuck-at-1 on every data, mask
+and address input and a stuck-at-0 on every enable, write enable and read
+enable of every memory, and a stuck-at-1 on the write enable and read enable
+of the single-port memories. A stuck-at-1 on an enable, or on a two-port
+memory's port A read enable or port B write enable, changes nothing while
+the other controls of its port are low and is not found. The inputs that are
+tied in operation (the energy memories' port A write enable, data and mask
+and port B read enable and mask, the gain memory's mask and every ``DLY``
+input) are not tested.
 
 The sequencer issues one operation per ``core_clk`` cycle, so a BIST run takes
 2 x 16 x 512 + 14 x 512 operations, about 23,600 cycles. At the end

@@ -16,7 +16,8 @@ def operations(words, lanes, masked, last_write=True):
     """Yield (kind, address, lane, value, expected lanes) in issue order.
 
     A write's lane is None for a whole word. A read carries the expected
-    level of each 16-bit lane.
+    level of each 16-bit lane, and so does the last write, after which the
+    read data output must still hold the word of the read before it.
     """
     for address in range(words):
         yield ("w", address, None, address & 1, None)
@@ -35,7 +36,8 @@ def operations(words, lanes, masked, last_write=True):
         yield ("r", address, None, None, list(current))
         for lane, inverted in lane_writes:
             value = level ^ inverted
-            yield ("w", address, lane, value, None)
+            held = list(current) if inverted else None
+            yield ("w", address, lane, value, held)
             if not masked:
                 current = [value] * lanes
             elif lane < lanes:
@@ -115,7 +117,7 @@ def failing_reads(memory, fault, last_write=True):
             elif enable and read_enable:
                 dout = array[pin_address]
 
-        if not write and dout != word_of(expected):
+        if expected is not None and dout != word_of(expected):
             failures += 1
     return failures
 
@@ -143,9 +145,10 @@ def pins(memory):
     return listed
 
 
-# An enable or read enable held high while the other controls are low
-# changes nothing, so the interface specification does not claim it.
-UNCLAIMED = {("MEN", 1), ("REN", 1), ("A_MEN", 1), ("A_REN", 1), ("B_MEN", 1), ("B_WEN", 1)}
+# An enable held high, or a two-port memory's read or write enable held high,
+# changes nothing while the other controls of its port are low, so the
+# interface specification does not claim these.
+UNCLAIMED = {("MEN", 1), ("A_MEN", 1), ("A_REN", 1), ("B_MEN", 1), ("B_WEN", 1)}
 
 
 def main():

@@ -203,6 +203,7 @@ module demod (
     logic       bist_fail_clear;
     logic       function_test;
     logic       function_men;
+    logic       function_check;
     logic [3:0] function_lanes;
     logic [3:0] function_expect;
     logic       function_expect_full;
@@ -227,6 +228,7 @@ module demod (
         .bist_fail_clear      (bist_fail_clear),
         .function_test        (function_test),
         .function_men         (function_men),
+        .function_check       (function_check),
         .function_lanes       (function_lanes),
         .function_expect      (function_expect),
         .function_expect_full (function_expect_full),
@@ -277,6 +279,7 @@ module demod (
         .bist_fail_clear      (bist_fail_clear),
         .function_test        (function_test),
         .function_men         (function_men),
+        .function_check       (function_check),
         .function_lanes       (function_lanes),
         .function_expect      (function_expect),
         .function_expect_full (function_expect_full),

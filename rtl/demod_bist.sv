@@ -24,6 +24,7 @@ module demod_bist (
     output logic        bist_fail_clear,
     output logic        function_test,
     output logic        function_men,
+    output logic        function_check,
     output logic [3:0]  function_lanes,
     output logic [3:0]  function_expect,
     output logic        function_expect_full,
@@ -132,8 +133,11 @@ module demod_bist (
     // Elements: up (w D); up (r D, w not D); up (r not D, w0 D, r, w1 D, r,
     // w2 D, r, w3 D, r, w1 not D, r). D is bit 0 of the address. Values and
     // expected lanes are held relative to D and turned into levels below.
+    // The read data must still hold the word of the read before w1 not D,
+    // which is checked after that write as well.
     logic [3:0] function_last;
     logic       function_read;
+    logic       function_held;
     logic [3:0] function_write_lanes;
     logic       function_write_value;
     logic [3:0] function_lane_expect;
@@ -142,6 +146,7 @@ module demod_bist (
     always_comb begin
         function_last        = 4'd0;
         function_read        = 1'b0;
+        function_held        = 1'b0;
         function_write_lanes = 4'hF;
         function_write_value = 1'b0;
         function_lane_expect = 4'h0;
@@ -172,6 +177,7 @@ module demod_bist (
                     4'd7:    function_write_lanes = 4'h8;
                     4'd8:    function_lane_expect = 4'h0;
                     4'd9: begin
+                        function_held        = 1'b1;
                         function_write_lanes = 4'h2;
                         function_write_value = 1'b1;
                     end
@@ -344,12 +350,14 @@ module demod_bist (
         if (!rst_n) begin
             function_test        <= 1'b0;
             function_men         <= 1'b0;
+            function_check       <= 1'b0;
             function_lanes       <= '0;
             function_expect      <= '0;
             function_expect_full <= 1'b0;
         end else begin
             function_test        <= state == STATE_FUNCTION || (state == STATE_DRAIN && function_phase);
             function_men         <= state == STATE_FUNCTION;
+            function_check       <= state == STATE_FUNCTION && (function_read || function_held);
             function_lanes       <= function_read ? 4'hF : function_write_lanes;
             function_expect      <= function_lane_expect ^ {4{address[0]}};
             function_expect_full <= function_full_expect ^ address[0];

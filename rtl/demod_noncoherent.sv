@@ -33,6 +33,7 @@ module demod_noncoherent (
     input  logic             bist_fail_clear,
     input  logic             function_test,
     input  logic             function_men,
+    input  logic             function_check,
     input  logic             function_expect,
     output logic [3:0]       bist_fail,
     output logic             clock_request
@@ -394,6 +395,7 @@ module demod_noncoherent (
             .bist_fail_clear (bist_fail_clear),
             .function_test   (function_test),
             .function_men    (function_men),
+            .function_check  (function_check),
             .function_expect (function_expect),
             .bist_fail       (bist_fail[memory]),
             .clock_request   (energy_request[memory])

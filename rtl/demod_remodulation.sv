@@ -38,6 +38,7 @@ module demod_remodulation (
     input  logic             bist_fail_clear,
     input  logic             function_test,
     input  logic             function_men,
+    input  logic             function_check,
     input  logic             function_expect,
     output logic             bist_fail,
     output logic             clock_request
@@ -348,6 +349,7 @@ module demod_remodulation (
         .bist_fail_clear (bist_fail_clear),
         .function_test   (function_test),
         .function_men    (function_men),
+        .function_check  (function_check),
         .function_expect (function_expect),
         .bist_fail       (bist_fail),
         .clock_request   (gain_request)

@@ -23,6 +23,7 @@ module demod_sram_256x32 (
     input  logic        bist_fail_clear,
     input  logic        function_test,
     input  logic        function_men,
+    input  logic        function_check,
     input  logic        function_expect,
     output logic        bist_fail,
     output logic        clock_request
@@ -76,7 +77,7 @@ module demod_sram_256x32 (
         .bist_read        (bist_men && bist_ren && bist_in_range),
         .bist_value       (bist_value),
         .function_test    (function_test),
-        .function_read    (function_men && bist_ren && bist_in_range),
+        .function_compare (function_men && function_check && bist_in_range),
         .function_expect  ({2{function_expect}}),
         .captured_data    (captured_dout),
         .bist_fail_clear  (bist_fail_clear),

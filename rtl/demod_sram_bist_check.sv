@@ -15,7 +15,7 @@ module demod_sram_bist_check #(
     input  logic             bist_read,
     input  logic             bist_value,
     input  logic             function_test,
-    input  logic             function_read,
+    input  logic             function_compare,
     input  logic [LANES-1:0] function_expect,
     input  logic [WIDTH-1:0] captured_data,
     input  logic             bist_fail_clear,
@@ -81,7 +81,7 @@ module demod_sram_bist_check #(
             check_valid    <= 1'b0;
             check_lanes    <= '0;
         end else begin
-            read_pending   <= ((bist_read && bist_enable) || (function_read && function_test && !bist_enable)) && access_allowed;
+            read_pending   <= ((bist_read && bist_enable) || (function_compare && function_test && !bist_enable)) && access_allowed;
             expected_lanes <= function_test ? function_expect : {LANES{bist_value}};
             check_valid    <= read_pending;
             check_lanes    <= expected_lanes;
