@@ -116,9 +116,12 @@ export POST_CTS_TCL           = $(DEMOD_ROOT)/flow/post_cts.tcl
 # Repair
 # -----------------------------------------------------------------------------
 
-# Hold into the SRAM inputs needs margin beyond the cells' own.
-export HOLD_SLACK_MARGIN = 0.1
-export TNS_END_PERCENT   = 100
+# Hold into the SRAM inputs needs margin beyond the cells' own. Hold repair
+# after the tree and at global route buffers only behind the memories' test
+# selection.
+export HOLD_SLACK_MARGIN    = 0.1
+export TNS_END_PERCENT      = 100
+export PRE_GLOBAL_ROUTE_TCL = $(DEMOD_ROOT)/flow/memory_select.tcl
 
 # -----------------------------------------------------------------------------
 # Routing and fill

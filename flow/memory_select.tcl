@@ -1,0 +1,67 @@
+# =============================================================================
+# memory_select.tcl   Hold repair kept behind the memories' test selection
+# =============================================================================
+
+# The functional-input test of BIST reaches every functional pin of a memory
+# through a selection in the memory wrapper. A buffer that hold repair puts
+# ahead of that selection is used by neither BIST nor scan, so the nets ahead
+# of it are kept from hold repair, which then buffers the nets behind it.
+
+proc demod_memory_select_nets {} {
+    set pins {}
+    foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[regexp {^(A|B)_(MEN|WEN|REN|ADDR|DIN|BM)(\[[0-9]+\])?$} [get_property $pin name]]} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "memory_select: no functional memory pins found"
+    }
+
+    # Everything that a BIST sequencer output reaches lies at or behind the
+    # selection.
+    set sequencer [get_cells u_bist.*]
+    if {[llength $sequencer] == 0} {
+        error "memory_select: no BIST sequencer cells found"
+    }
+    set behind [dict create]
+    set sources [get_pins -of_objects $sequencer -filter "direction == output"]
+    foreach cell [concat $sequencer [get_fanout -from $sources -only_cells]] {
+        dict set behind [get_full_name $cell] 1
+    }
+
+    set nets {}
+    foreach cell [get_fanin -to $pins -only_cells] {
+        set name [get_full_name $cell]
+        if {$name eq "" || [dict exists $behind $name]} {
+            continue
+        }
+        if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set net [get_nets -of_objects $pin]
+            if {$net ne ""} {
+                lappend nets $net
+            }
+        }
+    }
+    puts "memory_select: [llength $pins] functional memory pins, [llength $nets] nets ahead of the selection"
+    return $nets
+}
+
+# Setup repair runs on the whole design, then hold repair with the nets
+# ahead of the selection left as they are.
+if {[info commands ::demod_stock_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::demod_stock_repair_timing_helper
+}
+
+proc ::repair_timing_helper {args} {
+    ::demod_stock_repair_timing_helper -setup {*}$args
+    set nets [demod_memory_select_nets]
+    set_dont_touch $nets
+    ::demod_stock_repair_timing_helper -hold {*}$args
+    unset_dont_touch $nets
+}
