@@ -59,7 +59,8 @@ SIGNOFF_CONFIG ?= signoff/demod.toml
 check_modes     = $(shell $(CHECK_PYTHON) -c 'import tomllib; \
                   modes = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["mode"]; print($(1))')
 
-.PHONY: checks checks-bad-inputs grid-currents check-em check-idle check-reset-x check-scan check-tm2 check-clock-slew
+.PHONY: checks checks-bad-inputs grid-currents check-em check-idle check-reset-x check-scan check-tm2 check-clock-slew \
+        check-memory-select
 
 # -----------------------------------------------------------------------------
 # Netlist of a layout stage
@@ -77,11 +78,11 @@ $(CHECKS)/netlist/%.v: $(RESULTS)/%.odb scripts/write_netlist.tcl
 # Every check runs, whatever the others give, and the target fails if any did.
 checks:
 	@failed=""; \
-	for check in check-em check-idle check-reset-x check-scan check-tm2 check-clock-slew; do \
+	for check in check-em check-idle check-reset-x check-scan check-tm2 check-clock-slew check-memory-select; do \
 	    $(CHECK_MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
-	echo "checks: all six pass"
+	echo "checks: all seven pass"
 
 # -----------------------------------------------------------------------------
 # Grid electromigration
@@ -236,21 +237,37 @@ check-clock-slew:
 	    $(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),$(SLEW_DIR)/$(mode)_$(corner).rpt))
 
 # -----------------------------------------------------------------------------
+# Hold cells and the memories' test selection
+# -----------------------------------------------------------------------------
+
+# The functional-input test of BIST uses only the cells behind the selection
+# in each memory wrapper, so no hold cell may stand ahead of it.
+MEMORY_SELECT_NETLIST ?= $(CHECKS)/netlist/$(CHECK_STAGE).v
+
+check-memory-select: $(MEMORY_SELECT_NETLIST)
+	@$(CHECK_PYTHON) scripts/check_memory_select.py --netlist $(MEMORY_SELECT_NETLIST) \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --label $(MEMORY_SELECT_NETLIST) \
+	    --report $(CHECK_OUT)/memory_select.rpt
+
+# -----------------------------------------------------------------------------
 # Checks on bad inputs
 # -----------------------------------------------------------------------------
 
 # Each check is run on an input made to break it and must fail there. The
 # idle and electromigration cases reuse the results of a check-idle run of
 # the same stage.
-BAD_DIR      := $(CHECKS)/bad_inputs
-BAD_REGISTER ?= u_output_queue\.result_level\[0\].*
+BAD_DIR             := $(CHECKS)/bad_inputs
+BAD_REGISTER        ?= u_output_queue\.result_level\[0\].*
+BAD_SELECT_REGISTER ?= u_datapath\.u_noncoherent\.energy_sum\[4\]\[2\]\$$.*
 
-checks-bad-inputs: $(SCAN_NETLIST)
+checks-bad-inputs: $(SCAN_NETLIST) $(MEMORY_SELECT_NETLIST)
 	@mkdir -p $(BAD_DIR)
 	@$(CHECK_PYTHON) tests/break_netlist.py --instance '$(BAD_REGISTER)' --pin RESET_B --tie 1 \
 	    $(RESET_X_NETLIST) $(BAD_DIR)/reset_cut.v
 	@$(CHECK_PYTHON) tests/break_netlist.py --instance '$(BAD_REGISTER)' --pin SCD --tie 0 \
 	    $(SCAN_NETLIST) $(BAD_DIR)/chain_cut.v
+	@$(CHECK_PYTHON) tests/insert_buffer.py --instance '$(BAD_SELECT_REGISTER)' --pin Q --name hold900001 \
+	    $(MEMORY_SELECT_NETLIST) $(BAD_DIR)/hold_ahead.v
 	@$(LAYOUT_PYTHON) tests/make_tm2_case.py --case close --output $(BAD_DIR)/tm2_close.gds
 	@$(CHECK_PYTHON) tests/make_em_case.py --case overload $(EM_CURRENTS) $(BAD_DIR)/em_overload
 	@$(CHECK_PYTHON) tests/make_em_case.py --case unparsed $(EM_CURRENTS) $(BAD_DIR)/em_unparsed
@@ -261,6 +278,8 @@ checks-bad-inputs: $(SCAN_NETLIST)
 	    grep "^check " $(BAD_DIR)/$$name.log | tail -1 || true; }; \
 	expect_fail reset_cut $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-reset-x RESET_X_NETLIST=$(BAD_DIR)/reset_cut.v; \
 	expect_fail chain_cut $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-scan SCAN_NETLIST=$(BAD_DIR)/chain_cut.v; \
+	expect_fail hold_ahead $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-memory-select \
+	    MEMORY_SELECT_NETLIST=$(BAD_DIR)/hold_ahead.v; \
 	expect_fail tm2_close $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-tm2 TM2_LAYOUT=$(BAD_DIR)/tm2_close.gds TM2_TOP=tm2_case; \
 	expect_fail em_overload $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-em EM_CURRENTS=$(BAD_DIR)/em_overload; \
 	expect_fail em_unparsed $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-em EM_CURRENTS=$(BAD_DIR)/em_unparsed; \
