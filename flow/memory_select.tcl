@@ -4,10 +4,12 @@
 
 # The functional-input test of BIST reaches every functional pin of a memory
 # through a selection in the memory wrapper. A buffer that hold repair puts
-# ahead of that selection is used by neither BIST nor scan, so the nets ahead
-# of it are kept from hold repair, which then buffers the nets behind it.
+# ahead of that selection, or a cell that it sizes into a delay there, is
+# used by neither BIST nor scan. The combinational cells ahead of it and
+# their nets are therefore left as they are during timing repair, whose
+# setup pass inserts hold buffers too, and hold is mended behind it.
 
-proc demod_memory_select_nets {} {
+proc demod_memory_select_objects {} {
     set pins {}
     foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -32,14 +34,20 @@ proc demod_memory_select_nets {} {
         dict set behind [get_full_name $cell] 1
     }
 
+    # Registers keep their freedom, and only their output nets are held.
+    set cells {}
     set nets {}
     foreach cell [get_fanin -to $pins -only_cells] {
         set name [get_full_name $cell]
         if {$name eq "" || [dict exists $behind $name]} {
             continue
         }
-        if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+        set master [get_property $cell ref_name]
+        if {[string match RM_IHPSG13_* $master]} {
             continue
+        }
+        if {![get_property [get_lib_cells */$master] is_sequential]} {
+            lappend cells $cell
         }
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
             set net [get_nets -of_objects $pin]
@@ -48,20 +56,17 @@ proc demod_memory_select_nets {} {
             }
         }
     }
-    puts "memory_select: [llength $pins] functional memory pins, [llength $nets] nets ahead of the selection"
-    return $nets
+    puts "memory_select: [llength $pins] functional memory pins, [llength $cells] cells and [llength $nets] nets ahead of the selection"
+    return [concat $cells $nets]
 }
 
-# Setup repair runs on the whole design, then hold repair with the nets
-# ahead of the selection left as they are.
 if {[info commands ::demod_stock_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::demod_stock_repair_timing_helper
 }
 
 proc ::repair_timing_helper {args} {
-    ::demod_stock_repair_timing_helper -setup {*}$args
-    set nets [demod_memory_select_nets]
-    set_dont_touch $nets
-    ::demod_stock_repair_timing_helper -hold {*}$args
-    unset_dont_touch $nets
+    set objects [demod_memory_select_objects]
+    set_dont_touch $objects
+    ::demod_stock_repair_timing_helper {*}$args
+    unset_dont_touch $objects
 }
