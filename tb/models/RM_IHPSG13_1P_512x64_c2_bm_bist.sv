@@ -59,21 +59,112 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
     function automatic logic [BITS-1:0] stored(input logic [8:0] addr, input logic [BITS-1:0] value);
         stored = value;
-        if (fault_on && addr == fault_addr[8:0])
+        if (fault_on && memory_model_activity::cell_fault_enabled && addr == fault_addr[8:0])
             stored[fault_bit] = fault_value[0];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Pin stuck-at fault hook
+    // ------------------------------------------------------------------------
+
+    localparam int PIN_NONE = 0;
+    localparam int PIN_MEN  = 1;
+    localparam int PIN_WEN  = 2;
+    localparam int PIN_REN  = 3;
+    localparam int PIN_ADDR = 4;
+    localparam int PIN_DIN  = 5;
+    localparam int PIN_BM   = 6;
+
+    string instance_name;
+    int    pin_fault_seen  = 0;
+    int    pin_fault_pin   = PIN_NONE;
+    int    pin_fault_index = 0;
+    logic  pin_fault_level = 1'b0;
+
+    initial
+        instance_name = $sformatf("%m");
+
+    function automatic void follow_pin_fault();
+        string pin;
+        int    width;
+        if (memory_model_activity::pin_fault_serial == pin_fault_seen)
+            return;
+        pin_fault_seen = memory_model_activity::pin_fault_serial;
+        pin_fault_pin = PIN_NONE;
+        if (!memory_model_activity::pin_fault_enabled ||
+            !memory_model_activity::name_contains(instance_name, memory_model_activity::pin_fault_instance))
+            return;
+
+        pin = memory_model_activity::pin_fault_pin;
+        case (pin)
+            "A_MEN":  begin pin_fault_pin = PIN_MEN;  width = 1;    end
+            "A_WEN":  begin pin_fault_pin = PIN_WEN;  width = 1;    end
+            "A_REN":  begin pin_fault_pin = PIN_REN;  width = 1;    end
+            "A_ADDR": begin pin_fault_pin = PIN_ADDR; width = 9;    end
+            "A_DIN":  begin pin_fault_pin = PIN_DIN;  width = BITS; end
+            "A_BM":   begin pin_fault_pin = PIN_BM;   width = BITS; end
+            default:  width = 0;
+        endcase
+        pin_fault_index = memory_model_activity::pin_fault_bit;
+        pin_fault_level = memory_model_activity::pin_fault_value;
+        if (width == 0 || pin_fault_index < 0 || pin_fault_index >= width) begin
+            $error("%s: no functional input %s[%0d] to hold at %0d", instance_name, pin, pin_fault_index, pin_fault_level);
+            pin_fault_pin = PIN_NONE;
+            return;
+        end
+        memory_model_activity::pin_fault_takers++;
+        if (width == 1)
+            $display("%s: %s stuck at %0d", instance_name, pin, pin_fault_level);
+        else
+            $display("%s: %s[%0d] stuck at %0d", instance_name, pin, pin_fault_index, pin_fault_level);
+    endfunction
+
+    function automatic logic [BITS-1:0] held(int pin, logic [BITS-1:0] value);
+        held = value;
+        if (pin_fault_pin == pin) begin
+            if (A_BIST_EN === 1'b0 && value[pin_fault_index] !== pin_fault_level)
+                memory_model_activity::pin_fault_changes++;
+            held[pin_fault_index] = pin_fault_level;
+        end
     endfunction
 
     // ------------------------------------------------------------------------
     // Port selection
     // ------------------------------------------------------------------------
 
-    wire            clock  = A_BIST_EN ? A_BIST_CLK  : A_CLK;
-    wire            enable = A_BIST_EN ? A_BIST_MEN  : A_MEN;
-    wire            write  = A_BIST_EN ? A_BIST_WEN  : A_WEN;
-    wire            read   = A_BIST_EN ? A_BIST_REN  : A_REN;
-    wire [8:0]      addr   = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-    wire [BITS-1:0] data   = A_BIST_EN ? A_BIST_DIN  : A_DIN;
-    wire [BITS-1:0] mask   = A_BIST_EN ? A_BIST_BM   : A_BM;
+    // The functional inputs pass the pin fault inside the clocked process,
+    // where they are read, so that no continuous assignment can hold a value
+    // from before a change of the fault.
+    wire clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+
+    logic            enable;
+    logic            write;
+    logic            read;
+    logic [8:0]      addr;
+    logic [BITS-1:0] data;
+    logic [BITS-1:0] mask;
+
+    function automatic void select_port();
+        follow_pin_fault();
+
+        // Fault-free edges skip the calls below, which slow the long BIST
+        // runs by a fifth.
+        if (pin_fault_pin == PIN_NONE) begin
+            enable = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+            write  = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+            read   = A_BIST_EN ? A_BIST_REN  : A_REN;
+            addr   = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+            data   = A_BIST_EN ? A_BIST_DIN  : A_DIN;
+            mask   = A_BIST_EN ? A_BIST_BM   : A_BM;
+            return;
+        end
+        enable = A_BIST_EN ? A_BIST_MEN  : 1'(held(PIN_MEN, BITS'(A_MEN)));
+        write  = A_BIST_EN ? A_BIST_WEN  : 1'(held(PIN_WEN, BITS'(A_WEN)));
+        read   = A_BIST_EN ? A_BIST_REN  : 1'(held(PIN_REN, BITS'(A_REN)));
+        addr   = A_BIST_EN ? A_BIST_ADDR : 9'(held(PIN_ADDR, BITS'(A_ADDR)));
+        data   = A_BIST_EN ? A_BIST_DIN  : held(PIN_DIN, A_DIN);
+        mask   = A_BIST_EN ? A_BIST_BM   : held(PIN_BM, A_BM);
+    endfunction
 
     // ------------------------------------------------------------------------
     // Clock edge count
@@ -92,6 +183,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     // Unknown controls corrupt the array and the read data, so that a
     // four-state run shows an access that the real macro would not survive.
     always @(posedge clock) begin
+        select_port();
         if ($isunknown(enable) || (enable && ($isunknown({write, read}) || ((write || read) && $isunknown(addr))))) begin
             read_data <= 'x;
             if (!(enable === 1'b1 && write === 1'b0))
