@@ -11,8 +11,9 @@ Tranent-DEMOD Design Review
 
 The plan was reviewed before design work against the requirements, by working
 concrete cases through it. A second set of cases (S) was raised later against
-the same plan, and a third (C) against the block clock gate, which changed the
-clock architecture. Each finding is listed in the following table with its failing
+the same plan, a third (C) against the block clock gate, which changed the
+clock architecture, and a fourth (D) against the functional-input test of
+BIST, which changed the test architecture. Each finding is listed in the following table with its failing
 case, severity, the fix taken and the test or run that covers it. The status
 column gives the state at the commit that last changed this file.
 
@@ -150,10 +151,16 @@ column gives the state at the commit that last changed this file.
      - A stuck hold buffer on a functional input of a memory is seen by
        neither scan (memories disabled) nor BIST (BIST port set).
      - blocks a requirement
-     - Not fixed. A BIST phase that writes and reads each memory through its
-       functional input registers would cover these pins.
-     - none
-     - open
+     - After March LR, BIST writes and reads every memory through its
+       functional inputs, selected in the memory wrapper next to the macro
+       (interface specification section 8), and hold repair keeps behind
+       that selection (D2). The logic ahead of it (bank and gain address
+       and enable selection, the gain data select) is still reached by
+       neither scan nor BIST.
+     - run ``bist_fault`` (one stuck pin at a time on each memory kind), the
+       stuck-at check of the test's algorithm in ``make model-test`` and the
+       memory selection check
+     - closed for the pins, open for the logic ahead of the selection
    * - S4
      - A third register read during a long decoder stall has no defined
        outcome.
@@ -186,6 +193,44 @@ column gives the state at the commit that last changed this file.
      - Both counts given in specification section 8.
      - none needed
      - closed
+   * - D1
+     - The gain memory's read enable stuck at 1 overwrites the held read
+       word at each commit write, which breaks remodulation, while every
+       compare of the functional-input test followed a read, so BIST passed.
+     - blocks a requirement
+     - A compare after the last write of the third element expects the word
+       of the read before it (interface specification section 8).
+     - run ``bist_fault`` (read enable stuck at 1), stuck-at check of the
+       algorithm in ``make model-test``
+     - closed
+   * - D2
+     - Hold repair put a buffer ahead of the selection on an energy memory's
+       data input, where neither BIST nor scan uses it.
+     - blocks a requirement
+     - The cells ahead of the selection and their nets are left as they are
+       during timing repair, so hold buffers go behind it.
+     - memory selection check among the project's checks (fails on the
+       first layout of the test and on its bad input)
+     - closed
+   * - D3
+     - The interface specification claimed that a two-port memory's port B
+       write enable stuck at 1 is found, which it cannot be.
+     - minor
+     - The claim lists it as not found, and the algorithm check takes the
+       same list.
+     - stuck-at check of the algorithm in ``make model-test``
+     - closed
+   * - D4
+     - A core reset during March LR clears ``BIST_EN`` and the BIST enables
+       in the same instant, against the memory's rule of an idle cycle on
+       each side of a ``BIST_EN`` change.
+     - risk
+     - None. The reset is asynchronous, and the memories' contents are
+       undefined after it, which the block allows because no memory is read
+       before it is written.
+     - none kept: a one-off simulation of the review showed the memory
+       models' guard error and a passing workload after the reset
+     - open, accepted
 
 The review of the block gate also simulated the 12 bench runs in lockstep
 against a copy of the block with the block gate held open, comparing the

@@ -323,7 +323,7 @@ One sequencer sends each operation and address to all memories, which take
 it on their BIST ports. A memory of 256 words ignores addresses 256 to 511.
 The two-port energy memories are tested through port A in a first run of the
 algorithm and through port B in a second. Each memory compares its own read
-data and keeps a sticky fail flag.
+data and keeps a sticky fail flag, which a start clears.
 
 After the second run of March LR the sequencer lowers ``BIST_EN``, leaves each
 memory idle in the cycle before and the cycle after that change, and runs a

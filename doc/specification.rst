@@ -266,9 +266,12 @@ Mode       ``test_mode`` ``scan_en`` Use
 6. Floorplan
 ============
 
-The RTL is frozen at commit ad27330, and the outline was fixed at that
+The RTL was frozen at commit ad27330, and the outline was fixed at that
 point from the synthesized netlist. A later RTL change needs a reason from a
-report, a review or a failing test. The figures are given in the following
+report, a review or a failing test. One such change followed, for review
+case S3: the functional-input test of BIST (commits a8f0552 and d09230a),
+which adds 169 cells and 72 registers to the synthesized netlist and leaves
+the outline as it is. The figures of the freeze are given in the following
 table.
 
 =========================================== ======================
@@ -377,8 +380,13 @@ chain between two lockup latches, and no chain ends on a synchronizer's first
 stage. In ``test_mode`` the clock gates are open, the reset synchronizers are
 bypassed and the memories are disabled.
 
-Memory BIST runs March LR over all thirteen memories as the interface
-specification, section 8, gives it.
+Memory BIST runs March LR over all thirteen memories on their BIST ports and
+then a functional-input test through their functional pins, as the interface
+specification, section 8, gives them. The functional-input test is selected
+in each memory wrapper, so it covers the cells between the wrapper and the
+macro, hold buffers included. The logic ahead of that selection (the bank
+and gain memories' address and enable selection and the gain data select)
+is observed by neither scan nor BIST.
 
 10. Size
 ========
