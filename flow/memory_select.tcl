@@ -46,7 +46,7 @@ proc demod_memory_select_objects {} {
         if {[string match RM_IHPSG13_* $master]} {
             continue
         }
-        if {![get_property [get_lib_cells */$master] is_sequential]} {
+        if {![get_property [lindex [get_lib_cells */$master] 0] is_sequential]} {
             lappend cells $cell
         }
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
