@@ -347,7 +347,8 @@ held high in operation, the same operation writes the whole word. Each read
 expects the word that the element's writes have left, lane by lane on the
 banks. The read data output must hold its word through a write, as the
 remodulation relies on for the gain memory, so the compare after ``w1 not D``
-expects the word of the read before it. During a read the data inputs carry
+expects the word of the read before it. A write with the read enable high is
+the memory's write-through, which puts the written word on the output. During a read the data inputs carry
 the complement of lane 0's expected value and every mask bit is high. The
 test takes 14 operations a word over 512 words; a memory of 256 words ignores
 addresses 256 to 511. It finds a stuck-at-0 or stuck-at-1 on every data, mask
