@@ -22,16 +22,26 @@ proc demod_memory_select_objects {} {
         error "memory_select: no functional memory pins found"
     }
 
-    # Everything that a BIST sequencer output reaches lies at or behind the
-    # selection.
+    # The logic that a BIST sequencer output reaches without a register lies
+    # at or behind the selection. A register at the end of that walk starts
+    # a path of its own.
     set sequencer [get_cells u_bist.*]
     if {[llength $sequencer] == 0} {
         error "memory_select: no BIST sequencer cells found"
     }
     set behind [dict create]
-    set sources [get_pins -of_objects $sequencer -filter "direction == output"]
-    foreach cell [concat $sequencer [get_fanout -from $sources -only_cells]] {
+    foreach cell $sequencer {
         dict set behind [get_full_name $cell] 1
+    }
+    set sources [get_pins -of_objects $sequencer -filter "direction == output"]
+    foreach cell [get_fanout -from $sources -only_cells] {
+        set master [get_property $cell ref_name]
+        if {[string match RM_IHPSG13_* $master] || [get_full_name $cell] eq ""} {
+            continue
+        }
+        if {![get_property [lindex [get_lib_cells */$master] 0] is_sequential]} {
+            dict set behind [get_full_name $cell] 1
+        }
     }
 
     # Registers keep their freedom, and only their output nets are held.
