@@ -116,9 +116,12 @@ export POST_CTS_TCL           = $(DEMOD_ROOT)/flow/post_cts.tcl
 # Repair
 # -----------------------------------------------------------------------------
 
-# Hold into the SRAM inputs needs margin beyond the cells' own. Hold repair
-# after the tree and at global route buffers only behind the memories' test
-# selection.
+# Hold into the SRAM inputs needs margin beyond the cells' own. Sign-off
+# read setup up to 0.06 ns worse than the layout tool, and a repair aimed at
+# zero left the decoder input path at 0.06 ns, so setup repair aims beyond
+# that. Hold repair after the tree and at global route buffers only behind
+# the memories' test selection.
+export SETUP_SLACK_MARGIN   = 0.15
 export HOLD_SLACK_MARGIN    = 0.1
 export TNS_END_PERCENT      = 100
 export PRE_GLOBAL_ROUTE_TCL = $(DEMOD_ROOT)/flow/memory_select.tcl
