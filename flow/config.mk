@@ -124,11 +124,6 @@ export POST_CTS_TCL           = $(DEMOD_ROOT)/flow/post_cts.tcl
 export SETUP_SLACK_MARGIN   = 0.15
 export HOLD_SLACK_MARGIN    = 0.1
 export TNS_END_PERCENT      = 100
-
-# A bank's read data output reached 87 fF of routed wire against its 64 fF
-# limit where global routing had estimated it within, so design repair keeps
-# a quarter of every capacitance limit in hand.
-export CAP_MARGIN = 25
 export PRE_GLOBAL_ROUTE_TCL = $(DEMOD_ROOT)/flow/memory_select.tcl
 
 # -----------------------------------------------------------------------------

@@ -9,6 +9,24 @@
 # their nets are therefore left as they are during timing repair, whose
 # setup pass inserts hold buffers too, and hold is mended behind it.
 
+proc demod_is_sequential {master} {
+    return [get_property [lindex [get_lib_cells */$master] 0] is_sequential]
+}
+
+proc demod_split_register_loads {net} {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match RM_IHPSG13_* $master] && [demod_is_sequential $master]} {
+            lappend loads $pin
+        }
+    }
+    if {[llength $loads] > 0} {
+        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads \
+            -buffer_name memory_select_split -net_name memory_select_split
+    }
+}
+
 proc demod_memory_select_objects {} {
     set pins {}
     foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
@@ -39,12 +57,15 @@ proc demod_memory_select_objects {} {
         if {[string match RM_IHPSG13_* $master] || [get_full_name $cell] eq ""} {
             continue
         }
-        if {![get_property [lindex [get_lib_cells */$master] 0] is_sequential]} {
+        if {![demod_is_sequential $master]} {
             dict set behind [get_full_name $cell] 1
         }
     }
 
-    # Registers keep their freedom, and only their output nets are held.
+    # Registers keep their freedom, and only their output nets are held. A
+    # register or clock gate fed straight from such a net, as the next scan
+    # stage is, gets it through a buffer of its own, where hold repair may
+    # still act.
     set cells {}
     set nets {}
     foreach cell [get_fanin -to $pins -only_cells] {
@@ -56,14 +77,19 @@ proc demod_memory_select_objects {} {
         if {[string match RM_IHPSG13_* $master]} {
             continue
         }
-        if {![get_property [lindex [get_lib_cells */$master] 0] is_sequential]} {
+        set sequential [demod_is_sequential $master]
+        if {!$sequential} {
             lappend cells $cell
         }
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
             set net [get_nets -of_objects $pin]
-            if {$net ne ""} {
-                lappend nets $net
+            if {$net eq ""} {
+                continue
             }
+            if {$sequential} {
+                demod_split_register_loads $net
+            }
+            lappend nets $net
         }
     }
     puts "memory_select: [llength $pins] functional memory pins, [llength $cells] cells and [llength $nets] nets ahead of the selection"

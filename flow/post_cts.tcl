@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source $::env(DEMOD_ROOT)/flow/port_buffers.tcl
+source $::env(DEMOD_ROOT)/flow/memory_outputs.tcl
 source $::env(DEMOD_ROOT)/flow/memory_select.tcl
 
 repair_timing_helper
