@@ -5,9 +5,9 @@
 # The functional-input test of BIST reaches every functional pin of a memory
 # through a selection in the memory wrapper. A buffer that hold repair puts
 # ahead of that selection, or a cell that it sizes into a delay there, is
-# used by neither BIST nor scan. The combinational cells ahead of it and
-# their nets are therefore left as they are during timing repair, whose
-# setup pass inserts hold buffers too, and hold is mended behind it.
+# used by neither BIST nor scan. The nets ahead of it and its buffers there
+# are therefore left as they are during timing repair, whose setup pass
+# inserts hold buffers too, and hold is mended behind it.
 
 proc demod_is_sequential {master} {
     return [get_property [lindex [get_lib_cells */$master] 0] is_sequential]
@@ -62,10 +62,11 @@ proc demod_memory_select_objects {} {
         }
     }
 
-    # Registers keep their freedom, and only their output nets are held. A
-    # register or clock gate fed straight from such a net, as the next scan
-    # stage is, gets it through a buffer of its own, where hold repair may
-    # still act.
+    # Buffers and inverters are held, since hold repair may size them into
+    # delay cells. Logic cells and registers may still be sized, and only
+    # their output nets are held. A register or clock gate fed straight from
+    # such a net, as the next scan stage is, gets it through a buffer of its
+    # own, where hold repair may still act.
     set cells {}
     set nets {}
     foreach cell [get_fanin -to $pins -only_cells] {
@@ -78,7 +79,7 @@ proc demod_memory_select_objects {} {
             continue
         }
         set sequential [demod_is_sequential $master]
-        if {!$sequential} {
+        if {!$sequential && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
             lappend cells $cell
         }
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
