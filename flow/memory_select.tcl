@@ -62,8 +62,8 @@ proc demod_memory_select_objects {} {
         }
     }
 
-    # Buffers and inverters are held, since hold repair may size them into
-    # delay cells. Logic cells and registers may still be sized, and only
+    # Buffers are held, since hold repair may size them into delay cells.
+    # Inverters, logic cells and registers may still be sized, and only
     # their output nets are held. A register or clock gate fed straight from
     # such a net, as the next scan stage is, gets it through a buffer of its
     # own, where hold repair may still act.
@@ -79,7 +79,7 @@ proc demod_memory_select_objects {} {
             continue
         }
         set sequential [demod_is_sequential $master]
-        if {!$sequential && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        if {!$sequential && [regexp {^sg13g2_(buf|dlygate)} $master]} {
             lappend cells $cell
         }
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
