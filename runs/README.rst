@@ -32,21 +32,35 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 12     working   GDS             0.36    0.00    --      --        0      55.6   ``r12_unit_gates``
 13     ad27330   GDS             0.34    0.00    0.04    63        0      55.6   ``r13_block_gate``
 14     ad27330   sign-off        0.277   0.00    0.045   63        0      55.6   ``r14_signoff``
+15     a8f0552   sign-off, part  0.117   0.00    0.065   160       0      55.4   ``r15_functional_input_test``
+16     d09230a   GDS             --      --      --      --        --     --     ``r15_functional_input_test``
+17     d09230a   GDS             0.083   0.00    0.046   112       0      55.7   ``r15_functional_input_test``
+18     d09230a   GDS             0.060   0.00    0.047   181       0      55.5   ``r15_functional_input_test``
+19     d09230a   sign-off, part  0.233   0.00    0.012   134       0      55.5   ``r15_functional_input_test``
+20     d09230a   sign-off, part  0.238   0.00    -0.036  185       0      55.5   ``r15_functional_input_test``
+21     d09230a   sign-off, part  -0.065  -0.06   0.036   146       0      55.7   ``r15_functional_input_test``
+22     d09230a   sign-off, part  0.009   0.00    0.039   103       0      55.7   ``r15_functional_input_test``
+23     d09230a   sign-off, part  0.445   0.00    0.027   156       0      55.7   ``r15_functional_input_test``
+24     d09230a   sign-off        0.445   0.00    0.027   156       0      55.7   ``r24_signoff``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
-estimated wires, runs 5 and 9 to 13 on the layout tool's extraction, and
-runs 7 and 14 by sign-off. Runs 4 and 12 were built from a working copy of
+estimated wires, runs 5, 9 to 13 and 16 to 18 on the layout tool's
+extraction, and runs 7, 14, 15 and 19 to 24 by sign-off. Runs 15 to 24 carry
+the functional-input test of BIST, and from run 16 its compare after a
+write. Runs 16 to 23 were made in one build folder, each from the stage
+that its flow change touched, and their record gives the flow commit of
+each. Runs 4 and 12 were built from a working copy of
 the RTL between two commits and are kept only for their routing and idle
 power figures. Runs 5 and 6 were routed in side variants of the flow, so that the
 main database could go on to the next floorplan. The overflow of runs 6 to
 13 lies under the adjusted capacity alone, with free tracks on every edge
 that it names. DRC is the router's count at the end of detailed routing.
 Sign-off's whole run on run 9 failed DRC (rule NW.b1), which run 11 removes
-by geometry, and DRC passed in run 14. Open items would stand in
+by geometry, and DRC passed in runs 14 and 24. Open items would stand in
 ``signoff/pending``, which is empty since run 14.
 
 The figures that sign-off's ``record`` check compares stand in
 ``runs/signoff.csv``. The file is written by the sign-off command itself,
 with ``make signoff SIGNOFF_FLAGS=--record``, and is not edited by hand. It
-holds the figures of run 14.
+holds the figures of run 24.

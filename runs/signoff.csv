@@ -1,5 +1,5 @@
 name,figure,value
-demod,bench_bist_cycles,16452
+demod,bench_bist_cycles,23627
 demod,bench_clear_cycles,3247
 demod,bench_idle_end_ns,52979
 demod,bench_idle_memory_clock_cycles,0
@@ -8,16 +8,16 @@ demod,bench_latency_cycles,257
 demod,bench_queue_peak,1
 demod,bench_workload_end_ns,629122
 demod,bench_workload_start_ns,885
-demod,cell_area_um2,1.50093e+06
+demod,cell_area_um2,1.53084e+06
 demod,core_area_um2,5.6835e+06
 demod,die_area_um2,5.7866e+06
-demod,excepted_endpoints,24022
+demod,excepted_endpoints,24166
 demod,exceptions,12
-demod,hold_slack_ns,0.044595
+demod,hold_slack_ns,0.027091
 demod,max_delays_ns,8.333
 demod,period_ns,8.333
-demod,power_mw,18.8903
-demod,setup_slack_ns,0.27724
-demod,synth_cells,78699
-demod,timed_endpoints,112793
-demod,wire_length_um,5.71392e+06
+demod,power_mw,20.8171
+demod,setup_slack_ns,0.444537
+demod,synth_cells,78868
+demod,timed_endpoints,113521
+demod,wire_length_um,5.89644e+06
