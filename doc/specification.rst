@@ -384,9 +384,12 @@ Memory BIST runs March LR over all thirteen memories on their BIST ports and
 then a functional-input test through their functional pins, as the interface
 specification, section 8, gives them. The functional-input test is selected
 in each memory wrapper, so it covers the cells between the wrapper and the
-macro, hold buffers included. The logic ahead of that selection (the bank
-and gain memories' address and enable selection and the gain data select)
-is observed by neither scan nor BIST.
+macro. Timing repair leaves the buffers and nets ahead of that selection as
+they are, so every hold buffer on a memory input stands behind it, which the
+project's memory selection check confirms on the final netlist. The logic
+ahead of the selection (the bank and gain memories' address and enable
+selection and the gain data select) and the buffers of placement's design
+repair there are observed by neither scan nor BIST.
 
 10. Size
 ========
