@@ -87,6 +87,16 @@ Clock slew          no clock path slew limit set                  pass
 Memory selection    no hold cell ahead of the test selection      pass
 =================== ============================================= ========
 
+``make checks-bad-inputs`` on the same layout then ended with every check
+failing on its input made to break it. The memory selection check failed
+with one hold cell ahead of the selection, a buffer put on the Q of an
+energy accumulation register:
+
+.. code-block:: text
+
+   check memory_select: fail, 1 hold cells ahead of the selection
+   checks-bad-inputs: every check failed on its bad input
+
 4. Notes
 ========
 
