@@ -25,6 +25,7 @@
     "rtl/demod_sram_2p256x32.sv",
     "rtl/demod_sram_512x64.sv",
     "rtl/demod_sram_bist_check.sv",
+    "rtl/demod_sram_observe.sv",
     "rtl/demod_sync_bit.sv",
     "rtl/demod_transpose.sv",
     "rtl/demod.sv"

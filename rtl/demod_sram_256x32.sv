@@ -29,15 +29,25 @@ module demod_sram_256x32 (
     output logic        clock_request
 );
 
+    localparam int MEN_GROUP  = 0;
+    localparam int WEN_GROUP  = 1;
+    localparam int REN_GROUP  = 2;
+    localparam int ADDR_GROUP = 3;
+    localparam int DIN_GROUP  = 4;
+    localparam int GROUPS     = 5;
+
     logic        bist_enable;
     logic        access_allowed;
     logic        check_request;
     logic        bist_in_range;
-    logic        macro_men;
-    logic        macro_wen;
-    logic        macro_ren;
-    logic [7:0]  macro_addr;
-    logic [31:0] macro_din;
+    (* keep *) logic        macro_men;
+    (* keep *) logic        macro_wen;
+    (* keep *) logic        macro_ren;
+    (* keep *) logic [7:0]  macro_addr;
+    (* keep *) logic [31:0] macro_din;
+    (* keep *) logic        pin_men;
+    logic        observe_clk;
+    logic [GROUPS-1:0] observed;
 
     // The sequencer walks 512 addresses, of which this memory takes the
     // lower half.
@@ -91,10 +101,12 @@ module demod_sram_256x32 (
     // for every access.
     assign clock_request = check_request || men || bist_men;
 
+    assign pin_men = macro_men && access_allowed;
+
     // BIST_CLK shares the CLK net because read data is timed from CLK only.
     RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (macro_men && access_allowed),
+        .A_MEN       (pin_men),
         .A_WEN       (macro_wen),
         .A_REN       (macro_ren),
         .A_ADDR      (macro_addr),
@@ -110,6 +122,71 @@ module demod_sram_256x32 (
         .A_BIST_ADDR (bist_addr[7:0]),
         .A_BIST_DIN  ({32{bist_value}}),
         .A_BIST_BM   ({32{1'b1}})
+    );
+
+    // ---------------------------------------------------------------------
+    // Scan observation of the functional pins
+    // ---------------------------------------------------------------------
+
+    // In test mode each register below captures the parity of one group of
+    // the memory's functional input pins, taken behind the test selection,
+    // so that scan sees every cell ahead of the selection and the selection
+    // itself. Pins that share a source in either position of the selection
+    // stand in different groups, and each enable has a group of its own.
+    // The enable's group also holds the pin behind the access guard, which
+    // test mode keeps low. The first data pin joins the address, so that
+    // the test value reaches an odd number of pins in both groups. The
+    // clock runs in test mode only.
+    demod_clock_gate u_test_capture_gate (
+        .clk       (clk),
+        .enable    (1'b0),
+        .test_mode (test_mode),
+        .gated_clk (observe_clk)
+    );
+
+    demod_sram_observe #(
+        .WIDTH (2)
+    ) u_observe_men (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     ({macro_men, pin_men}),
+        .observed (observed[MEN_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (1)
+    ) u_observe_wen (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_wen),
+        .observed (observed[WEN_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (1)
+    ) u_observe_ren (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_ren),
+        .observed (observed[REN_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (9)
+    ) u_observe_addr (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     ({macro_din[0], macro_addr}),
+        .observed (observed[ADDR_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (31)
+    ) u_observe_din (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_din[31:1]),
+        .observed (observed[DIN_GROUP])
     );
 
 endmodule

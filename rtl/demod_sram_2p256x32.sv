@@ -29,6 +29,15 @@ module demod_sram_2p256x32 (
     output logic        clock_request
 );
 
+    localparam int READ_MEN_GROUP   = 0;
+    localparam int READ_REN_GROUP   = 1;
+    localparam int READ_ADDR_GROUP  = 2;
+    localparam int WRITE_MEN_GROUP  = 3;
+    localparam int WRITE_WEN_GROUP  = 4;
+    localparam int WRITE_ADDR_GROUP = 5;
+    localparam int WRITE_DIN_GROUP  = 6;
+    localparam int GROUPS           = 7;
+
     logic        bist_enable;
     logic        access_allowed;
     logic        check_request;
@@ -39,13 +48,17 @@ module demod_sram_2p256x32 (
     logic        port_b_clk;
     logic [31:0] port_b_capture;
     logic [31:0] bist_read_data;
-    logic        read_men;
-    logic        read_ren;
-    logic [7:0]  read_addr;
-    logic        write_men;
-    logic        write_wen;
-    logic [7:0]  write_addr;
-    logic [31:0] write_din;
+    (* keep *) logic        read_men;
+    (* keep *) logic        read_ren;
+    (* keep *) logic [7:0]  read_addr;
+    (* keep *) logic        write_men;
+    (* keep *) logic        write_wen;
+    (* keep *) logic [7:0]  write_addr;
+    (* keep *) logic [31:0] write_din;
+    (* keep *) logic        pin_read_men;
+    (* keep *) logic        pin_write_men;
+    logic        observe_clk;
+    logic [GROUPS-1:0] observed;
 
     // ---------------------------------------------------------------------
     // BIST port choice
@@ -137,9 +150,12 @@ module demod_sram_2p256x32 (
     // ---------------------------------------------------------------------
 
     // BIST_CLK shares the CLK net because read data is timed from CLK only.
+    assign pin_read_men  = read_men && access_allowed;
+    assign pin_write_men = write_men && access_allowed;
+
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (read_men && access_allowed),
+        .A_MEN       (pin_read_men),
         .A_WEN       (1'b0),
         .A_REN       (read_ren),
         .A_ADDR      (read_addr),
@@ -156,7 +172,7 @@ module demod_sram_2p256x32 (
         .A_BIST_DIN  ({32{bist_value}}),
         .A_BIST_BM   ({32{1'b1}}),
         .B_CLK       (clk),
-        .B_MEN       (write_men && access_allowed),
+        .B_MEN       (pin_write_men),
         .B_WEN       (write_wen),
         .B_REN       (1'b0),
         .B_ADDR      (write_addr),
@@ -172,6 +188,89 @@ module demod_sram_2p256x32 (
         .B_BIST_ADDR (bist_addr[7:0]),
         .B_BIST_DIN  ({32{bist_value}}),
         .B_BIST_BM   ({32{1'b1}})
+    );
+
+    // ---------------------------------------------------------------------
+    // Scan observation of the functional pins
+    // ---------------------------------------------------------------------
+
+    // In test mode each register below captures the parity of one group of
+    // the memory's functional input pins, taken behind the test selection,
+    // so that scan sees every cell ahead of the selection and the selection
+    // itself. Pins that share a source in either position of the selection
+    // stand in different groups, and each enable has a group of its own.
+    // The enable's group also holds the pin behind the access guard, which
+    // test mode keeps low. The first write data pin joins the write
+    // address, so that the test value reaches an odd number of pins in both
+    // groups. The clock runs in test mode only.
+    demod_clock_gate u_test_capture_gate (
+        .clk       (clk),
+        .enable    (1'b0),
+        .test_mode (test_mode),
+        .gated_clk (observe_clk)
+    );
+
+    demod_sram_observe #(
+        .WIDTH (2)
+    ) u_observe_read_men (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     ({read_men, pin_read_men}),
+        .observed (observed[READ_MEN_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (1)
+    ) u_observe_read_ren (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (read_ren),
+        .observed (observed[READ_REN_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (8)
+    ) u_observe_read_addr (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (read_addr),
+        .observed (observed[READ_ADDR_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (2)
+    ) u_observe_write_men (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     ({write_men, pin_write_men}),
+        .observed (observed[WRITE_MEN_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (1)
+    ) u_observe_write_wen (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (write_wen),
+        .observed (observed[WRITE_WEN_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (9)
+    ) u_observe_write_addr (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     ({write_din[0], write_addr}),
+        .observed (observed[WRITE_ADDR_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (31)
+    ) u_observe_write_din (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (write_din[31:1]),
+        .observed (observed[WRITE_DIN_GROUP])
     );
 
 endmodule

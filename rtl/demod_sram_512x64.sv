@@ -30,15 +30,33 @@ module demod_sram_512x64 (
     output logic        clock_request
 );
 
+    localparam int MEN_GROUP      = 0;
+    localparam int WEN_GROUP      = 1;
+    localparam int REN_GROUP      = 2;
+    localparam int ADDR_GROUP     = 3;
+    localparam int DIN0_GROUP     = 4;
+    localparam int DIN1_GROUP     = 5;
+    localparam int DIN2_GROUP     = 6;
+    localparam int DIN3_GROUP     = 7;
+    localparam int BM0_GROUP      = 8;
+    localparam int BM1_GROUP      = 9;
+    localparam int BM2_GROUP      = 10;
+    localparam int BM3_GROUP      = 11;
+    localparam int BM_FIRST_GROUP = 12;
+    localparam int GROUPS         = 13;
+
     logic        bist_enable;
     logic        access_allowed;
     logic        check_request;
-    logic        macro_men;
-    logic        macro_wen;
-    logic        macro_ren;
-    logic [8:0]  macro_addr;
-    logic [63:0] macro_din;
-    logic [63:0] macro_bm;
+    (* keep *) logic        macro_men;
+    (* keep *) logic        macro_wen;
+    (* keep *) logic        macro_ren;
+    (* keep *) logic [8:0]  macro_addr;
+    (* keep *) logic [63:0] macro_din;
+    (* keep *) logic [63:0] macro_bm;
+    (* keep *) logic        pin_men;
+    logic        observe_clk;
+    logic [GROUPS-1:0] observed;
 
     // ---------------------------------------------------------------------
     // Functional inputs
@@ -92,10 +110,12 @@ module demod_sram_512x64 (
     // for every access.
     assign clock_request = check_request || men || bist_men;
 
+    assign pin_men = macro_men && access_allowed;
+
     // BIST_CLK shares the CLK net because read data is timed from CLK only.
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (macro_men && access_allowed),
+        .A_MEN       (pin_men),
         .A_WEN       (macro_wen),
         .A_REN       (macro_ren),
         .A_ADDR      (macro_addr),
@@ -111,6 +131,146 @@ module demod_sram_512x64 (
         .A_BIST_ADDR (bist_addr),
         .A_BIST_DIN  ({64{bist_value}}),
         .A_BIST_BM   ({64{1'b1}})
+    );
+
+    // ---------------------------------------------------------------------
+    // Scan observation of the functional pins
+    // ---------------------------------------------------------------------
+
+    // In test mode each register below captures the parity of one group of
+    // the memory's functional input pins, taken behind the test selection,
+    // so that scan sees every cell ahead of the selection and the selection
+    // itself. Pins that share a source in either position of the selection
+    // stand in different groups, and each enable has a group of its own.
+    // The enable's group also holds the pin behind the access guard, which
+    // test mode keeps low. The four copies of the chip word form a group
+    // each, but for the first data pin, which joins the address: the test
+    // value then reaches an odd number of pins in two groups. The 16 mask
+    // pins of a lane carry one signal: 15 of them form the lane's group, an
+    // odd count, and the first pin of each lane the last group. The clock
+    // runs in test mode only.
+    demod_clock_gate u_test_capture_gate (
+        .clk       (clk),
+        .enable    (1'b0),
+        .test_mode (test_mode),
+        .gated_clk (observe_clk)
+    );
+
+    demod_sram_observe #(
+        .WIDTH (2)
+    ) u_observe_men (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     ({macro_men, pin_men}),
+        .observed (observed[MEN_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (1)
+    ) u_observe_wen (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_wen),
+        .observed (observed[WEN_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (1)
+    ) u_observe_ren (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_ren),
+        .observed (observed[REN_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (10)
+    ) u_observe_addr (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     ({macro_din[0], macro_addr}),
+        .observed (observed[ADDR_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (15)
+    ) u_observe_din0 (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_din[15:1]),
+        .observed (observed[DIN0_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (16)
+    ) u_observe_din1 (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_din[31:16]),
+        .observed (observed[DIN1_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (16)
+    ) u_observe_din2 (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_din[47:32]),
+        .observed (observed[DIN2_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (16)
+    ) u_observe_din3 (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_din[63:48]),
+        .observed (observed[DIN3_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (15)
+    ) u_observe_bm0 (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_bm[15:1]),
+        .observed (observed[BM0_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (15)
+    ) u_observe_bm1 (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_bm[31:17]),
+        .observed (observed[BM1_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (15)
+    ) u_observe_bm2 (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_bm[47:33]),
+        .observed (observed[BM2_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (15)
+    ) u_observe_bm3 (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     (macro_bm[63:49]),
+        .observed (observed[BM3_GROUP])
+    );
+
+    demod_sram_observe #(
+        .WIDTH (4)
+    ) u_observe_bm_first (
+        .clk      (observe_clk),
+        .rst_n    (rst_n),
+        .pins     ({macro_bm[48], macro_bm[32], macro_bm[16], macro_bm[0]}),
+        .observed (observed[BM_FIRST_GROUP])
     );
 
 endmodule

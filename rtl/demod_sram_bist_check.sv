@@ -32,24 +32,51 @@ module demod_sram_bist_check #(
     logic bist_changed;
     logic guard;
     logic compare_clk;
+    logic reset_seen;
+    logic enable_rst_n;
 
-    // The gate is also open in reset. A reset that is already low at power-up
+    // The gate is also open in reset and until the delayed copy of the reset
+    // below has seen its release. A reset that is already low at power-up
     // has no falling edge, and then clears these flops only at clock edges.
     demod_clock_gate u_compare_gate (
         .clk       (clk),
-        .enable    (!rst_n || bist_sel || bist_enable || bist_changed || function_test),
+        .enable    (!rst_n || !reset_seen || bist_sel || bist_enable || bist_changed || function_test),
         .test_mode (test_mode),
         .gated_clk (compare_clk)
     );
 
-    assign clock_request = bist_sel || bist_enable || bist_changed || function_test;
+    assign clock_request = !reset_seen || bist_sel || bist_enable || bist_changed || function_test;
+
+    // A core reset drops the BIST enables at once, and the guard then holds
+    // the functional enable low. BIST_EN is not cleared with them: it takes
+    // the dropped select at the next clock edge, as in operation, so that the
+    // memory sees no enable in the cycle before and the cycle after its
+    // change. A copy of the reset delayed by two edges clears it as well, for
+    // power-up. The core clock runs through a reset of the minimum length,
+    // and the gate stays open from the reset's assertion until the copy has
+    // seen its release, so the copy is high before BIST can start again. In
+    // test mode the reset acts alone.
+    demod_sync_bit u_reset_seen (
+        .clk   (compare_clk),
+        .rst_n (1'b1),
+        .d     (rst_n),
+        .q     (reset_seen)
+    );
+
+    assign enable_rst_n = test_mode ? rst_n : (rst_n || reset_seen);
+
+    always_ff @(posedge compare_clk or negedge enable_rst_n) begin
+        if (!enable_rst_n) begin
+            bist_enable <= 1'b0;
+        end else begin
+            bist_enable <= bist_sel;
+        end
+    end
 
     always_ff @(posedge compare_clk or negedge rst_n) begin
         if (!rst_n) begin
-            bist_enable  <= 1'b0;
             bist_changed <= 1'b0;
         end else begin
-            bist_enable  <= bist_sel;
             bist_changed <= bist_sel != bist_enable;
         end
     end
