@@ -63,10 +63,10 @@ $(STAMPS)/place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
 
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 	$(call write_stamp,$(RESULTS)/3_place.odb flow/post_cts.tcl flow/port_buffers.tcl \
-	    flow/memory_outputs.tcl flow/memory_select.tcl $(CONSTRAINTS) $(FLOW_CONFIG),)
+	    flow/memory_outputs.tcl flow/memory_select.tcl flow/memory_observe.tcl $(CONSTRAINTS) $(FLOW_CONFIG),)
 
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,$(RESULTS)/4_cts.odb flow/memory_select.tcl $(FLOW_CONFIG),)
+	$(call write_stamp,$(RESULTS)/4_cts.odb flow/memory_select.tcl flow/memory_observe.tcl $(FLOW_CONFIG),)
 
 $(STAMPS)/gds.hash: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,$(RESULTS)/5_route.odb $(FLOW_CONFIG),)

@@ -101,9 +101,32 @@ if {[info commands ::demod_stock_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::demod_stock_repair_timing_helper
 }
 
+source $::env(DEMOD_ROOT)/flow/memory_observe.tcl
+
+# After the tree, the taps move before detailed placement. At global route
+# the flow repairs outside an incremental routing session, so the moved
+# taps get one of their own.
+if {![info exists ::demod_observe_routed]} {
+    set ::demod_observe_routed 1
+}
+
 proc ::repair_timing_helper {args} {
     set objects [demod_memory_select_objects]
     set_dont_touch $objects
+    set observe [demod_observe_holds]
+    foreach inst $observe {
+        $inst setDoNotTouch 1
+    }
     ::demod_stock_repair_timing_helper {*}$args
+    foreach inst $observe {
+        $inst setDoNotTouch 0
+    }
     unset_dont_touch $objects
+    if {$::demod_observe_routed} {
+        global_route -start_incremental
+        demod_observe_taps
+        global_route -end_incremental
+    } else {
+        demod_observe_taps
+    }
 }

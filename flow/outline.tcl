@@ -4,6 +4,21 @@
 
 source $::env(DEMOD_ROOT)/flow/scan_cells.tcl
 
+# The memories' scan observation cells have no load until the chains are
+# stitched after global placement, so the flow's dead-logic removal would
+# take them. They are held through it (scan_insert.tcl releases them).
+set observe_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first .u_observe_ [$inst getName]] >= 0} {
+        $inst setDoNotTouch 1
+        incr observe_cells
+    }
+}
+if {$observe_cells == 0} {
+    error "outline: no scan observation cells of the memories found"
+}
+puts "outline: $observe_cells scan observation cells held until stitching"
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

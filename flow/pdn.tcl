@@ -43,8 +43,9 @@ set strap_width 6.0
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_width \
     -pitch $trunk_step -offset [expr {$trunk_step - $strap_width}] -number_of_straps 5
 
-# Rails and straps are both horizontal on Metal5, so the rails join the
-# TopMetal1 straps directly through stacked vias.
+# The Metal1 rails run across the rows and the TopMetal1 trunks and straps
+# run up the core, so each rail joins them through a via stack where they
+# cross.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # -----------------------------------------------------------------------------

@@ -11,6 +11,7 @@ estimate_parasitics -placement
 
 source $::env(DEMOD_ROOT)/flow/port_buffers.tcl
 source $::env(DEMOD_ROOT)/flow/memory_outputs.tcl
+set ::demod_observe_routed 0
 source $::env(DEMOD_ROOT)/flow/memory_select.tcl
 
 repair_timing_helper

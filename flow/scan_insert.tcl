@@ -7,6 +7,15 @@ source $::env(DEMOD_ROOT)/flow/scan_cells.tcl
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# The memories' scan observation cells were held through the dead-logic
+# removal of the floorplan (outline.tcl). The flops among them are swapped
+# below, and all of them get their loads from the stitching.
+foreach inst [$block getInsts] {
+    if {[string first .u_observe_ [$inst getName]] >= 0} {
+        $inst setDoNotTouch 0
+    }
+}
+
 set scan_en [$block findBTerm scan_en]
 if {$scan_en eq "NULL"} {
     error "demod has no scan_en port"

@@ -1,0 +1,246 @@
+# =============================================================================
+# memory_observe.tcl   Scan observation taps moved onto the memories' pins
+# =============================================================================
+
+# Each memory wrapper observes its functional input pins in scan through
+# parity cells (instances u_observe_*). Synthesis and timing repair may
+# leave such a tap on a net ahead of a buffer that drives the pin, and a
+# fault in that buffer would then pass unseen. After each timing repair,
+# every tap goes onto the net that reaches the pin itself. A tap moves only
+# between nets that one chain of buffers and inverters drives with the same
+# polarity, so the logic is unchanged. Pins that carry copies of one signal
+# share their taps in any order: each group still holds one copy.
+
+proc demod_observe_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The net at the head of the chain of buffers and inverters that ends at
+# this net, the parity of the inverters on the way, and whether a tie cell
+# holds it constant. Timing repair builds such chains, with inverter pairs
+# as buffers.
+proc demod_observe_stem {net} {
+    set inverted 0
+    while 1 {
+        set driver [demod_observe_driver $net]
+        if {$driver eq ""} {
+            return [list $net $inverted 0]
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return [list $net $inverted 1]
+        }
+        if {[regexp {^sg13g2_inv_[0-9]+$} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_(buf_[0-9]+|dlygate)} $master]} {
+            return [list $net $inverted 0]
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return [list $net $inverted 0]
+        }
+        set net [$input getNet]
+    }
+}
+
+# A tap may sit behind cells of its own, such as the delay cells of its
+# register's hold repair. It moves with them: its head is the input of the
+# first such cell, climbing while each net has this one load only, and
+# stopping only where the inverters passed are even in number.
+proc demod_observe_head {iterm} {
+    set head $iterm
+    set best $iterm
+    set inverted 0
+    while 1 {
+        set net [$head getNet]
+        set loads 0
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal]} {
+                incr loads
+            }
+        }
+        set driver [demod_observe_driver $net]
+        if {$loads != 1 || [llength [$net getBTerms]] > 0 || $driver eq ""} {
+            return $best
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf_[0-9]+|dlygate\w*|inv_[0-9]+)$} $master]} {
+            return $best
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $best
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        }
+        set head $input
+        if {!$inverted} {
+            set best $head
+        }
+    }
+}
+
+# Cells of the design that a timing repair must leave as they are: the
+# parity cells and registers, and the driver at the head of each observed
+# pin's chain. Restructured or cloned, such a driver would put pins and
+# their taps on separate chains. Their nets stay free for hold buffers.
+proc demod_observe_holds {} {
+    set holds {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string first .u_observe_ [$inst getName]] >= 0} {
+            lappend holds $inst
+        } elseif {[string match RM_IHPSG13_* $master]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![regexp {^(A|B)_(MEN|WEN|REN|ADDR|DIN|BM)(\[[0-9]+\])?$} [[$iterm getMTerm] getName]]} {
+                    continue
+                }
+                lassign [demod_observe_stem $net] stem inverted constant
+                set driver [demod_observe_driver $stem]
+                if {!$constant && $driver ne ""} {
+                    lappend holds [$driver getInst]
+                }
+            }
+        }
+    }
+    return [lsort -unique $holds]
+}
+
+# Buffers and inverters that a move left without a load go.
+proc demod_observe_orphans {} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^sg13g2_(buf_[0-9]+|dlygate\w*|inv_[0-9]+)$} [[$inst getMaster] getName]]
+                || [$inst isDoNotTouch]} {
+                continue
+            }
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm Y]
+            }
+            if {$output eq "NULL"} {
+                continue
+            }
+            set net [$output getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set again 1
+        }
+    }
+    return $removed
+}
+
+proc demod_observe_taps {} {
+    set block [ord::get_db_block]
+    set pin_nets [dict create]
+    set taps [dict create]
+    set pins 0
+    set tap_count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[string match RM_IHPSG13_* $master]} {
+            set wrapper [regsub {\.u_macro$} $name ""]
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![regexp {^(A|B)_(MEN|WEN|REN|ADDR|DIN|BM)(\[[0-9]+\])?$} $pin]} {
+                    continue
+                }
+                lassign [demod_observe_stem $net] stem inverted constant
+                if {$constant} {
+                    continue
+                }
+                dict lappend pin_nets [list $wrapper [$stem getName] $inverted] $net
+                incr pins
+            }
+        } elseif {[regexp {^(.*)\.u_observe_[^.]+\.} $name -> wrapper]} {
+            set register [expr {[string first observed_q $name] >= 0}]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || ($register && [[$iterm getMTerm] getName] ne "D")} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                set driver [demod_observe_driver $net]
+                if {$driver ne "" && [string first "$wrapper.u_observe_" [[$driver getInst] getName]] == 0} {
+                    continue
+                }
+                set head [demod_observe_head $iterm]
+                lassign [demod_observe_stem [$head getNet]] stem inverted constant
+                dict lappend taps [list $wrapper [$stem getName] $inverted] $head
+                incr tap_count
+            }
+        }
+    }
+    if {$pins == 0 || $tap_count == 0} {
+        error "memory_observe: $pins memory pins and $tap_count parity inputs found"
+    }
+
+    # A tap already on a pin's net stays there. The rest of a chain's taps
+    # go onto its other pin nets, one each.
+    set moved 0
+    set missing 0
+    dict for {key nets} $pin_nets {
+        set free {}
+        set open {}
+        set chain_taps [expr {[dict exists $taps $key] ? [dict get $taps $key] : {}}]
+        foreach net $nets {
+            set found 0
+            foreach iterm $chain_taps {
+                if {![info exists used($iterm)] && [[$iterm getNet] getName] eq [$net getName]} {
+                    set used($iterm) 1
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                lappend open $net
+            }
+        }
+        foreach iterm $chain_taps {
+            if {![info exists used($iterm)]} {
+                lappend free $iterm
+            }
+        }
+        foreach net $open {
+            if {[llength $free] == 0} {
+                incr missing
+                if {$missing <= 10} {
+                    puts "memory_observe: no tap for [$net getName] of [lindex $key 0], chain from [lindex $key 1]"
+                }
+                continue
+            }
+            set iterm [lindex $free 0]
+            set free [lrange $free 1 end]
+            $iterm disconnect
+            $iterm connect $net
+            incr moved
+        }
+    }
+    set removed [demod_observe_orphans]
+    puts "memory_observe: $pins observed memory pins, $moved taps moved onto their pins, $missing pins without a tap,\
+        $removed cells left without a load removed"
+    if {$missing > 0} {
+        error "memory_observe: $missing memory pins have no observation tap"
+    }
+}
