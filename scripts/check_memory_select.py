@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_memory_select.py   Hold cells ahead of the memories' test selection
+# check_memory_select.py   Hold cells ahead of the memories' test selection,
+#                          and the scan observation of the memories' pins
 # =============================================================================
 
 import argparse
@@ -14,6 +15,8 @@ MACRO_OUTPUTS = {"A_DOUT", "B_DOUT"}
 FUNCTIONAL_PIN = re.compile(r"^(A|B)_(MEN|WEN|REN|ADDR|DIN|BM)$")
 HOLD_NAME = re.compile(r"(^|\.)hold\d+$")
 SEQUENCER_PREFIX = "u_bist."
+OBSERVE = ".u_observe_"
+CHAIN_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+|inv_\d+)$")
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.MULTILINE | re.DOTALL)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.DOTALL)
@@ -146,8 +149,61 @@ def classify(name, cell):
     return "logic"
 
 
+def constant(net, drivers, inputs):
+    """Whether a chain of buffers and inverters from a tie cell drives the net."""
+    driver = drivers.get(net)
+    while driver and CHAIN_CELL.match(driver[1]):
+        net = inputs[driver[0]][0][1]
+        driver = drivers.get(net)
+    return bool(driver) and "tie" in driver[1]
+
+
+def observation(macros, drivers, inputs, cells):
+    """Observed pins and the pins whose net carries fewer parity inputs than pins."""
+    loads = {}
+    for name, pins in inputs.items():
+        for pin, net in pins:
+            loads.setdefault(net, []).append((name, pin))
+    driven = {}
+    for net, driver in drivers.items():
+        driven.setdefault(driver[0], []).append(net)
+    observed = 0
+    constants = 0
+    untapped = []
+    for macro in macros:
+        wrapper = macro.rsplit(".u_macro", 1)[0]
+        pins_on_net = Counter()
+        for pin, net in inputs[macro]:
+            if not FUNCTIONAL_PIN.match(pin):
+                continue
+            if constant(net, drivers, inputs):
+                constants += 1
+                continue
+            observed += 1
+            pins_on_net[net] += 1
+        def is_tap(name, pin, inverted=False):
+            # A parity input, or the head of a chain of cells that carries
+            # only it, such as the delay cells of its register's hold repair.
+            if name.startswith(wrapper + OBSERVE):
+                return not inverted and (cells[name].startswith("sg13g2_xor")
+                                         or (pin == "D" and "observed_q" in name))
+            if not CHAIN_CELL.match(cells[name]):
+                return False
+            below = driven.get(name, [])
+            if len(below) != 1 or len(loads.get(below[0], [])) != 1:
+                return False
+            return is_tap(*loads[below[0]][0], inverted != cells[name].startswith("sg13g2_inv"))
+
+        for net, count in pins_on_net.items():
+            taps = sum(1 for name, pin in loads.get(net, []) if is_tap(name, pin))
+            if taps < count:
+                untapped.append(f"{macro} net {net}: {count} pins, {taps} parity inputs")
+    return observed, constants, untapped
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Hold cells ahead of the memories' test selection")
+    parser = argparse.ArgumentParser(description="Hold cells ahead of the memories' test selection, "
+                                                 "and the scan observation of the memories' pins")
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--liberty", type=Path, required=True)
     parser.add_argument("--label", default="")
@@ -200,6 +256,15 @@ def main():
     if pins == 0:
         problems.append("no functional memory pins found")
     lines.append(f"memories {len(macros)}, functional pin bits {pins}, sequencer cells {len(sequencer)}")
+
+    # Every pin that is not tied carries a parity input of its wrapper's
+    # observation registers on its own net, behind every buffer.
+    observed, constants, untapped = observation(macros, drivers, inputs, cells)
+    lines.append(f"observed pin bits {observed}, tied pin bits {constants}, "
+                 f"nets short of parity inputs {len(untapped)}")
+    if observed == 0:
+        problems.append("no observed memory pins found")
+    problems += [f"{entry} (observation ahead of the pin)" for entry in untapped]
     return finish(options.report, lines, problems, counts)
 
 
@@ -213,7 +278,9 @@ def finish(report, lines, problems, counts):
         lines.append(f"  and {len(problems) - 20} more")
     ahead_holds = sum(count for key, count in counts.items() if key[1] == "ahead" and key[2] == "hold")
     verdict = "pass" if not problems else "fail"
-    lines.append(f"check memory_select: {verdict}, {ahead_holds} hold cells ahead of the selection")
+    lines.append(f"check memory_select: {verdict}, {ahead_holds} hold cells ahead of the selection, "
+                 f"{sum('observation ahead' in problem for problem in problems)} memory pin nets without "
+                 f"their parity inputs")
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

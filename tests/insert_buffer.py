@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# insert_buffer.py   Put a buffer on one output pin of one instance
+# insert_buffer.py   Put a buffer on one pin of one instance
 # =============================================================================
 
 import argparse
@@ -16,6 +16,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--instance", required=True, help="regular expression on the plain instance name")
     parser.add_argument("--pin", required=True, help="output pin whose net the buffer drives")
+    parser.add_argument("--input", action="store_true",
+                        help="the pin is an input, which the buffer drives from the pin's net")
     parser.add_argument("--name", required=True, help="name of the new buffer")
     parser.add_argument("--cell", default="sg13g2_buf_1")
     parser.add_argument("netlist", type=Path)
@@ -39,8 +41,12 @@ def main():
     inner = f"{options.name}_in"
     body = match.group(3)[:found.start(1)] + inner + match.group(3)[found.end(1):]
 
-    # The instance now drives a new net, and the buffer drives the old one.
-    buffer = f"\n {options.cell} {options.name} (.A({inner}),\n    .X({net}));\n"
+    # The instance now drives a new net, and the buffer drives the old one;
+    # or, for an input, the buffer drives the pin from the old net.
+    if options.input:
+        buffer = f"\n {options.cell} {options.name} (.A({net}),\n    .X({inner}));\n"
+    else:
+        buffer = f"\n {options.cell} {options.name} (.A({inner}),\n    .X({net}));\n"
     text = text[:match.start(3)] + body + text[match.end(3):match.end()] + buffer + text[match.end():]
     text = re.sub(r"(\bmodule\b[^;]*;)", lambda head: head.group(1) + f"\n wire {inner};", text, count=1)
 
