@@ -206,10 +206,13 @@ $(PLACED_TIMING)/constraints_%.rpt: $(RESULTS)/3_place.odb $(CONSTRAINTS) flow/c
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS ?=
 
+# The hand-off views are built first, since sign-off holds the committed
+# ones equal to them, and checked after it with the project's checks.
 .PHONY: signoff
-signoff: gds
+signoff: gds views
 	status=0; signoff run signoff/demod.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -224,10 +227,10 @@ check-floorplan: $(CHECK_DIR)/demod.def
 
 .PHONY: clean
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(VIEWS) $(BUILD)/checks $(BUILD)/equivalence $(STAMPS)
+	rm -rf $(SYNTH_DIR) $(BUILD)/flow $(VIEWS) $(BUILD)/checks $(BUILD)/equivalence $(BUILD)/handoff $(STAMPS)
 
 # =============================================================================
 # Verification targets (bench, cases, checks) are defined in these fragments
 # =============================================================================
 
--include tools/sim.mk tools/checks.mk
+-include tools/sim.mk tools/checks.mk tools/views.mk

@@ -36,6 +36,20 @@ name = "bist"
 sdc  = ["constraints/demod_bist.sdc"]
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The abstract and the timing models are committed and must equal what the
+# build writes from the final layout (make views).
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/handoff/*.lib"
+
+# -----------------------------------------------------------------------------
 # Memories
 # -----------------------------------------------------------------------------
 
