@@ -76,13 +76,18 @@ $(CHECKS)/netlist/%.v: $(RESULTS)/%.odb scripts/write_netlist.tcl
 # -----------------------------------------------------------------------------
 
 # Every check runs, whatever the others give, and the target fails if any did.
+# A check with nothing to judge says so and counts as not applicable.
 checks:
-	@failed=""; \
+	@mkdir -p $(CHECKS); failed=""; passed=0; inapplicable=""; \
 	for check in check-em check-idle check-reset-x check-scan check-tm2 check-clock-slew check-memory-select; do \
-	    $(CHECK_MAKE) $$check || failed="$$failed $$check"; \
+	    if $(CHECK_MAKE) $$check > $(CHECKS)/$$check.log 2>&1; then \
+	        if grep -q "^check [a-z_-]*: not applicable" $(CHECKS)/$$check.log; then \
+	            inapplicable="$$inapplicable $$check"; else passed=$$((passed + 1)); fi; \
+	    else failed="$$failed $$check"; fi; \
+	    cat $(CHECKS)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
-	echo "checks: all seven pass"
+	echo "checks: $$passed pass, not applicable:$${inapplicable:- none}"
 
 # -----------------------------------------------------------------------------
 # Grid electromigration
@@ -176,7 +181,7 @@ check-reset-x:
 	    --require $(RESET_X_NETLIST) --label $(RESET_X_NETLIST) --report $(CHECK_OUT)/reset_x.rpt
 
 # -----------------------------------------------------------------------------
-# Scan shift
+# Scan shift and capture
 # -----------------------------------------------------------------------------
 
 # The chains are stitched after global placement, so every later stage's
@@ -187,13 +192,49 @@ SCAN_DIR     := $(CHECK_OUT)/scan
 
 check-scan: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_DIR)
-	@lengths=$$($(CHECK_PYTHON) scripts/scan_lengths.py --chains 8 \
-	    --failure-report $(CHECK_OUT)/scan.rpt $(SCAN_REPORT)) || exit 1; \
-	status=0; $(NETLIST_SIM) --top scan_shift_tb --cache $(SCAN_DIR)/poppy \
-	    $(MACRO_MODELS) tests/scan_shift_tb.sv $(SCAN_NETLIST) $(addprefix -v ,$(CHECK_CELLS)) $$lengths \
-	    > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
-	$(CHECK_PYTHON) scripts/check_simulation.py --name scan --log $(SCAN_DIR)/sim.log --status $$status \
-	    --require $(SCAN_NETLIST) --label $(SCAN_NETLIST) --report $(CHECK_OUT)/scan.rpt
+	@failed=0; \
+	if lengths=$$($(CHECK_PYTHON) scripts/scan_lengths.py --chains 8 \
+	    --failure-report $(CHECK_OUT)/scan.rpt $(SCAN_REPORT)); then \
+	    status=0; $(NETLIST_SIM) --top scan_shift_tb --cache $(SCAN_DIR)/poppy \
+	        $(MACRO_MODELS) tests/scan_shift_tb.sv $(SCAN_NETLIST) $(addprefix -v ,$(CHECK_CELLS)) $$lengths \
+	        > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
+	    $(CHECK_PYTHON) scripts/check_simulation.py --name scan --log $(SCAN_DIR)/sim.log --status $$status \
+	        --require $(SCAN_NETLIST) --label $(SCAN_NETLIST) --report $(CHECK_OUT)/scan.rpt || failed=1; \
+	else failed=1; fi; \
+	$(CHECK_MAKE) check-scan-capture || failed=1; \
+	exit $$failed
+
+# Random patterns are loaded, captured with one clock of scan_en low and
+# unloaded. The memories' observation registers must be known, toggle and
+# match the parity of their pins at the capture edge. Every flop's response
+# is compared with those recorded from SCAN_GOOD_NETLIST. A passing run on
+# that netlist itself records them where no record of it exists.
+SCAN_PATTERNS     ?= 64
+SCAN_SEED         ?= 1
+SCAN_GOOD_NETLIST ?= $(SCAN_NETLIST)
+SCAN_RECORD       ?= $(SCAN_DIR)/capture_responses.tsv
+SCAN_WRAPPERS     := rtl/demod_sram_512x64.sv rtl/demod_sram_2p256x32.sv rtl/demod_sram_256x32.sv
+CAPTURE_DIR       := $(SCAN_DIR)/capture
+
+.PHONY: check-scan-capture
+check-scan-capture: $(SCAN_NETLIST)
+	@rm -rf $(CAPTURE_DIR) && mkdir -p $(CAPTURE_DIR)
+	@$(CHECK_PYTHON) scripts/scan_capture.py prepare --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	    --rtl $(SCAN_WRAPPERS) --patterns $(SCAN_PATTERNS) --seed $(SCAN_SEED) --output-dir $(CAPTURE_DIR) \
+	    --label $(SCAN_NETLIST) --report-file $(CHECK_OUT)/scan_capture.rpt > $(CAPTURE_DIR)/prepare.log \
+	    || { tail -1 $(CAPTURE_DIR)/prepare.log; exit 1; }
+	@failed=0; status=0; $(NETLIST_SIM) --top scan_capture_tb --cache $(SCAN_DIR)/poppy_capture \
+	    +incdir+$(CAPTURE_DIR) $(MACRO_MODELS) tests/scan_capture_tb.sv $(SCAN_NETLIST) \
+	    $(addprefix -v ,$(CHECK_CELLS)) +load=$(CAPTURE_DIR)/load.mem +unload=$(CAPTURE_DIR)/unload.mem \
+	    > $(CAPTURE_DIR)/sim.log 2>&1 || status=$$?; \
+	$(CHECK_PYTHON) scripts/check_simulation.py --name scan-capture --log $(CAPTURE_DIR)/sim.log \
+	    --status $$status --require $(SCAN_NETLIST) --label $(SCAN_NETLIST) \
+	    --report $(CHECK_OUT)/scan_capture.rpt || failed=1; \
+	$(CHECK_PYTHON) scripts/scan_capture.py responses --netlist $(SCAN_NETLIST) \
+	    --good-netlist $(SCAN_GOOD_NETLIST) --order $(CAPTURE_DIR)/order.tsv --unload $(CAPTURE_DIR)/unload.mem \
+	    --patterns $(SCAN_PATTERNS) --seed $(SCAN_SEED) --record $(SCAN_RECORD) $$([ $$failed = 1 ] || echo --may-record) \
+	    --label $(SCAN_NETLIST) --report-file $(CHECK_OUT)/scan_responses.rpt || failed=1; \
+	exit $$failed
 
 # -----------------------------------------------------------------------------
 # TopMetal2 spacing
@@ -255,10 +296,12 @@ check-memory-select: $(MEMORY_SELECT_NETLIST)
 
 # Each check is run on an input made to break it and must fail there. The
 # idle and electromigration cases reuse the results of a check-idle run of
-# the same stage.
+# the same stage. The capture case is compared with the responses of the
+# clean netlist, so that netlist must pass check-scan-capture first.
 BAD_DIR             := $(CHECKS)/bad_inputs
 BAD_REGISTER        ?= u_output_queue\.result_level\[0\].*
 BAD_SELECT_REGISTER ?= u_datapath\.u_noncoherent\.energy_sum\[4\]\[2\]\$$.*
+BAD_OBSERVED_MACRO  ?= u_datapath\.u_chip_buffer\.bank\[3\]\.u_sram\.u_macro
 
 checks-bad-inputs: $(SCAN_NETLIST) $(MEMORY_SELECT_NETLIST)
 	@mkdir -p $(BAD_DIR)
@@ -266,20 +309,30 @@ checks-bad-inputs: $(SCAN_NETLIST) $(MEMORY_SELECT_NETLIST)
 	    $(RESET_X_NETLIST) $(BAD_DIR)/reset_cut.v
 	@$(CHECK_PYTHON) tests/break_netlist.py --instance '$(BAD_REGISTER)' --pin SCD --tie 0 \
 	    $(SCAN_NETLIST) $(BAD_DIR)/chain_cut.v
+	@$(CHECK_PYTHON) tests/plant_select_fault.py --macro 'u_datapath\.u_chip_buffer\.bank\[3\]\.u_sram\.u_macro' \
+	    --pin A_ADDR --bit 4 --tie 0 $(SCAN_NETLIST) $(BAD_DIR)/capture_stuck.v
 	@$(CHECK_PYTHON) tests/insert_buffer.py --instance '$(BAD_SELECT_REGISTER)' --pin Q --name hold900001 \
 	    $(MEMORY_SELECT_NETLIST) $(BAD_DIR)/hold_ahead.v
+	@$(CHECK_PYTHON) tests/insert_buffer.py --input --instance '$(BAD_OBSERVED_MACRO)' --pin A_WEN \
+	    --name observe_ahead900001 $(MEMORY_SELECT_NETLIST) $(BAD_DIR)/observe_ahead.v
 	@$(LAYOUT_PYTHON) tests/make_tm2_case.py --case close --output $(BAD_DIR)/tm2_close.gds
 	@$(CHECK_PYTHON) tests/make_em_case.py --case overload $(EM_CURRENTS) $(BAD_DIR)/em_overload
 	@$(CHECK_PYTHON) tests/make_em_case.py --case unparsed $(EM_CURRENTS) $(BAD_DIR)/em_unparsed
 	@printf '%s\n' 'source $(call SLEW_SDC_MODE,func)' \
 	    'set_max_transition -clock_path 0.05 [all_clocks]' > $(BAD_DIR)/tight_clock_slew.sdc
-	@passed=""; \
+	@passed=""; clean_failed=""; \
 	expect_fail() { name=$$1; shift; if "$$@" > $(BAD_DIR)/$$name.log 2>&1; then passed="$$passed $$name"; fi; \
 	    grep "^check " $(BAD_DIR)/$$name.log | tail -1 || true; }; \
 	expect_fail reset_cut $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-reset-x RESET_X_NETLIST=$(BAD_DIR)/reset_cut.v; \
 	expect_fail chain_cut $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-scan SCAN_NETLIST=$(BAD_DIR)/chain_cut.v; \
+	if $(CHECK_MAKE) check-scan-capture > $(BAD_DIR)/capture_clean.log 2>&1; then \
+	    expect_fail capture_stuck $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-scan-capture \
+	        SCAN_NETLIST=$(BAD_DIR)/capture_stuck.v SCAN_GOOD_NETLIST=$(SCAN_NETLIST) SCAN_RECORD=$(SCAN_RECORD); \
+	else clean_failed="$$clean_failed check-scan-capture"; tail -1 $(BAD_DIR)/capture_clean.log; fi; \
 	expect_fail hold_ahead $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-memory-select \
 	    MEMORY_SELECT_NETLIST=$(BAD_DIR)/hold_ahead.v; \
+	expect_fail observe_ahead $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-memory-select \
+	    MEMORY_SELECT_NETLIST=$(BAD_DIR)/observe_ahead.v; \
 	expect_fail tm2_close $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-tm2 TM2_LAYOUT=$(BAD_DIR)/tm2_close.gds TM2_TOP=tm2_case; \
 	expect_fail em_overload $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-em EM_CURRENTS=$(BAD_DIR)/em_overload; \
 	expect_fail em_unparsed $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-em EM_CURRENTS=$(BAD_DIR)/em_unparsed; \
@@ -290,5 +343,6 @@ checks-bad-inputs: $(SCAN_NETLIST) $(MEMORY_SELECT_NETLIST)
 	    --report $(BAD_DIR)/idle.rpt; \
 	expect_fail clock_slew_tight $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-clock-slew \
 	    SLEW_SDC_MODE=$(BAD_DIR)/tight_clock_slew.sdc; \
+	if [ -n "$$clean_failed" ]; then echo "checks-bad-inputs: failed on the clean input:$$clean_failed"; exit 1; fi; \
 	if [ -n "$$passed" ]; then echo "checks-bad-inputs: passed on bad inputs:$$passed"; exit 1; fi; \
 	echo "checks-bad-inputs: every check failed on its bad input"
