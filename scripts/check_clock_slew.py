@@ -73,7 +73,8 @@ def main():
     if not limited:
         lines.append(f"The constraints of modes {', '.join(modes)} set no set_max_transition on a clock path, "
                      f"so no clock slew limit applies and nothing was measured.")
-        summary = f"check clock-slew: pass{label}, no clock path slew limit is set in modes {', '.join(modes)}"
+        summary = (f"check clock-slew: not applicable{label}, no clock path slew limit is set in modes "
+                   f"{', '.join(modes)}")
         options.report.parent.mkdir(parents=True, exist_ok=True)
         options.report.write_text("Clock network slew\n\n" + "\n".join(lines + ["", summary]) + "\n")
         print(lines[0])
