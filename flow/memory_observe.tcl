@@ -147,6 +147,123 @@ proc demod_observe_orphans {} {
     return $removed
 }
 
+# Whether a load is a parity input, or the head of a chain of cells that
+# carries only one.
+proc demod_observe_is_tap {iterm} {
+    while 1 {
+        set inst [$iterm getInst]
+        if {[string first .u_observe_ [$inst getName]] >= 0} {
+            return 1
+        }
+        if {![regexp {^sg13g2_(buf_[0-9]+|dlygate\w*|inv_[0-9]+)$} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+        }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            return 0
+        }
+        set next {}
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend next $load
+            }
+        }
+        if {[llength $next] != 1} {
+            return 0
+        }
+        set iterm [lindex $next 0]
+    }
+}
+
+# The parity inputs double the loads of a pin's net. Where a net then has
+# more loads than the library's fanout limit of 8 allows, each pin goes with
+# its parity input, four pairs at most, behind a buffer of their own, so that
+# the parity input still shares the pin's net.
+proc demod_observe_split {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [regexp {^(A|B)_(MEN|WEN|REN|ADDR|DIN|BM)(\[[0-9]+\])?$} [[$iterm getMTerm] getName]]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set buffers 0
+    dict for {name net} $nets {
+        set pins {}
+        set taps {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            incr loads
+            if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins $iterm
+            } elseif {[demod_observe_is_tap $iterm]} {
+                lappend taps $iterm
+            }
+        }
+        if {$loads <= 8 || [llength $pins] == 0} {
+            continue
+        }
+        set pairs {}
+        foreach pin $pins {
+            set pair [list $pin]
+            if {[llength $taps] > 0} {
+                lappend pair [lindex $taps 0]
+                set taps [lrange $taps 1 end]
+            }
+            lappend pairs $pair
+        }
+        for {set first 0} {$first < [llength $pairs]} {incr first 4} {
+            set group [concat {*}[lrange $pairs $first [expr {$first + 3}]]]
+            set x 0
+            set y 0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] found ix iy
+                set x [expr {$x + $ix}]
+                set y [expr {$y + $iy}]
+            }
+            set x [expr {int($x / [llength $group])}]
+            set y [expr {int($y / [llength $group])}]
+            while {[$block findInst "observe_split_$::demod_observe_splits"] ne "NULL"} {
+                incr ::demod_observe_splits
+            }
+            set buffer_name "observe_split_$::demod_observe_splits"
+            incr ::demod_observe_splits
+            set buffer [odb::dbInst_create $block $master $buffer_name]
+            set output_net [odb::dbNet_create $block $buffer_name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $output_net
+            }
+            incr buffers
+        }
+    }
+    if {$buffers > 0} {
+        global_connect
+    }
+    return $buffers
+}
+
+if {![info exists ::demod_observe_splits]} {
+    set ::demod_observe_splits 0
+}
+
 proc demod_observe_taps {} {
     set block [ord::get_db_block]
     set pin_nets [dict create]
@@ -238,8 +355,9 @@ proc demod_observe_taps {} {
         }
     }
     set removed [demod_observe_orphans]
+    set split [demod_observe_split]
     puts "memory_observe: $pins observed memory pins, $moved taps moved onto their pins, $missing pins without a tap,\
-        $removed cells left without a load removed"
+        $removed cells left without a load removed, $split buffers for pins with their taps"
     if {$missing > 0} {
         error "memory_observe: $missing memory pins have no observation tap"
     }
