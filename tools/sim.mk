@@ -100,3 +100,23 @@ bench:
 	done; \
 	echo "bench ($(SIM)): $$failed of $(words $(BENCH_RUNS)) runs failed"; \
 	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Test-mode probes
+# -----------------------------------------------------------------------------
+
+# Sign-off's bench may not look inside the design, so the probes on the
+# clock gates and the memories' observation registers run beside it: the
+# test_mode run with the probe file compiled after the bench.
+PROBE_DIR := $(BENCH_DIR)/probes
+
+.PHONY: bench-probes
+bench-probes: $(BENCH_DIR)/sources.f
+	@mkdir -p $(PROBE_DIR)/poppy
+	@{ grep -v '^-v ' $(BENCH_DIR)/sources.f | sed '/demod_tb.sv$$/a tb/models/test_mode_probes.sv'; \
+	    grep '^-v ' $(BENCH_DIR)/sources.f; } > $(PROBE_DIR)/sources.f
+	@status=0; /usr/bin/time -f '%e s' -o $(PROBE_DIR)/test_mode.time \
+	    poppy sim -f $(PROBE_DIR)/sources.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	    --build-threads 4 --cache $(PROBE_DIR)/poppy --seed $(BENCH_SEED) \
+	    +test=test_mode +probes +period_ns=$(BENCH_PERIOD) > $(PROBE_DIR)/test_mode.log 2>&1 || status=$$?; \
+	$(call bench_verdict,$(PROBE_DIR)/test_mode.log,test_mode with probes)
