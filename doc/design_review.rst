@@ -12,9 +12,11 @@ Tranent-DEMOD Design Review
 The plan was reviewed before design work against the requirements, by working
 concrete cases through it. A second set of cases (S) was raised later against
 the same plan, a third (C) against the block clock gate, which changed the
-clock architecture, and a fourth (D) against the functional-input test of
-BIST, which changed the test architecture. Each finding is listed in the following table with its failing
-case, severity, the fix taken and the test or run that covers it. The status
+clock architecture, a fourth (D) against the functional-input test of BIST,
+which changed the test architecture, and a fifth (E) against the scan
+observation of the memory inputs and the ``BIST_EN`` change across a core
+reset. Each finding is listed in the following table with its failing case,
+severity, the fix taken and the test or run that covers it. The status
 column gives the state at the commit that last changed this file.
 
 .. list-table::
@@ -154,13 +156,18 @@ column gives the state at the commit that last changed this file.
      - After March LR, BIST writes and reads every memory through its
        functional inputs, selected in the memory wrapper next to the macro
        (interface specification section 8), and hold repair keeps behind
-       that selection (D2). The logic ahead of it (bank and gain address
-       and enable selection, the gain data select) is still reached by
-       neither scan nor BIST.
+       that selection (D2). The logic ahead of it and the select lines are
+       observed by scan: each wrapper captures the parity of groups of its
+       memory's functional pins, taken behind the selection and its hold
+       cells (specification section 9.1).
      - run ``bist_fault`` (one stuck pin at a time on each memory kind), the
-       stuck-at check of the test's algorithm in ``make model-test`` and the
-       memory selection check
-     - closed for the pins, open for the logic ahead of the selection
+       stuck-at check of the test's algorithm in ``make model-test``, the
+       memory selection check (each observed pin carries its parity input),
+       the scan capture of the project's scan check (fails on a stuck-at
+       planted ahead of the selection) and the test-mode probes (``make
+       bench-probes``: parity of the pins against the observation
+       registers)
+     - closed
    * - S4
      - A third register read during a long decoder stall has no defined
        outcome.
@@ -225,11 +232,107 @@ column gives the state at the commit that last changed this file.
        in the same instant, against the memory's rule of an idle cycle on
        each side of a ``BIST_EN`` change.
      - risk
-     - None. The reset is asynchronous, and the memories' contents are
-       undefined after it, which the block allows because no memory is read
-       before it is written.
-     - none kept: a one-off simulation of the review showed the memory
-       models' guard error and a passing workload after the reset
+     - The enables drop at the reset's assertion, and ``BIST_EN`` follows at
+       the next core clock edge, with a delayed copy of the reset clearing it
+       after two edges (specification section 9).
+     - run ``bist``: a core reset in each element of March LR and of the
+       functional-input test with the memory models' guard check armed as
+       an error, then a workload
+     - closed
+   * - E1
+     - Timing repair rebuilt the logic behind the selection, so that 412
+       pins and their parity inputs hung on separate driver chains and the
+       layout step that moves the inputs stopped the flow.
+     - blocks a requirement
+     - The chain drivers and the parity cells are held during each repair,
+       with their nets free for hold buffers.
+     - layout runs 25 to 28 (every observed pin tapped), memory selection
+       check
+     - closed
+   * - E2
+     - Moving a register's parity input onto the pin's net left the delay
+       cells of its own hold repair without a load, and the doubled loads
+       broke the slew and fanout limits.
+     - risk
+     - An input moves with the delay cells in front of it; cells left
+       without a load go; a pin net over the fanout limit gets a buffer for
+       each four pins with their inputs; the parity cells are placed by
+       their pins, and neighbouring pins take neighbouring inputs.
+     - sign-off's slack and electrical checks on the layouts of runs 25 to
+       28
+     - closed
+   * - E3
+     - The delayed reset copy ran only while the compare gate was open, so
+       it still read low at the first BIST after a reset, and a reset in
+       that BIST's first guard cycle cleared ``BIST_EN`` at once.
+     - risk
+     - The gate and the clock request stay open until the copy has seen the
+       reset's release.
+     - run ``bist``
+     - closed
+   * - E4
+     - The delayed reset copy was an unwrapped two-stage synchronizer of an
+       asynchronously asserted reset, and in test mode a scan register took
+       part in ``BIST_EN``'s reset.
+     - minor
+     - The copy is the block's synchronizer module, and test mode resets
+       ``BIST_EN`` from the reset alone.
+     - crossing check of sign-off, run ``bist``
+     - closed
+   * - E5
+     - The BIST test value drives an even number of pins in every data
+       group, so a stuck-at on it changed no parity.
+     - minor
+     - The first data pin of each memory joins its address group
+       (specification section 9.1).
+     - test-mode probes (``make bench-probes``), scan capture of the scan
+       check
+     - closed
+   * - E6
+     - Nothing checked that each parity input sits on its pin's net.
+     - risk
+     - The memory selection check counts the parity inputs on every observed
+       pin's net.
+     - memory selection check and its bad input ``observe_ahead``
+     - closed
+   * - E7
+     - The observation registers' clock is constant in ``func`` and
+       ``bist``, which sign-off could report as unclocked.
+     - risk
+     - None needed: their clock gate is a latch cell, through which timing
+       propagates the clock, so the registers are timed in every mode.
+     - sign-off's constrained and slack checks
+     - closed
+   * - E8
+     - The parity trees switch in operation with the memory inputs, which
+       adds to the workload power.
+     - minor
+     - None: the idle limit counts standard-cell power with no user active,
+       when the memory inputs are still, and the workload has no limit of
+       its own. The grid's drop and electromigration are judged at the new
+       workload.
+     - sign-off's power and ir checks, the project's idle and
+       electromigration checks
+     - closed
+   * - E9
+     - The specification's sections 6 and 9 did not give the new cells and
+       chain lengths.
+     - minor
+     - Both sections give them.
+     - none needed
+     - closed
+   * - E10
+     - A register pattern of the layout step matched no scan register.
+     - minor
+     - The step finds the observation registers by name.
+     - layout run 25
+     - closed
+   * - E11
+     - A buffer that repair puts between the selected enable and the access
+       guard's gate is seen by neither scan nor BIST.
+     - minor
+     - None: listed as a residual of the test (specification section 9.1).
+     - none
      - open, accepted
 
 The review of the block gate also simulated the 12 bench runs in lockstep

@@ -271,7 +271,11 @@ point from the synthesized netlist. A later RTL change needs a reason from a
 report, a review or a failing test. One such change followed, for review
 case S3: the functional-input test of BIST (commits a8f0552 and d09230a),
 which adds 169 cells and 72 registers to the synthesized netlist and leaves
-the outline as it is. The figures of the freeze are given in the following
+the outline as it is. A second change followed for review cases S3 and D4:
+the scan observation of the memory inputs and the delayed clear of
+``BIST_EN`` (commit 7536a0f, section 9), which adds 1,251 XOR cells, 13
+clock gates and 163 registers, 75,732 logic cells in all, and leaves the
+outline as it is. The figures of the freeze are given in the following
 table.
 
 =========================================== ======================
@@ -374,8 +378,8 @@ workload's.
 9. Test
 =======
 
-Every flip-flop is a mux-D scan flop. Eight chains of 1,471 flops are
-stitched by location after global placement. The ingress flops sit in one
+Every flip-flop is a mux-D scan flop. Eight chains of 1,536 and 1,537
+flops (12,295 in all) are stitched by location after global placement. The ingress flops sit in one
 chain between two lockup latches, and no chain ends on a synchronizer's first
 stage. In ``test_mode`` the clock gates are open, the reset synchronizers are
 bypassed and the memories are disabled.
@@ -386,10 +390,97 @@ specification, section 8, gives them. The functional-input test is selected
 in each memory wrapper, so it covers the cells between the wrapper and the
 macro. Timing repair leaves the buffers and nets ahead of that selection as
 they are, so every hold buffer on a memory input stands behind it, which the
-project's memory selection check confirms on the final netlist. The logic
-ahead of the selection (the bank and gain memories' address and enable
-selection and the gain data select) and the buffers of placement's design
-repair there are observed by neither scan nor BIST.
+project's memory selection check confirms on the final netlist. BIST does not reach the logic ahead of the selection (the bank and gain
+memories' address and enable selection, the gain data select and the energy
+memories' address and data) nor the selection's select lines: scan observes
+them, as section 9.1 gives.
+
+A core reset during BIST drops the BIST enables at its assertion, and the
+access guard of each wrapper then holds the functional enables low. The
+memory's ``BIST_EN`` is not cleared with them: it takes the dropped select at
+the next core clock edge, as it does in operation, so that every memory sees
+an idle cycle on each side of the change. A copy of the reset delayed by two
+core clock edges also clears it, which sets it at power-up. The core clock
+runs through a reset of the minimum length of section 5.2, so both edges
+come inside the reset.
+
+9.1 Scan observation of the memory inputs
+-----------------------------------------
+
+In test mode each memory wrapper captures, in scan flops of its own, the
+parity of groups of its memory's functional input pins, taken behind the test
+selection. Their clock gate opens only in test mode, so in operation they
+hold their reset value and draw no clock power. A capture cycle then shows
+any fault in the logic ahead of the selection that changes the value at a
+pin, and a fault of a select line that changes the value at any pin.
+
+A group's parity changes whenever an odd number of its pins change. The
+groups therefore follow three rules, where a *source* is one signal of either
+position of the selection, functional or test:
+
+- Each pin stands in exactly one group, so a stuck-at on one pin changes one
+  parity whenever the pin's good value differs from the stuck value.
+- Pins that carry one source in either position stand in different groups, or
+  an odd number of them in one group. A stuck-at on that source then changes
+  an odd number of pins of some group. This separates the enables (in the
+  banks and the gain memory the enable is the OR of the write and read
+  enables, and in the energy memories the enable and the write or read
+  enable are one signal), the four copies of the chip word on a bank's data
+  pins, and the 16 copies of a lane enable on a bank's mask pins. The test
+  value of BIST reaches every data pin, an even number in each data group,
+  so the first data pin of each memory joins its address group, which
+  leaves an odd number in two groups.
+- Each group holds pins of one selection only, so a stuck-at on a select line
+  swaps the whole group between its functional and test sources. Both sources
+  are held in scan flops (the functional registers and the BIST sequencer's
+  address, value and enables), so a capture pattern exists in which the two
+  differ in exactly one pin of the group, and the parity changes.
+
+Constant pins (the gain memory's mask, and the unused write port of an energy
+memory's read side and read port of its write side) carry no logic and are
+not observed. The access guard holds every enable pin low in test mode, so
+the enable's group also holds the selected enable ahead of the guard's gate,
+which carries the functional enable into the capture. A stuck-at-0 on an
+enable pin itself is seen by BIST, not by scan. The groups per memory are
+given in the following table.
+
+=================== ====== ===========================================================
+Memory              Groups Groups (pins)
+=================== ====== ===========================================================
+Bank (8 x)          13     enable (selected enable, pin), write enable, read enable,
+                           address (9) and data pin 0, data copy 0 (pins 1 to 15)
+                           and copies 1 to 3 (16 each), mask lane 0 to 3 (pins 1 to
+                           15 of the lane), first mask pin of each lane (4)
+Energy (4 x)        7      port A enable (selected enable, pin), port A read enable,
+                           port A address (8), port B enable (selected enable, pin),
+                           port B write enable, port B address (8) and data pin 0,
+                           port B data (pins 1 to 31)
+Gain                5      enable (selected enable, pin), write enable, read enable,
+                           address (8) and data pin 0, data (pins 1 to 31)
+=================== ====== ===========================================================
+
+That makes 137 observation flops and 1,251 XOR cells for 1,371 observed
+pins. Each group's parity tree is built of library XOR cells in a module that
+synthesis keeps whole, so that the parity is taken from the selected values
+rather than rebuilt from the sources ahead of the selection, and each pin
+drives an XOR input of its own even where pins carry one signal. After each
+timing repair the layout moves every XOR input, with any delay cells that
+hold repair put in front of it alone, onto the net that reaches its pin,
+behind any buffer, inverter pair or hold cell there, and only between nets
+that one chain drives with the same polarity, so the logic is unchanged.
+Pins that carry copies of one signal share their XOR inputs in any order, so
+a group of copies still holds one copy of each signal. The project's memory
+selection check confirms on the final netlist that each observed pin's net
+carries its parity input, and the project's scan simulation captures through
+the final netlist and fails on a stuck-at planted ahead of the selection.
+
+A fault that changes an even number of pins of every group is not seen. It
+needs a cell that feeds two pins of one group with one value in both
+positions of the selection, such as a buffer behind the selection that drives
+two copies of a mask lane; BIST's functional-input test covers the cells
+behind the selection. A buffer that timing repair puts between the selected
+enable and the access guard's gate is seen by neither: scan takes the
+enable ahead of it, and in test mode the guard holds the pin low.
 
 10. Size
 ========
