@@ -147,6 +147,35 @@ proc demod_observe_orphans {} {
     return $removed
 }
 
+# The place of a tap among its chain's taps: its group, then the pin's
+# index within the group, from the parity tree's node numbers (node 0 is the
+# root, and the leaves follow the inner nodes in pin order).
+proc demod_observe_order {iterm} {
+    while 1 {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[regexp {\.(u_observe_[^.]+)\.} $name -> group]} {
+            if {[regexp {level\\?\[([0-9]+)\\?\]} $name -> level]} {
+                set node [expr {2 * $level + ([[$iterm getMTerm] getName] eq "A" ? 1 : 2)}]
+            } else {
+                set node 0
+            }
+            return [format "%s/%05d" $group $node]
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+        }
+        set next {}
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+                lappend next $load
+            }
+        }
+        set iterm [lindex $next 0]
+    }
+}
+
 # Whether a load is a parity input, or the head of a chain of cells that
 # carries only one.
 proc demod_observe_is_tap {iterm} {
@@ -260,6 +289,143 @@ proc demod_observe_split {} {
     return $buffers
 }
 
+# The net that a load reads through a chain of cells of its own, as the
+# delay cells of an observation register's hold repair.
+proc demod_observe_source {iterm} {
+    set net [$iterm getNet]
+    while 1 {
+        set loads 0
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal]} {
+                incr loads
+            }
+        }
+        set driver [demod_observe_driver $net]
+        if {$loads != 1 || $driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf_[0-9]+|dlygate\w*|inv_[0-9]+)$} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$input getNet]
+    }
+}
+
+# The placer leaves the parity trees near their registers, far from the
+# memory pins, so that the pins' nets would run to them. After the taps move
+# at the tree stage, each parity cell, its register and the cells in front
+# of its inputs move to the mean position of the memory pins below it, and
+# the detailed placement that follows makes room. The trees' own nets are
+# then short, and global route's design repair buffers any long one.
+proc demod_observe_place {} {
+    set block [ord::get_db_block]
+    set pin_sum [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![regexp {^(A|B)_(MEN|WEN|REN|ADDR|DIN|BM)(\[[0-9]+\])?$} [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set key [$net getName]
+            if {[dict exists $pin_sum $key]} {
+                lassign [dict get $pin_sum $key] sx sy count
+                dict set pin_sum $key [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+            } else {
+                dict set pin_sum $key [list $x $y 1]
+            }
+        }
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string first .u_observe_ [$inst getName]] >= 0} {
+            lappend cells $inst
+        }
+    }
+    # Sums of pin positions below each parity cell and register, leaves
+    # first: a cell's inputs are pin nets or outputs of other parity cells.
+    set sums [dict create]
+    set chains [dict create]
+    set pending $cells
+    while {[llength $pending] > 0} {
+        set next {}
+        foreach inst $pending {
+            set total [list 0 0 0]
+            set ready 1
+            set own {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set pin [[$iterm getMTerm] getName]
+                if {[string first observed_q [$inst getName]] >= 0 && $pin ne "D"} {
+                    continue
+                }
+                set driver [demod_observe_driver [$iterm getNet]]
+                if {$driver ne "" && [string first .u_observe_ [[$driver getInst] getName]] >= 0} {
+                    set child [[$driver getInst] getName]
+                    if {![dict exists $sums $child]} {
+                        set ready 0
+                        break
+                    }
+                    set part [dict get $sums $child]
+                } else {
+                    set source [demod_observe_source $iterm]
+                    set part [list 0 0 0]
+                    if {[dict exists $pin_sum [$source getName]]} {
+                        set part [dict get $pin_sum [$source getName]]
+                    }
+                    set net [$iterm getNet]
+                    while {[$net getName] ne [$source getName]} {
+                        set driver [demod_observe_driver $net]
+                        lappend own [$driver getInst]
+                        set net [[[$driver getInst] findITerm A] getNet]
+                    }
+                }
+                set total [list [expr {[lindex $total 0] + [lindex $part 0]}] \
+                                [expr {[lindex $total 1] + [lindex $part 1]}] \
+                                [expr {[lindex $total 2] + [lindex $part 2]}]]
+            }
+            if {$ready} {
+                dict set sums [$inst getName] $total
+                dict set chains [$inst getName] $own
+            } else {
+                lappend next $inst
+            }
+        }
+        if {[llength $next] == [llength $pending]} {
+            error "memory_observe: parity cells form a loop or read an unknown cell"
+        }
+        set pending $next
+    }
+    set moved 0
+    foreach inst $cells {
+        lassign [dict get $sums [$inst getName]] sx sy count
+        if {$count == 0} {
+            continue
+        }
+        set x [expr {int($sx / $count)}]
+        set y [expr {int($sy / $count)}]
+        foreach cell [concat [list $inst] [dict get $chains [$inst getName]]] {
+            if {[$cell isFixed]} {
+                continue
+            }
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    return $moved
+}
+
 if {![info exists ::demod_observe_splits]} {
     set ::demod_observe_splits 0
 }
@@ -285,7 +451,8 @@ proc demod_observe_taps {} {
                 if {$constant} {
                     continue
                 }
-                dict lappend pin_nets [list $wrapper [$stem getName] $inverted] $net
+                lassign [$iterm getAvgXY] found x y
+                dict lappend pin_nets [list $wrapper [$stem getName] $inverted] [list $x $y $net]
                 incr pins
             }
         } elseif {[regexp {^(.*)\.u_observe_[^.]+\.} $name -> wrapper]} {
@@ -313,51 +480,49 @@ proc demod_observe_taps {} {
         error "memory_observe: $pins memory pins and $tap_count parity inputs found"
     }
 
-    # A tap already on a pin's net stays there. The rest of a chain's taps
-    # go onto its other pin nets, one each.
+    # A chain's pins, in their order along the memory's edge, take its taps
+    # in the order of their groups and of the pins within each group. Pins
+    # that carry copies of one signal then take the inputs of the copy's own
+    # group, neighbouring pins the neighbouring inputs of a parity tree, and
+    # each layout step gives a tap the same pin.
     set moved 0
     set missing 0
-    dict for {key nets} $pin_nets {
-        set free {}
-        set open {}
+    dict for {key entries} $pin_nets {
         set chain_taps [expr {[dict exists $taps $key] ? [dict get $taps $key] : {}}]
-        foreach net $nets {
-            set found 0
-            foreach iterm $chain_taps {
-                if {![info exists used($iterm)] && [[$iterm getNet] getName] eq [$net getName]} {
-                    set used($iterm) 1
-                    set found 1
-                    break
-                }
-            }
-            if {!$found} {
-                lappend open $net
-            }
-        }
+        set ordered {}
         foreach iterm $chain_taps {
-            if {![info exists used($iterm)]} {
-                lappend free $iterm
-            }
+            lappend ordered [list [demod_observe_order $iterm] $iterm]
         }
-        foreach net $open {
-            if {[llength $free] == 0} {
+        set ordered [lsort -dictionary -index 0 $ordered]
+        set entries [lsort -real -index 1 [lsort -real -index 0 $entries]]
+        set index 0
+        foreach entry $entries {
+            set net [lindex $entry 2]
+            if {$index >= [llength $ordered]} {
                 incr missing
                 if {$missing <= 10} {
                     puts "memory_observe: no tap for [$net getName] of [lindex $key 0], chain from [lindex $key 1]"
                 }
                 continue
             }
-            set iterm [lindex $free 0]
-            set free [lrange $free 1 end]
-            $iterm disconnect
-            $iterm connect $net
-            incr moved
+            set iterm [lindex $ordered $index 1]
+            incr index
+            if {[[$iterm getNet] getName] ne [$net getName]} {
+                $iterm disconnect
+                $iterm connect $net
+                incr moved
+            }
         }
     }
     set removed [demod_observe_orphans]
     set split [demod_observe_split]
+    set placed 0
+    if {!$::demod_observe_routed} {
+        set placed [demod_observe_place]
+    }
     puts "memory_observe: $pins observed memory pins, $moved taps moved onto their pins, $missing pins without a tap,\
-        $removed cells left without a load removed, $split buffers for pins with their taps"
+        $removed cells left without a load removed, $split buffers for pins with their taps, $placed cells placed\
+        by their pins"
     if {$missing > 0} {
         error "memory_observe: $missing memory pins have no observation tap"
     }
