@@ -120,3 +120,57 @@ bench-probes: $(BENCH_DIR)/sources.f
 	    --build-threads 4 --cache $(PROBE_DIR)/poppy --seed $(BENCH_SEED) \
 	    +test=test_mode +probes +period_ns=$(BENCH_PERIOD) > $(PROBE_DIR)/test_mode.log 2>&1 || status=$$?; \
 	$(call bench_verdict,$(PROBE_DIR)/test_mode.log,test_mode with probes)
+
+# -----------------------------------------------------------------------------
+# Bound checks
+# -----------------------------------------------------------------------------
+
+# tb/demod_tb_checks.sv binds checks into three units: registers without a
+# reset hold their reset value until their first write and are never read
+# before it, no bank write waits more than 6 cycles, and the four completion
+# slots of the chip write are never all busy. Sign-off's bench may not look
+# inside the design, so they run here, in three runs of the bench.
+CHECKS_DIR  := $(BENCH_DIR)/bound
+CHECKS_RUNS := workload resets backpressure
+
+.PHONY: bench-checks
+bench-checks: $(BENCH_DIR)/sources.f
+	@mkdir -p $(CHECKS_DIR)/poppy
+	@{ grep -v '^-v ' $(BENCH_DIR)/sources.f | sed '/demod_tb.sv$$/a tb/demod_tb_checks.sv'; \
+	    grep '^-v ' $(BENCH_DIR)/sources.f; } > $(CHECKS_DIR)/sources.f
+	@failed=0; for run in $(CHECKS_RUNS); do \
+	    status=0; /usr/bin/time -f '%e s' -o $(CHECKS_DIR)/$$run.time \
+	    poppy sim -f $(CHECKS_DIR)/sources.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	        --build-threads 4 --cache $(CHECKS_DIR)/poppy --seed $(BENCH_SEED) \
+	        $$(python3 -c 'import json, sys; print(next(run for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] \
+	            if run.split()[0] == "+test=" + sys.argv[1]))' $$run) +period_ns=$(BENCH_PERIOD) \
+	        > $(CHECKS_DIR)/$$run.log 2>&1 || status=$$?; \
+	    ( $(call bench_verdict,$(CHECKS_DIR)/$$run.log,$$run with bound checks) ) || failed=1; \
+	done; exit $$failed
+
+# -----------------------------------------------------------------------------
+# Completion slot proof
+# -----------------------------------------------------------------------------
+
+# k-induction on the chip write unit: under the input contract at most one
+# completion slot is busy, and with contract violations at most three. The
+# broken task tightens the bound to no busy slot, which is false only many
+# cycles after reset, so its induction fails and it must end unproved.
+FORMAL_DIR := $(BUILD)/formal
+
+.PHONY: formal
+formal:
+	@mkdir -p $(FORMAL_DIR)
+	@failed=0; for task in contract violations; do \
+	    rm -rf $(FORMAL_DIR)/completion_slots_$$task; \
+	    if (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/completion_slots_$$task completion_slots.sby $$task) \
+	        > $(FORMAL_DIR)/$$task.log 2>&1; then echo "formal $$task: pass"; \
+	    else echo "formal $$task: fail, see $(FORMAL_DIR)/$$task.log"; failed=1; fi; \
+	done; \
+	rm -rf $(FORMAL_DIR)/completion_slots_broken; \
+	if (cd formal && sby -f -d $(abspath $(FORMAL_DIR))/completion_slots_broken completion_slots.sby broken) \
+	    > $(FORMAL_DIR)/broken.log 2>&1; then echo "formal broken: passed, but must fail"; failed=1; \
+	elif grep -q -e 'DONE (FAIL' -e 'DONE (UNKNOWN' $(FORMAL_DIR)/broken.log; then \
+	    echo "formal broken: not proved, as it must be"; \
+	else echo "formal broken: ended without a verdict, see $(FORMAL_DIR)/broken.log"; failed=1; fi; \
+	exit $$failed
