@@ -1,0 +1,21 @@
+// ============================================================================
+// clock_gate_cell.sv   Latch-based clock gate cell model for the proof
+// ============================================================================
+
+module sg13g2_slgcp_1 (
+    output logic GCLK,
+    input  logic GATE,
+    input  logic CLK,
+    input  logic SCE
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK)
+            enable_latched = GATE || SCE;
+    end
+
+    assign GCLK = CLK && enable_latched;
+
+endmodule
