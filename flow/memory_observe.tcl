@@ -271,7 +271,7 @@ proc demod_observe_split {} {
             set buffer_name "observe_split_$::demod_observe_splits"
             incr ::demod_observe_splits
             set buffer [odb::dbInst_create $block $master $buffer_name]
-            set output_net [odb::dbNet_create $block $buffer_name]
+            set output_net [odb::dbNet_create $block "${buffer_name}_net"]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             [$buffer findITerm A] connect $net
