@@ -741,6 +741,7 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT 794.3 0 794.5 0.72 ;
@@ -771,6 +772,7 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT 1026.62 0 1026.82 0.72 ;
