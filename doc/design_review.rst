@@ -334,6 +334,19 @@ column gives the state at the commit that last changed this file.
      - None: listed as a residual of the test (specification section 9.1).
      - none
      - open, accepted
+   * - E12
+     - Control mutant 102 (the tail completion slot's user rewritten in
+       every cycle) survives because no run fills all four completion slots
+       of the chip write unit, and the bench cannot fill them.
+     - minor
+     - A k-induction proof shows at most one busy slot under the ingress
+       contract and at most three with violations and waits of four cycles
+       or less, so the fourth slot serves no case that the proof reaches.
+       The specification keeps the four slots (section 4.2), since the
+       frozen design stays and waits of five or six cycles are not proved.
+     - ``make formal`` (the tightened bound ends unproved), bench check that
+       the four slots are never all busy (``make bench-checks``)
+     - open, accepted
 
 The review of the block gate also simulated the 12 bench runs in lockstep
 against a copy of the block with the block gate held open, comparing the

@@ -152,9 +152,21 @@ The queue depth follows from the contract. The eight words of one group go to
 eight different banks, so a bank receives at most two words in any nine
 consecutive ingress words, at most one word per 1.22 core cycles. A pass moves
 to a new pair of banks every cycle and comes back to a bank after four cycles,
-so with both passes reading a bank is free at least one cycle in two, and a
-waiting write is served within two cycles. Two entries are enough, and four
-leave a margin for a noncoherent pass that waits on a conflict.
+so with both passes reading a bank is mostly free one cycle in two. A
+noncoherent pass that waits on a conflict holds its banks longer, and the
+bench's backpressure run sees a write wait up to six cycles. Four entries
+cover that.
+
+A group's words are written through four completion slots of the chip write
+unit, each held until the group's last word has left its bank queues. A
+k-induction proof on the unit (``make formal``) shows that under the ingress
+contract at most one slot is busy, since a group's words are written before
+the next group's first word arrives, and that with contract violations and
+no write waiting over four cycles at most three are. The four slots are
+kept: the second and third serve only a stream that breaks the contract,
+and the fourth serves no case that the proof reaches, which review finding
+E12 records. The bench checks that no write waits over six cycles and that
+the four slots are never all busy (``make bench-checks``).
 
 4.3 Cycle budget
 ----------------
