@@ -46,7 +46,6 @@ module demod_sram_256x32 (
     (* keep *) logic [7:0]  macro_addr;
     (* keep *) logic [31:0] macro_din;
     (* keep *) logic        pin_men;
-    logic        observe_clk;
     logic [GROUPS-1:0] observed;
 
     // The sequencer walks 512 addresses, of which this memory takes the
@@ -135,58 +134,56 @@ module demod_sram_256x32 (
     // stand in different groups, and each enable has a group of its own.
     // The enable's group also holds the pin behind the access guard, which
     // test mode keeps low. The first data pin joins the address, so that
-    // the test value reaches an odd number of pins in both groups. The
-    // clock runs in test mode only.
-    demod_clock_gate u_test_capture_gate (
-        .clk       (clk),
-        .enable    (1'b0),
-        .test_mode (test_mode),
-        .gated_clk (observe_clk)
-    );
-
+    // the test value reaches an odd number of pins in both groups. They
+    // load in test mode only.
     demod_sram_observe #(
         .WIDTH (2)
     ) u_observe_men (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     ({macro_men, pin_men}),
-        .observed (observed[MEN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      ({macro_men, pin_men}),
+        .observed  (observed[MEN_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (1)
     ) u_observe_wen (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_wen),
-        .observed (observed[WEN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_wen),
+        .observed  (observed[WEN_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (1)
     ) u_observe_ren (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_ren),
-        .observed (observed[REN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_ren),
+        .observed  (observed[REN_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (9)
     ) u_observe_addr (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     ({macro_din[0], macro_addr}),
-        .observed (observed[ADDR_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      ({macro_din[0], macro_addr}),
+        .observed  (observed[ADDR_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (31)
     ) u_observe_din (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_din[31:1]),
-        .observed (observed[DIN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_din[31:1]),
+        .observed  (observed[DIN_GROUP])
     );
 
 endmodule

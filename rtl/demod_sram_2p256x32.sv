@@ -57,7 +57,6 @@ module demod_sram_2p256x32 (
     (* keep *) logic [31:0] write_din;
     (* keep *) logic        pin_read_men;
     (* keep *) logic        pin_write_men;
-    logic        observe_clk;
     logic [GROUPS-1:0] observed;
 
     // ---------------------------------------------------------------------
@@ -202,75 +201,75 @@ module demod_sram_2p256x32 (
     // The enable's group also holds the pin behind the access guard, which
     // test mode keeps low. The first write data pin joins the write
     // address, so that the test value reaches an odd number of pins in both
-    // groups. The clock runs in test mode only.
-    demod_clock_gate u_test_capture_gate (
-        .clk       (clk),
-        .enable    (1'b0),
-        .test_mode (test_mode),
-        .gated_clk (observe_clk)
-    );
-
+    // groups. They load in test mode only.
     demod_sram_observe #(
         .WIDTH (2)
     ) u_observe_read_men (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     ({read_men, pin_read_men}),
-        .observed (observed[READ_MEN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      ({read_men, pin_read_men}),
+        .observed  (observed[READ_MEN_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (1)
     ) u_observe_read_ren (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (read_ren),
-        .observed (observed[READ_REN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (read_ren),
+        .observed  (observed[READ_REN_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (8)
     ) u_observe_read_addr (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (read_addr),
-        .observed (observed[READ_ADDR_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (read_addr),
+        .observed  (observed[READ_ADDR_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (2)
     ) u_observe_write_men (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     ({write_men, pin_write_men}),
-        .observed (observed[WRITE_MEN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      ({write_men, pin_write_men}),
+        .observed  (observed[WRITE_MEN_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (1)
     ) u_observe_write_wen (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (write_wen),
-        .observed (observed[WRITE_WEN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (write_wen),
+        .observed  (observed[WRITE_WEN_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (9)
     ) u_observe_write_addr (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     ({write_din[0], write_addr}),
-        .observed (observed[WRITE_ADDR_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      ({write_din[0], write_addr}),
+        .observed  (observed[WRITE_ADDR_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (31)
     ) u_observe_write_din (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (write_din[31:1]),
-        .observed (observed[WRITE_DIN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (write_din[31:1]),
+        .observed  (observed[WRITE_DIN_GROUP])
     );
 
 endmodule

@@ -55,7 +55,6 @@ module demod_sram_512x64 (
     (* keep *) logic [63:0] macro_din;
     (* keep *) logic [63:0] macro_bm;
     (* keep *) logic        pin_men;
-    logic        observe_clk;
     logic [GROUPS-1:0] observed;
 
     // ---------------------------------------------------------------------
@@ -147,130 +146,136 @@ module demod_sram_512x64 (
     // each, but for the first data pin, which joins the address: the test
     // value then reaches an odd number of pins in two groups. The 16 mask
     // pins of a lane carry one signal: 15 of them form the lane's group, an
-    // odd count, and the first pin of each lane the last group. The clock
-    // runs in test mode only.
-    demod_clock_gate u_test_capture_gate (
-        .clk       (clk),
-        .enable    (1'b0),
-        .test_mode (test_mode),
-        .gated_clk (observe_clk)
-    );
-
+    // odd count, and the first pin of each lane the last group. They load in
+    // test mode only.
     demod_sram_observe #(
         .WIDTH (2)
     ) u_observe_men (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     ({macro_men, pin_men}),
-        .observed (observed[MEN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      ({macro_men, pin_men}),
+        .observed  (observed[MEN_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (1)
     ) u_observe_wen (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_wen),
-        .observed (observed[WEN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_wen),
+        .observed  (observed[WEN_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (1)
     ) u_observe_ren (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_ren),
-        .observed (observed[REN_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_ren),
+        .observed  (observed[REN_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (10)
     ) u_observe_addr (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     ({macro_din[0], macro_addr}),
-        .observed (observed[ADDR_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      ({macro_din[0], macro_addr}),
+        .observed  (observed[ADDR_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (15)
     ) u_observe_din0 (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_din[15:1]),
-        .observed (observed[DIN0_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_din[15:1]),
+        .observed  (observed[DIN0_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (16)
     ) u_observe_din1 (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_din[31:16]),
-        .observed (observed[DIN1_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_din[31:16]),
+        .observed  (observed[DIN1_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (16)
     ) u_observe_din2 (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_din[47:32]),
-        .observed (observed[DIN2_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_din[47:32]),
+        .observed  (observed[DIN2_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (16)
     ) u_observe_din3 (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_din[63:48]),
-        .observed (observed[DIN3_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_din[63:48]),
+        .observed  (observed[DIN3_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (15)
     ) u_observe_bm0 (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_bm[15:1]),
-        .observed (observed[BM0_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_bm[15:1]),
+        .observed  (observed[BM0_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (15)
     ) u_observe_bm1 (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_bm[31:17]),
-        .observed (observed[BM1_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_bm[31:17]),
+        .observed  (observed[BM1_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (15)
     ) u_observe_bm2 (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_bm[47:33]),
-        .observed (observed[BM2_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_bm[47:33]),
+        .observed  (observed[BM2_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (15)
     ) u_observe_bm3 (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     (macro_bm[63:49]),
-        .observed (observed[BM3_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      (macro_bm[63:49]),
+        .observed  (observed[BM3_GROUP])
     );
 
     demod_sram_observe #(
         .WIDTH (4)
     ) u_observe_bm_first (
-        .clk      (observe_clk),
-        .rst_n    (rst_n),
-        .pins     ({macro_bm[48], macro_bm[32], macro_bm[16], macro_bm[0]}),
-        .observed (observed[BM_FIRST_GROUP])
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .pins      ({macro_bm[48], macro_bm[32], macro_bm[16], macro_bm[0]}),
+        .observed  (observed[BM_FIRST_GROUP])
     );
 
 endmodule

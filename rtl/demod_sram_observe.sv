@@ -4,8 +4,9 @@
 
 // One observation register of a memory wrapper. It captures the parity of
 // a group of the memory's functional input pins, as the pins see them
-// behind the test selection. Its clock runs only in test mode, so it holds
-// its reset value in operation and is read through the scan chains.
+// behind the test selection. It loads only in test mode, so it holds its
+// reset value in operation, where timing sees the parity tree held off by
+// the mode, and it is read through the scan chains.
 // The module keeps its borders in synthesis and its parity tree is made of
 // library cells, so that the parity is taken from the selected values and
 // not rebuilt from the sources ahead of the selection. The layout connects
@@ -18,6 +19,7 @@ module demod_sram_observe #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic [WIDTH-1:0] pins,
     output logic             observed
 );
@@ -53,7 +55,7 @@ module demod_sram_observe #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             observed_q <= 1'b0;
-        end else begin
+        end else if (test_mode) begin
             observed_q <= parity;
         end
     end
