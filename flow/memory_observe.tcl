@@ -370,6 +370,10 @@ proc demod_observe_place {} {
                     continue
                 }
                 set driver [demod_observe_driver [$iterm getNet]]
+                if {$driver ne "" && [string first observed_q [[$driver getInst] getName]] >= 0} {
+                    # The register's own output, which holds it outside test mode
+                    continue
+                }
                 if {$driver ne "" && [string first .u_observe_ [[$driver getInst] getName]] >= 0} {
                     set child [[$driver getInst] getName]
                     if {![dict exists $sums $child]} {

@@ -185,8 +185,7 @@ def observation(macros, drivers, inputs, cells):
             # A parity input, or the head of a chain of cells that carries
             # only it, such as the delay cells of its register's hold repair.
             if name.startswith(wrapper + OBSERVE):
-                return not inverted and (cells[name].startswith("sg13g2_xor")
-                                         or (pin == "D" and "observed_q" in name))
+                return not inverted and ("observed_q" not in name or pin == "D")
             if not CHAIN_CELL.match(cells[name]):
                 return False
             below = driven.get(name, [])
