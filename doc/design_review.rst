@@ -299,8 +299,10 @@ column gives the state at the commit that last changed this file.
      - The observation registers' clock is constant in ``func`` and
        ``bist``, which sign-off could report as unclocked.
      - risk
-     - None needed: their clock gate is a latch cell, through which timing
-       propagates the clock, so the registers are timed in every mode.
+     - Sign-off's timing did leave them unclocked in every mode, and 86
+       scan inputs behind them unconstrained (run 29). The registers now run
+       on the wrapper's clock and load only in test mode, so every mode
+       clocks them and the mode's case analysis holds the parity path off.
      - sign-off's constrained and slack checks
      - closed
    * - E8

@@ -285,9 +285,10 @@ case S3: the functional-input test of BIST (commits a8f0552 and d09230a),
 which adds 169 cells and 72 registers to the synthesized netlist and leaves
 the outline as it is. A second change followed for review cases S3 and D4:
 the scan observation of the memory inputs and the delayed clear of
-``BIST_EN`` (commit 7536a0f, section 9), which adds 1,251 XOR cells, 13
-clock gates and 163 registers, 75,732 logic cells in all, and leaves the
-outline as it is. The figures of the freeze are given in the following
+``BIST_EN`` (commits 7536a0f and the one that moves the observation
+registers onto the wrapper's clock, section 9), which adds 1,251 XOR cells
+and 163 registers, 75,928 logic cells in all, and leaves the outline as it
+is. The figures of the freeze are given in the following
 table.
 
 =========================================== ======================
@@ -421,8 +422,10 @@ come inside the reset.
 
 In test mode each memory wrapper captures, in scan flops of its own, the
 parity of groups of its memory's functional input pins, taken behind the test
-selection. Their clock gate opens only in test mode, so in operation they
-hold their reset value and draw no clock power. A capture cycle then shows
+selection. They run on the wrapper's clock and load only in test mode, so in
+operation they hold their reset value and timing sees the parity trees held
+off by the mode; a clock gate of their own, held shut outside test mode,
+left them unclocked there for sign-off's timing. A capture cycle then shows
 any fault in the logic ahead of the selection that changes the value at a
 pin, and a fault of a select line that changes the value at any pin.
 
