@@ -15,7 +15,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.9672 ;
+    ANTENNAGATEAREA 1.9344 ;
     PORT
       LAYER Metal2 ;
         RECT 1812.86 0 1813.06 0.72 ;
@@ -25,7 +25,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.7254 ;
     PORT
       LAYER Metal2 ;
         RECT 1813.82 0 1814.02 0.72 ;
@@ -37,7 +37,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 243.08 2840.16 243.28 ;
+        RECT 2839.44 1794.56 2840.16 1794.76 ;
     END
   END dec_data[0]
   PIN dec_data[1]
@@ -46,7 +46,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 252.32 2840.16 252.52 ;
+        RECT 2839.44 1785.32 2840.16 1785.52 ;
     END
   END dec_data[1]
   PIN dec_data[2]
@@ -55,7 +55,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 261.56 2840.16 261.76 ;
+        RECT 2839.44 1776.08 2840.16 1776.28 ;
     END
   END dec_data[2]
   PIN dec_data[3]
@@ -64,7 +64,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 270.8 2840.16 271 ;
+        RECT 2839.44 1766.84 2840.16 1767.04 ;
     END
   END dec_data[3]
   PIN dec_data[4]
@@ -73,7 +73,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 275 2840.16 275.2 ;
+        RECT 2839.44 1770.2 2840.16 1770.4 ;
     END
   END dec_data[4]
   PIN dec_data[5]
@@ -82,7 +82,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 275.84 2840.16 276.04 ;
+        RECT 2839.44 1771.04 2840.16 1771.24 ;
     END
   END dec_data[5]
   PIN dec_data[6]
@@ -91,7 +91,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 276.68 2840.16 276.88 ;
+        RECT 2839.44 1771.88 2840.16 1772.08 ;
     END
   END dec_data[6]
   PIN dec_data[7]
@@ -100,7 +100,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 277.52 2840.16 277.72 ;
+        RECT 2839.44 1772.72 2840.16 1772.92 ;
     END
   END dec_data[7]
   PIN dec_data[8]
@@ -109,7 +109,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 278.36 2840.16 278.56 ;
+        RECT 2839.44 1773.56 2840.16 1773.76 ;
     END
   END dec_data[8]
   PIN dec_data[9]
@@ -118,7 +118,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 279.2 2840.16 279.4 ;
+        RECT 2839.44 1774.4 2840.16 1774.6 ;
     END
   END dec_data[9]
   PIN dec_data[10]
@@ -127,7 +127,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 243.92 2840.16 244.12 ;
+        RECT 2839.44 1793.72 2840.16 1793.92 ;
     END
   END dec_data[10]
   PIN dec_data[11]
@@ -136,7 +136,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 244.76 2840.16 244.96 ;
+        RECT 2839.44 1792.88 2840.16 1793.08 ;
     END
   END dec_data[11]
   PIN dec_data[12]
@@ -145,7 +145,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 245.6 2840.16 245.8 ;
+        RECT 2839.44 1792.04 2840.16 1792.24 ;
     END
   END dec_data[12]
   PIN dec_data[13]
@@ -154,7 +154,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 246.44 2840.16 246.64 ;
+        RECT 2839.44 1791.2 2840.16 1791.4 ;
     END
   END dec_data[13]
   PIN dec_data[14]
@@ -163,7 +163,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 247.28 2840.16 247.48 ;
+        RECT 2839.44 1790.36 2840.16 1790.56 ;
     END
   END dec_data[14]
   PIN dec_data[15]
@@ -172,7 +172,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 248.12 2840.16 248.32 ;
+        RECT 2839.44 1789.52 2840.16 1789.72 ;
     END
   END dec_data[15]
   PIN dec_data[16]
@@ -181,7 +181,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 248.96 2840.16 249.16 ;
+        RECT 2839.44 1788.68 2840.16 1788.88 ;
     END
   END dec_data[16]
   PIN dec_data[17]
@@ -190,7 +190,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 249.8 2840.16 250 ;
+        RECT 2839.44 1787.84 2840.16 1788.04 ;
     END
   END dec_data[17]
   PIN dec_data[18]
@@ -199,7 +199,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 250.64 2840.16 250.84 ;
+        RECT 2839.44 1787 2840.16 1787.2 ;
     END
   END dec_data[18]
   PIN dec_data[19]
@@ -208,7 +208,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 251.48 2840.16 251.68 ;
+        RECT 2839.44 1786.16 2840.16 1786.36 ;
     END
   END dec_data[19]
   PIN dec_data[20]
@@ -217,7 +217,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 253.16 2840.16 253.36 ;
+        RECT 2839.44 1784.48 2840.16 1784.68 ;
     END
   END dec_data[20]
   PIN dec_data[21]
@@ -226,7 +226,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 254 2840.16 254.2 ;
+        RECT 2839.44 1783.64 2840.16 1783.84 ;
     END
   END dec_data[21]
   PIN dec_data[22]
@@ -235,7 +235,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 254.84 2840.16 255.04 ;
+        RECT 2839.44 1782.8 2840.16 1783 ;
     END
   END dec_data[22]
   PIN dec_data[23]
@@ -244,7 +244,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 255.68 2840.16 255.88 ;
+        RECT 2839.44 1781.96 2840.16 1782.16 ;
     END
   END dec_data[23]
   PIN dec_data[24]
@@ -253,7 +253,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 256.52 2840.16 256.72 ;
+        RECT 2839.44 1781.12 2840.16 1781.32 ;
     END
   END dec_data[24]
   PIN dec_data[25]
@@ -262,7 +262,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 257.36 2840.16 257.56 ;
+        RECT 2839.44 1780.28 2840.16 1780.48 ;
     END
   END dec_data[25]
   PIN dec_data[26]
@@ -271,7 +271,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 258.2 2840.16 258.4 ;
+        RECT 2839.44 1779.44 2840.16 1779.64 ;
     END
   END dec_data[26]
   PIN dec_data[27]
@@ -280,7 +280,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 259.04 2840.16 259.24 ;
+        RECT 2839.44 1778.6 2840.16 1778.8 ;
     END
   END dec_data[27]
   PIN dec_data[28]
@@ -289,7 +289,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 259.88 2840.16 260.08 ;
+        RECT 2839.44 1777.76 2840.16 1777.96 ;
     END
   END dec_data[28]
   PIN dec_data[29]
@@ -298,7 +298,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 260.72 2840.16 260.92 ;
+        RECT 2839.44 1776.92 2840.16 1777.12 ;
     END
   END dec_data[29]
   PIN dec_data[30]
@@ -307,7 +307,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 262.4 2840.16 262.6 ;
+        RECT 2839.44 1757.6 2840.16 1757.8 ;
     END
   END dec_data[30]
   PIN dec_data[31]
@@ -316,7 +316,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 263.24 2840.16 263.44 ;
+        RECT 2839.44 1758.44 2840.16 1758.64 ;
     END
   END dec_data[31]
   PIN dec_data[32]
@@ -325,7 +325,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 264.08 2840.16 264.28 ;
+        RECT 2839.44 1759.28 2840.16 1759.48 ;
     END
   END dec_data[32]
   PIN dec_data[33]
@@ -334,7 +334,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 264.92 2840.16 265.12 ;
+        RECT 2839.44 1760.12 2840.16 1760.32 ;
     END
   END dec_data[33]
   PIN dec_data[34]
@@ -343,7 +343,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 265.76 2840.16 265.96 ;
+        RECT 2839.44 1760.96 2840.16 1761.16 ;
     END
   END dec_data[34]
   PIN dec_data[35]
@@ -352,7 +352,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 266.6 2840.16 266.8 ;
+        RECT 2839.44 1762.64 2840.16 1762.84 ;
     END
   END dec_data[35]
   PIN dec_data[36]
@@ -361,7 +361,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 267.44 2840.16 267.64 ;
+        RECT 2839.44 1763.48 2840.16 1763.68 ;
     END
   END dec_data[36]
   PIN dec_data[37]
@@ -370,7 +370,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 268.28 2840.16 268.48 ;
+        RECT 2839.44 1764.32 2840.16 1764.52 ;
     END
   END dec_data[37]
   PIN dec_data[38]
@@ -379,7 +379,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 269.12 2840.16 269.32 ;
+        RECT 2839.44 1765.16 2840.16 1765.36 ;
     END
   END dec_data[38]
   PIN dec_data[39]
@@ -388,7 +388,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 269.96 2840.16 270.16 ;
+        RECT 2839.44 1766 2840.16 1766.2 ;
     END
   END dec_data[39]
   PIN dec_data[40]
@@ -397,7 +397,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 271.64 2840.16 271.84 ;
+        RECT 2839.44 1767.68 2840.16 1767.88 ;
     END
   END dec_data[40]
   PIN dec_data[41]
@@ -406,7 +406,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 272.48 2840.16 272.68 ;
+        RECT 2839.44 1768.52 2840.16 1768.72 ;
     END
   END dec_data[41]
   PIN dec_data[42]
@@ -415,7 +415,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 273.32 2840.16 273.52 ;
+        RECT 2839.44 1769.36 2840.16 1769.56 ;
     END
   END dec_data[42]
   PIN dec_data[43]
@@ -424,7 +424,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 274.16 2840.16 274.36 ;
+        RECT 2839.44 1761.8 2840.16 1762 ;
     END
   END dec_data[43]
   PIN dec_ready
@@ -434,7 +434,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 280.04 2840.16 280.24 ;
+        RECT 2839.44 1775.24 2840.16 1775.44 ;
     END
   END dec_ready
   PIN dec_valid
@@ -443,17 +443,17 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 280.88 2840.16 281.08 ;
+        RECT 2839.44 1756.76 2840.16 1756.96 ;
     END
   END dec_valid
   PIN ing_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.4836 ;
+    ANTENNAGATEAREA 0.9672 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 243.08 0.72 243.28 ;
+        RECT 0 1697.12 0.72 1697.32 ;
     END
   END ing_clk
   PIN ing_data[0]
@@ -463,7 +463,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 243.92 0.72 244.12 ;
+        RECT 0 1752.56 0.72 1752.76 ;
     END
   END ing_data[0]
   PIN ing_data[1]
@@ -473,7 +473,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 253.16 0.72 253.36 ;
+        RECT 0 1760.12 0.72 1760.32 ;
     END
   END ing_data[1]
   PIN ing_data[2]
@@ -483,7 +483,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 258.2 0.72 258.4 ;
+        RECT 0 1780.28 0.72 1780.48 ;
     END
   END ing_data[2]
   PIN ing_data[3]
@@ -493,7 +493,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 259.04 0.72 259.24 ;
+        RECT 0 1778.6 0.72 1778.8 ;
     END
   END ing_data[3]
   PIN ing_data[4]
@@ -503,7 +503,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 259.88 0.72 260.08 ;
+        RECT 0 1777.76 0.72 1777.96 ;
     END
   END ing_data[4]
   PIN ing_data[5]
@@ -513,7 +513,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 260.72 0.72 260.92 ;
+        RECT 0 1781.12 0.72 1781.32 ;
     END
   END ing_data[5]
   PIN ing_data[6]
@@ -523,7 +523,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 261.56 0.72 261.76 ;
+        RECT 0 1776.92 0.72 1777.12 ;
     END
   END ing_data[6]
   PIN ing_data[7]
@@ -533,7 +533,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 262.4 0.72 262.6 ;
+        RECT 0 1779.44 0.72 1779.64 ;
     END
   END ing_data[7]
   PIN ing_data[8]
@@ -543,7 +543,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 263.24 0.72 263.44 ;
+        RECT 0 1774.4 0.72 1774.6 ;
     END
   END ing_data[8]
   PIN ing_data[9]
@@ -553,7 +553,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 264.08 0.72 264.28 ;
+        RECT 0 1754.24 0.72 1754.44 ;
     END
   END ing_data[9]
   PIN ing_data[10]
@@ -563,7 +563,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 244.76 0.72 244.96 ;
+        RECT 0 1755.92 0.72 1756.12 ;
     END
   END ing_data[10]
   PIN ing_data[11]
@@ -573,7 +573,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 245.6 0.72 245.8 ;
+        RECT 0 1753.4 0.72 1753.6 ;
     END
   END ing_data[11]
   PIN ing_data[12]
@@ -583,7 +583,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 246.44 0.72 246.64 ;
+        RECT 0 1750.88 0.72 1751.08 ;
     END
   END ing_data[12]
   PIN ing_data[13]
@@ -593,7 +593,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 247.28 0.72 247.48 ;
+        RECT 0 1773.56 0.72 1773.76 ;
     END
   END ing_data[13]
   PIN ing_data[14]
@@ -603,7 +603,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 248.12 0.72 248.32 ;
+        RECT 0 1770.2 0.72 1770.4 ;
     END
   END ing_data[14]
   PIN ing_data[15]
@@ -613,7 +613,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 248.96 0.72 249.16 ;
+        RECT 0 1767.68 0.72 1767.88 ;
     END
   END ing_data[15]
   PIN ing_data[16]
@@ -623,7 +623,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 249.8 0.72 250 ;
+        RECT 0 1771.88 0.72 1772.08 ;
     END
   END ing_data[16]
   PIN ing_data[17]
@@ -633,7 +633,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 250.64 0.72 250.84 ;
+        RECT 0 1768.52 0.72 1768.72 ;
     END
   END ing_data[17]
   PIN ing_data[18]
@@ -643,7 +643,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 251.48 0.72 251.68 ;
+        RECT 0 1771.04 0.72 1771.24 ;
     END
   END ing_data[18]
   PIN ing_data[19]
@@ -653,7 +653,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 252.32 0.72 252.52 ;
+        RECT 0 1769.36 0.72 1769.56 ;
     END
   END ing_data[19]
   PIN ing_data[20]
@@ -663,7 +663,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 254 0.72 254.2 ;
+        RECT 0 1772.72 0.72 1772.92 ;
     END
   END ing_data[20]
   PIN ing_data[21]
@@ -673,7 +673,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 254.84 0.72 255.04 ;
+        RECT 0 1766.84 0.72 1767.04 ;
     END
   END ing_data[21]
   PIN ing_data[22]
@@ -683,7 +683,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 255.68 0.72 255.88 ;
+        RECT 0 1758.44 0.72 1758.64 ;
     END
   END ing_data[22]
   PIN ing_data[23]
@@ -693,7 +693,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 256.52 0.72 256.72 ;
+        RECT 0 1763.48 0.72 1763.68 ;
     END
   END ing_data[23]
   PIN ing_data[24]
@@ -703,17 +703,17 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 257.36 0.72 257.56 ;
+        RECT 0 1764.32 0.72 1764.52 ;
     END
   END ing_data[24]
   PIN ing_rst_n
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 264.92 0.72 265.12 ;
+        RECT 0 1760.96 0.72 1761.16 ;
     END
   END ing_rst_n
   PIN ing_valid
@@ -723,14 +723,14 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 265.76 0.72 265.96 ;
+        RECT 0 1745.84 0.72 1746.04 ;
     END
   END ing_valid
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.4508 ;
+    ANTENNAGATEAREA 0.7254 ;
     PORT
       LAYER Metal2 ;
         RECT 846.14 0 846.34 0.72 ;
@@ -740,7 +740,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -751,7 +751,8 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT 795.26 0 795.46 0.72 ;
@@ -762,9 +763,10 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
-        RECT 860.54 0 860.74 0.72 ;
+        RECT 909.5 0 909.7 0.72 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -793,7 +795,6 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT 1024.7 0 1024.9 0.72 ;
@@ -803,7 +804,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal2 ;
         RECT 1023.74 0 1023.94 0.72 ;
@@ -814,7 +815,6 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.2132 ;
-    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT 1022.78 0 1022.98 0.72 ;
@@ -835,7 +835,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
-        RECT 938.3 0 938.5 0.72 ;
+        RECT 907.58 0 907.78 0.72 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -844,7 +844,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
-        RECT 876.86 0 877.06 0.72 ;
+        RECT 1021.82 0 1022.02 0.72 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -853,7 +853,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
-        RECT 1021.82 0 1022.02 0.72 ;
+        RECT 1020.86 0 1021.06 0.72 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -862,7 +862,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
-        RECT 1020.86 0 1021.06 0.72 ;
+        RECT 1019.9 0 1020.1 0.72 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -871,7 +871,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
-        RECT 1019.9 0 1020.1 0.72 ;
+        RECT 1018.94 0 1019.14 0.72 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -880,7 +880,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
-        RECT 1018.94 0 1019.14 0.72 ;
+        RECT 1017.98 0 1018.18 0.72 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -889,17 +889,17 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
-        RECT 1017.98 0 1018.18 0.72 ;
+        RECT 1017.02 0 1017.22 0.72 ;
     END
   END scan_out[7]
   PIN test_mode
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
-        RECT 1017.02 0 1017.22 0.72 ;
+        RECT 1016.06 0 1016.26 0.72 ;
     END
   END test_mode
   PIN VDD
@@ -936,10 +936,10 @@ MACRO demod
       RECT 794.71 0 795.05 0.93 ;
       RECT 795.67 0 796.01 0.93 ;
       RECT 796.63 0 845.93 0.93 ;
-      RECT 846.55 0 860.33 0.93 ;
-      RECT 860.95 0 876.65 0.93 ;
-      RECT 877.27 0 938.09 0.93 ;
-      RECT 938.71 0 1016.81 0.93 ;
+      RECT 846.55 0 907.37 0.93 ;
+      RECT 907.99 0 909.29 0.93 ;
+      RECT 909.91 0 1015.85 0.93 ;
+      RECT 1016.47 0 1016.81 0.93 ;
       RECT 1017.43 0 1017.77 0.93 ;
       RECT 1018.39 0 1018.73 0.93 ;
       RECT 1019.35 0 1019.69 0.93 ;
@@ -955,83 +955,83 @@ MACRO demod
       RECT 1814.23 0 2840.16 0.93 ;
       RECT 0 0.93 2840.16 2037.42 ;
     LAYER Metal3 ;
-      RECT 0 0 0.93 242.87 ;
+      RECT 0 0 0.93 1696.91 ;
       RECT 0.93 0 2839.23 2037.42 ;
-      RECT 2839.23 0 2840.16 242.87 ;
-      RECT 0 243.49 0.93 243.71 ;
-      RECT 2839.23 243.49 2840.16 243.71 ;
-      RECT 0 244.33 0.93 244.55 ;
-      RECT 2839.23 244.33 2840.16 244.55 ;
-      RECT 0 245.17 0.93 245.39 ;
-      RECT 2839.23 245.17 2840.16 245.39 ;
-      RECT 0 246.01 0.93 246.23 ;
-      RECT 2839.23 246.01 2840.16 246.23 ;
-      RECT 0 246.85 0.93 247.07 ;
-      RECT 2839.23 246.85 2840.16 247.07 ;
-      RECT 0 247.69 0.93 247.91 ;
-      RECT 2839.23 247.69 2840.16 247.91 ;
-      RECT 0 248.53 0.93 248.75 ;
-      RECT 2839.23 248.53 2840.16 248.75 ;
-      RECT 0 249.37 0.93 249.59 ;
-      RECT 2839.23 249.37 2840.16 249.59 ;
-      RECT 0 250.21 0.93 250.43 ;
-      RECT 2839.23 250.21 2840.16 250.43 ;
-      RECT 0 251.05 0.93 251.27 ;
-      RECT 2839.23 251.05 2840.16 251.27 ;
-      RECT 0 251.89 0.93 252.11 ;
-      RECT 2839.23 251.89 2840.16 252.11 ;
-      RECT 0 252.73 0.93 252.95 ;
-      RECT 2839.23 252.73 2840.16 252.95 ;
-      RECT 0 253.57 0.93 253.79 ;
-      RECT 2839.23 253.57 2840.16 253.79 ;
-      RECT 0 254.41 0.93 254.63 ;
-      RECT 2839.23 254.41 2840.16 254.63 ;
-      RECT 0 255.25 0.93 255.47 ;
-      RECT 2839.23 255.25 2840.16 255.47 ;
-      RECT 0 256.09 0.93 256.31 ;
-      RECT 2839.23 256.09 2840.16 256.31 ;
-      RECT 0 256.93 0.93 257.15 ;
-      RECT 2839.23 256.93 2840.16 257.15 ;
-      RECT 0 257.77 0.93 257.99 ;
-      RECT 2839.23 257.77 2840.16 257.99 ;
-      RECT 0 258.61 0.93 258.83 ;
-      RECT 2839.23 258.61 2840.16 258.83 ;
-      RECT 0 259.45 0.93 259.67 ;
-      RECT 2839.23 259.45 2840.16 259.67 ;
-      RECT 0 260.29 0.93 260.51 ;
-      RECT 2839.23 260.29 2840.16 260.51 ;
-      RECT 0 261.13 0.93 261.35 ;
-      RECT 2839.23 261.13 2840.16 261.35 ;
-      RECT 0 261.97 0.93 262.19 ;
-      RECT 2839.23 261.97 2840.16 262.19 ;
-      RECT 0 262.81 0.93 263.03 ;
-      RECT 2839.23 262.81 2840.16 263.03 ;
-      RECT 0 263.65 0.93 263.87 ;
-      RECT 2839.23 263.65 2840.16 263.87 ;
-      RECT 0 264.49 0.93 264.71 ;
-      RECT 2839.23 264.49 2840.16 264.71 ;
-      RECT 0 265.33 0.93 265.55 ;
-      RECT 2839.23 265.33 2840.16 265.55 ;
-      RECT 0 266.17 0.93 2037.42 ;
-      RECT 2839.23 266.17 2840.16 266.39 ;
-      RECT 2839.23 267.01 2840.16 267.23 ;
-      RECT 2839.23 267.85 2840.16 268.07 ;
-      RECT 2839.23 268.69 2840.16 268.91 ;
-      RECT 2839.23 269.53 2840.16 269.75 ;
-      RECT 2839.23 270.37 2840.16 270.59 ;
-      RECT 2839.23 271.21 2840.16 271.43 ;
-      RECT 2839.23 272.05 2840.16 272.27 ;
-      RECT 2839.23 272.89 2840.16 273.11 ;
-      RECT 2839.23 273.73 2840.16 273.95 ;
-      RECT 2839.23 274.57 2840.16 274.79 ;
-      RECT 2839.23 275.41 2840.16 275.63 ;
-      RECT 2839.23 276.25 2840.16 276.47 ;
-      RECT 2839.23 277.09 2840.16 277.31 ;
-      RECT 2839.23 277.93 2840.16 278.15 ;
-      RECT 2839.23 278.77 2840.16 278.99 ;
-      RECT 2839.23 279.61 2840.16 279.83 ;
-      RECT 2839.23 280.45 2840.16 280.67 ;
-      RECT 2839.23 281.29 2840.16 2037.42 ;
+      RECT 2839.23 0 2840.16 1756.55 ;
+      RECT 0 1697.53 0.93 1745.63 ;
+      RECT 0 1746.25 0.93 1750.67 ;
+      RECT 0 1751.29 0.93 1752.35 ;
+      RECT 0 1752.97 0.93 1753.19 ;
+      RECT 0 1753.81 0.93 1754.03 ;
+      RECT 0 1754.65 0.93 1755.71 ;
+      RECT 0 1756.33 0.93 1758.23 ;
+      RECT 2839.23 1757.17 2840.16 1757.39 ;
+      RECT 2839.23 1758.01 2840.16 1758.23 ;
+      RECT 0 1758.85 0.93 1759.91 ;
+      RECT 2839.23 1758.85 2840.16 1759.07 ;
+      RECT 2839.23 1759.69 2840.16 1759.91 ;
+      RECT 0 1760.53 0.93 1760.75 ;
+      RECT 2839.23 1760.53 2840.16 1760.75 ;
+      RECT 0 1761.37 0.93 1763.27 ;
+      RECT 2839.23 1761.37 2840.16 1761.59 ;
+      RECT 2839.23 1762.21 2840.16 1762.43 ;
+      RECT 2839.23 1763.05 2840.16 1763.27 ;
+      RECT 0 1763.89 0.93 1764.11 ;
+      RECT 2839.23 1763.89 2840.16 1764.11 ;
+      RECT 0 1764.73 0.93 1766.63 ;
+      RECT 2839.23 1764.73 2840.16 1764.95 ;
+      RECT 2839.23 1765.57 2840.16 1765.79 ;
+      RECT 2839.23 1766.41 2840.16 1766.63 ;
+      RECT 0 1767.25 0.93 1767.47 ;
+      RECT 2839.23 1767.25 2840.16 1767.47 ;
+      RECT 0 1768.09 0.93 1768.31 ;
+      RECT 2839.23 1768.09 2840.16 1768.31 ;
+      RECT 0 1768.93 0.93 1769.15 ;
+      RECT 2839.23 1768.93 2840.16 1769.15 ;
+      RECT 0 1769.77 0.93 1769.99 ;
+      RECT 2839.23 1769.77 2840.16 1769.99 ;
+      RECT 0 1770.61 0.93 1770.83 ;
+      RECT 2839.23 1770.61 2840.16 1770.83 ;
+      RECT 0 1771.45 0.93 1771.67 ;
+      RECT 2839.23 1771.45 2840.16 1771.67 ;
+      RECT 0 1772.29 0.93 1772.51 ;
+      RECT 2839.23 1772.29 2840.16 1772.51 ;
+      RECT 0 1773.13 0.93 1773.35 ;
+      RECT 2839.23 1773.13 2840.16 1773.35 ;
+      RECT 0 1773.97 0.93 1774.19 ;
+      RECT 2839.23 1773.97 2840.16 1774.19 ;
+      RECT 0 1774.81 0.93 1776.71 ;
+      RECT 2839.23 1774.81 2840.16 1775.03 ;
+      RECT 2839.23 1775.65 2840.16 1775.87 ;
+      RECT 2839.23 1776.49 2840.16 1776.71 ;
+      RECT 0 1777.33 0.93 1777.55 ;
+      RECT 2839.23 1777.33 2840.16 1777.55 ;
+      RECT 0 1778.17 0.93 1778.39 ;
+      RECT 2839.23 1778.17 2840.16 1778.39 ;
+      RECT 0 1779.01 0.93 1779.23 ;
+      RECT 2839.23 1779.01 2840.16 1779.23 ;
+      RECT 0 1779.85 0.93 1780.07 ;
+      RECT 2839.23 1779.85 2840.16 1780.07 ;
+      RECT 0 1780.69 0.93 1780.91 ;
+      RECT 2839.23 1780.69 2840.16 1780.91 ;
+      RECT 0 1781.53 0.93 2037.42 ;
+      RECT 2839.23 1781.53 2840.16 1781.75 ;
+      RECT 2839.23 1782.37 2840.16 1782.59 ;
+      RECT 2839.23 1783.21 2840.16 1783.43 ;
+      RECT 2839.23 1784.05 2840.16 1784.27 ;
+      RECT 2839.23 1784.89 2840.16 1785.11 ;
+      RECT 2839.23 1785.73 2840.16 1785.95 ;
+      RECT 2839.23 1786.57 2840.16 1786.79 ;
+      RECT 2839.23 1787.41 2840.16 1787.63 ;
+      RECT 2839.23 1788.25 2840.16 1788.47 ;
+      RECT 2839.23 1789.09 2840.16 1789.31 ;
+      RECT 2839.23 1789.93 2840.16 1790.15 ;
+      RECT 2839.23 1790.77 2840.16 1790.99 ;
+      RECT 2839.23 1791.61 2840.16 1791.83 ;
+      RECT 2839.23 1792.45 2840.16 1792.67 ;
+      RECT 2839.23 1793.29 2840.16 1793.51 ;
+      RECT 2839.23 1794.13 2840.16 1794.35 ;
+      RECT 2839.23 1794.97 2840.16 2037.42 ;
     LAYER Metal4 ;
       RECT 0 0 2840.16 2037.42 ;
     LAYER Metal5 ;
