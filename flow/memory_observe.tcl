@@ -318,10 +318,11 @@ proc demod_observe_source {iterm} {
 
 # The placer leaves the parity trees near their registers, far from the
 # memory pins, so that the pins' nets would run to them. After the taps move
-# at the tree stage, each parity cell, its register and the cells in front
-# of its inputs move to the mean position of the memory pins below it, and
-# the detailed placement that follows makes room. The trees' own nets are
-# then short, and global route's design repair buffers any long one.
+# at the tree stage, each parity cell, hold multiplexer and the cells in
+# front of their inputs move to the mean position of the memory pins below
+# them, and the detailed placement that follows makes room. The nets between
+# a multiplexer and its register are then the long ones, which global
+# route's design repair buffers.
 proc demod_observe_place {} {
     set block [ord::get_db_block]
     set pin_sum [dict create]
@@ -413,7 +414,9 @@ proc demod_observe_place {} {
     set moved 0
     foreach inst $cells {
         lassign [dict get $sums [$inst getName]] sx sy count
-        if {$count == 0} {
+        # The registers stay where the clock tree reached them: a register
+        # moved after the tree would draw a long clock wire.
+        if {$count == 0 || [string first observed_q [$inst getName]] >= 0} {
             continue
         }
         set x [expr {int($sx / $count)}]
