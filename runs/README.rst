@@ -42,6 +42,14 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 22     d09230a   sign-off, part  0.009   0.00    0.039   103       0      55.7   ``r15_functional_input_test``
 23     d09230a   sign-off, part  0.445   0.00    0.027   156       0      55.7   ``r15_functional_input_test``
 24     d09230a   sign-off        0.445   0.00    0.027   156       0      55.7   ``r24_signoff``
+25     7536a0f   sign-off, part  0.412   0.00    0.080   --        0      --     ``r25_scan_observation``
+26     7536a0f   sign-off, part  0.089   0.00    0.041   --        0      --     ``r25_scan_observation``
+27     7536a0f   sign-off, part  0.464   0.00    0.075   117       0      56.0   ``r25_scan_observation``
+28     7536a0f   sign-off, part  0.273   0.00    0.049   138       0      56.0   ``r25_scan_observation``
+29     7536a0f   sign-off, part  0.273   0.00    0.049   138       0      56.0   ``r25_scan_observation``
+30     4fa2ca9   sign-off, part  --      --      --      --        0      --     ``r25_scan_observation``
+31     4fa2ca9   sign-off, part  --      --      --      --        0      --     ``r25_scan_observation``
+32     4fa2ca9   sign-off, part  0.239   0.00    0.074   170       0      56.0   ``r25_scan_observation``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
@@ -62,5 +70,10 @@ by geometry, and DRC passed in runs 14 and 24. Open items would stand in
 
 The figures that sign-off's ``record`` check compares stand in
 ``runs/signoff.csv``. The file is written by the sign-off command itself,
-with ``make signoff SIGNOFF_FLAGS=--record``, and is not edited by hand. It
-holds the figures of run 24.
+with ``--record``, and is not edited by hand. It holds the figures of run
+32, recorded by a run of the checks that give them (bench, size, placement,
+slack, power, exceptions, constrained, routing and goals) on the layout of
+run 32, since a release run compares with the record and cannot write it.
+Runs 25 to 32 were judged by sign-off's checks run on their own (slack and
+electrical, and from run 29 most of the others), and runs 30 and 31 by the
+checks that they failed.

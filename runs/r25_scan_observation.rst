@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =======================================
-Runs 25 to 28: Scan Observation
+Runs 25 to 32: Scan Observation
 =======================================
 
 1. Change
@@ -40,11 +40,21 @@ Run   Commit   Flow                                                     Sign-off
                by their pins after the tree                             pin (0.619 ns at a bank data pin, limit
                                                                         0.595)
 28    working  neighbouring pins take neighbouring parity inputs        setup 0.273, hold 0.049; both pass
+29    fe522de  the observation buffers' nets named apart from the       the other checks but rtl, drc, lvs, routing
+               buffers                                                  and mutants: 86 scan inputs unconstrained
+                                                                        behind the observation registers
+30    4fa2ca9  observation registers on the wrapper's clock with a      constrained passes; minimum pulse width
+               hold multiplexer (RTL)                                   short by 0.076 ns and clock slew over on 8
+                                                                        observation register clock pins
+31    working  the registers and their multiplexers stay where the      constrained, slack and the rest pass; slew
+               clock tree reached them                                  over on 6 pins (1.205 ns at an energy
+                                                                        memory's write enable)
+32    working  the multiplexers move with the XOR cells                 see the run table
 ===== ======== ======================================================== =========================================
 
 Slack is in ns, setup in ``func`` at the slow corner and hold at the fast
-corner. Runs 27 and 28 were made from the working copy of the flow between
-commit 3385b56 and the commit that brings both changes in. Global-route
+corner. Runs 27, 28, 31 and 32 were made from the working copy of the flow
+before the commit that brings their change in. Global-route
 overflow was 117 tracks in run 27 and 138 in run 28, with free tracks on
 every edge, and the router ended both with no violations. The memory
 selection check passed on runs 25 to 28.
@@ -69,3 +79,19 @@ signal had taken their parity inputs in any order, so a leaf XOR could read
 pins 350 um apart. The pins of a chain now take its taps in the order of
 their groups and of the pins within each group, so that neighbouring pins
 feed one leaf and each copy's pins its own group.
+
+Run 29: in sign-off's timing the observation registers, behind a clock gate
+whose enable was tied low, had no clock in any mode, so the 86 scan inputs
+that follow them in the chains were unconstrained. The registers now run
+on the wrapper's clock and load only in test mode through a hold
+multiplexer (commit 4fa2ca9), and the constrained check passed on run 30.
+
+Run 30: the placement of the parity cells after the tree also moved the
+registers, whose clock wires then ran up to the memories: eight clock pins
+broke the slew limit, three the minimum pulse width and four clock leaf
+buffers the capacitance limit. The registers now keep the place that the clock tree was built for.
+
+Run 31: with the multiplexers left beside their registers, the pin of each
+group of one pin (the write and read enables) ran to its multiplexer, and
+six pins broke the slew limit. The multiplexers now move with the XOR cells,
+and only the register's data and feedback nets run long.

@@ -751,7 +751,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
@@ -762,8 +762,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal2 ;
         RECT 909.5 0 909.7 0.72 ;
