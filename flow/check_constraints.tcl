@@ -43,11 +43,46 @@ foreach query $::unmatched {
 # Unconstrained endpoints
 # -----------------------------------------------------------------------------
 
+# An endpoint that only a set_max_delay from a port bounds, as a reset port
+# that test mode takes past its synchronizer to a register's data input, is
+# listed as unconstrained by check_setup. It counts as constrained where a
+# timing path with a required time reaches it.
+proc demod_bounded {pin_name} {
+    set pins [get_pins -quiet $pin_name]
+    if {[llength $pins] != 1} {
+        return 0
+    }
+    with_output_to_variable text {report_checks -to $pins -path_delay max -format end}
+    return [regexp {max_delay/setup group} $text]
+}
+
 estimate_parasitics -placement
 with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks -no_output_delay}
-if {[string trim $setup_report] ne ""} {
-    lappend faults "check_setup in mode $mode:\n$setup_report"
+set kept {}
+set bounded 0
+set listing 0
+foreach line [split $setup_report "\n"] {
+    if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line]} {
+        set listing 1
+        continue
+    }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+        if {[demod_bounded $pin_name]} {
+            incr bounded
+        } else {
+            lappend kept "  $pin_name (unconstrained endpoint)"
+        }
+        continue
+    }
+    set listing 0
+    if {[string trim $line] ne ""} {
+        lappend kept $line
+    }
 }
+if {[llength $kept] > 0} {
+    lappend faults "check_setup in mode $mode:\n[join $kept \n]"
+}
+puts "check_setup in mode $mode: $bounded endpoints bounded by set_max_delay alone"
 
 # -----------------------------------------------------------------------------
 # Timing of the mode at the slow corner
