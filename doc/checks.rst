@@ -9,11 +9,12 @@ Tranent-DEMOD Project Checks
 1. Checks
 =========
 
-Six targets of the specification are not measured by the sign-off command.
-Each has its own check, which prints one line ``check NAME: pass`` or
-``check NAME: fail`` with its figure and writes a short report under
-``build/checks``. ``make checks`` runs all six and fails if any of them
-fails. A check also fails when an input is missing, a line of it cannot be
+Seven targets of the specification and of its test section are not
+measured by the sign-off command. Each has its own check, which prints one
+line ``check NAME: pass``, ``check NAME: fail`` or ``check NAME: not
+applicable`` with its figure and writes a short report under
+``build/checks``. ``make checks`` runs all seven, fails if any of them
+fails, and names those that had nothing to judge. A check also fails when an input is missing, a line of it cannot be
 read, a tool stops or a result is undecided.
 
 The checks are listed in the following table.
@@ -27,12 +28,28 @@ check-em          every supply wire and via under 70%    ``build/checks/em.rpt``
 check-idle        idle standard-cell power at most       ``build/checks/idle.rpt``
                   0.15 of the workload's
 check-reset-x     no control output unknown after reset  ``build/checks/reset_x.rpt``
-check-scan        every chain shifts intact with its     ``build/checks/scan.rpt``
-                  stitched length
+check-scan        every chain shifts intact with its     ``build/checks/scan.rpt``,
+                  stitched length, and a capture         ``scan_capture.rpt``,
+                  through the memories' observation      ``scan_responses.rpt``
+                  registers matches their pins and the
+                  clean netlist's responses
 check-tm2         TopMetal2 rule TM2.bR                  ``build/checks/tm2.rpt``
 check-clock-slew  the constraints' clock path slew       ``build/checks/clock_slew.rpt``
                   limit at every clock network pin
+check-memory-     no hold cell ahead of the memories'    ``build/checks/memory_select.rpt``
+select            test selection, and every observed
+                  memory pin's net carries its parity
+                  input
 ================  =====================================  ==============================
+
+Beside these, ``make check-views`` holds the hand-off views to the layout
+(the abstract's outline, pins, layers, sides and supply landings to the DEF
+and the sign-off taps; the timing models to flat timing of the netlist and
+SPEF, each port's setup and hold slack within 10 ps at each corner), ``make
+bench-probes`` runs the test-mode probes on every clock gate and observation
+register, ``make bench-checks`` runs the bench with the bound checks of
+registers written before they are read and of the completion slots, and
+``make formal`` runs the completion slot proof.
 
 The checks read the final layout. ``CHECK_STAGE`` selects an earlier stage
 (``3_place``, ``4_cts`` or ``5_route``), and every input can be set as a make
@@ -132,6 +149,22 @@ than the chain, followed by zeros, for three times the longest length plus
 repeats the whole pattern, and it must equal the reported length for every
 chain.
 
+The capture that follows traces the chains through the netlist and checks
+them against the stitching report. It loads 64 random patterns of seed 1,
+drops ``scan_en`` for one clock and unloads each pattern while loading the
+next. Each memory observation register must capture a known value, toggle
+across the patterns and, where all its group's pins exist as memory pins,
+equal the parity of those pins at the capture edge, read from the memory
+models' ports; the groups are read from the wrapper RTL. Every flop's
+response is then compared with the responses recorded from the clean final
+netlist (``capture_responses.tsv``), unknown recorded bits aside; a passing
+run on the clean netlist records them where no record of that netlist
+exists. The recorded responses are good-machine responses, as test
+patterns carry them, and not an independent reference: the equivalence of
+the final netlist with the RTL is sign-off's. They show a stuck-at planted
+ahead of the selection, which the parity part cannot, since pins and
+register change together.
+
 6. TopMetal2 Spacing
 ====================
 
@@ -158,7 +191,8 @@ the tightest limit of the clocks on the pin. The parasitics are sign-off's
 extraction at each corner.
 
 A mode whose constraints set no such limit is read without parasitics. When
-no mode sets one, the check says so and passes.
+no mode sets one, the check says so and is not applicable, which is neither
+a pass nor a fail.
 
 8. Bad Inputs
 =============
@@ -181,4 +215,19 @@ check-em          one element at 1 A, an unreadable line, and a       ``tests/ma
                   missing folder
 check-idle        the workload's results given as the idle run's      the make target
 check-clock-slew  a 0.05 ns clock path limit on every clock           the make target
+check-scan        final netlist with one input of a cell ahead of a   ``tests/plant_select_fault.py``
+(capture)         bank's test selection tied to 0, compared with the
+                  clean netlist's responses
+check-memory-     netlist with a buffer ahead of an energy memory's   ``tests/insert_buffer.py``
+select            data selection, and one with a buffer in front of
+                  a bank's observed write enable pin
+check-abstract    supply landings moved 40 um                         ``tests/break_abstract.py``
+check-timing-     a port's setup arc made 50 ps longer                ``tests/break_liberty.py``
+model
 ================  ==================================================  ===========================
+
+The test-mode probes failed on a copy of the RTL with one observation
+group widened by a pin and on one with a unit clock gate's test enable tied
+low; the bound checks failed on copies with the resets of the two registers
+removed; the completion slot proof ends unproved when its bound is
+tightened to no busy slot (``make formal``). These copies are not kept.
