@@ -1,0 +1,638 @@
+.. ===========================================================================
+.. integration.rst   Chip integration notes of the demod block
+.. ===========================================================================
+
+===============================
+Tranent-DEMOD Integration Notes
+===============================
+
+1. Design
+=========
+
+The block ``demod`` is delivered as one flat hard block in IHP SG13G2 with 13
+SRAM macros inside. It routes signals on Metal1 to Metal5 and its supply grid
+on Metal1, Metal5 and TopMetal1, and every layer from Metal1 to TopMetal1 is
+blocked over the whole outline apart from the pin openings. TopMetal2 is left
+to the chip, which lands its supply on the ends of the block's TopMetal1
+trunks. The ports, word formats, registers and reset behaviour are given in
+the Tranent-DEMOD Interface Specification, and the architecture, clocking and
+test structure in the Tranent-DEMOD Block Specification.
+
+The views are written from the final layout by ``make views`` into
+``build/handoff``, and ``make views-update`` copies the abstract and the
+timing models into ``views/``. They are listed in the following table.
+
+=====================  ===================================  ==========================================
+View                   File                                 Contents
+=====================  ===================================  ==========================================
+Layout                 ``build/handoff/demod.gds``          final layout with the SRAM layouts merged
+Abstract               ``views/demod.lef``                  outline, pins, supply landings, antenna
+                                                            figures, blocked layers
+Timing models          ``views/demod_MODE_CORNER.lib``      ``func`` and ``shift`` at
+                                                            ``slow_1p08V_125C`` and
+                                                            ``fast_1p32V_m40C``
+Netlist                ``build/handoff/demod.v``            timing netlist, filler cells left out
+Netlist with supplies  ``build/handoff/demod_pg.v``         every cell with its supply pins, for LVS
+Parasitics             ``build/handoff/demod_CORNER.spef``  each corner, scaled from the nominal
+                                                            extraction
+Constraints            ``build/handoff/demod_MODE.sdc``     each mode's constraints, with the port
+                                                            budgets tied to a register of the tree
+=====================  ===================================  ==========================================
+
+Most tables of sections 2 to 8 are generated from these views and from the
+reports of the layout and sign-off runs (section 10), and each of them names
+the run that produced its figures.
+
+2. Outline and Pins
+===================
+
+2.1 Pins by edge
+----------------
+
+The ingress pins face the finger front-end on the west edge, the decoder pins
+face the channel decoder on the east edge, and the test, core clock and core
+reset pins are on the south edge. Each pin is a rectangle on the outline on
+its own layer, and the chip's wire must reach it on that layer from outside
+the outline.
+
+.. begin generated table edges
+
+The outline of run 25 is 2,840.16 x 2,037.42 um (``views/demod.lef``). Its
+signal pins are grouped by edge in the following table. A position is the pin's
+centre along its edge, from the lower left corner of the outline.
+
+=====  ====  ======  ==================  =============================================================================================
+Edge   Pins  Layer   Positions (um)      Ports
+=====  ====  ======  ==================  =============================================================================================
+west     28  Metal3  243.18 to 265.86    ``ing_clk``, ``ing_data[24:0]``, ``ing_rst_n``, ``ing_valid``
+east     46  Metal3  243.18 to 280.98    ``dec_data[43:0]``, ``dec_ready``, ``dec_valid``
+south    20  Metal2  794.40 to 1,813.92  ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``
+=====  ====  ======  ==================  =============================================================================================
+
+.. end generated table edges
+
+2.2 Pin list
+------------
+
+.. begin generated table pins
+
+Every signal pin of run 25 is listed in the following table, from
+``views/demod.lef``. The input capacitance is that of
+``views/demod_func_slow_1p08V_125C.lib``, port net included.
+
+================  =========  =====  ======  =============  ==========
+Pin               Direction  Edge   Layer   Position (um)  Input (pF)
+================  =========  =====  ======  =============  ==========
+``ing_clk``       input      west   Metal3         243.18      0.0093
+``ing_data[0]``   input      west   Metal3         244.02      0.0050
+``ing_data[10]``  input      west   Metal3         244.86      0.0048
+``ing_data[11]``  input      west   Metal3         245.70      0.0047
+``ing_data[12]``  input      west   Metal3         246.54      0.0051
+``ing_data[13]``  input      west   Metal3         247.38      0.0040
+``ing_data[14]``  input      west   Metal3         248.22      0.0048
+``ing_data[15]``  input      west   Metal3         249.06      0.0054
+``ing_data[16]``  input      west   Metal3         249.90      0.0047
+``ing_data[17]``  input      west   Metal3         250.74      0.0051
+``ing_data[18]``  input      west   Metal3         251.58      0.0051
+``ing_data[19]``  input      west   Metal3         252.42      0.0058
+``ing_data[1]``   input      west   Metal3         253.26      0.0072
+``ing_data[20]``  input      west   Metal3         254.10      0.0045
+``ing_data[21]``  input      west   Metal3         254.94      0.0058
+``ing_data[22]``  input      west   Metal3         255.78      0.0073
+``ing_data[23]``  input      west   Metal3         256.62      0.0063
+``ing_data[24]``  input      west   Metal3         257.46      0.0043
+``ing_data[2]``   input      west   Metal3         258.30      0.0057
+``ing_data[3]``   input      west   Metal3         259.14      0.0058
+``ing_data[4]``   input      west   Metal3         259.98      0.0045
+``ing_data[5]``   input      west   Metal3         260.82      0.0049
+``ing_data[6]``   input      west   Metal3         261.66      0.0061
+``ing_data[7]``   input      west   Metal3         262.50      0.0061
+``ing_data[8]``   input      west   Metal3         263.34      0.0050
+``ing_data[9]``   input      west   Metal3         264.18      0.0047
+``ing_rst_n``     input      west   Metal3         265.02      0.0158
+``ing_valid``     input      west   Metal3         265.86      0.0051
+``dec_data[0]``   output     east   Metal3         243.18
+``dec_data[10]``  output     east   Metal3         244.02
+``dec_data[11]``  output     east   Metal3         244.86
+``dec_data[12]``  output     east   Metal3         245.70
+``dec_data[13]``  output     east   Metal3         246.54
+``dec_data[14]``  output     east   Metal3         247.38
+``dec_data[15]``  output     east   Metal3         248.22
+``dec_data[16]``  output     east   Metal3         249.06
+``dec_data[17]``  output     east   Metal3         249.90
+``dec_data[18]``  output     east   Metal3         250.74
+``dec_data[19]``  output     east   Metal3         251.58
+``dec_data[1]``   output     east   Metal3         252.42
+``dec_data[20]``  output     east   Metal3         253.26
+``dec_data[21]``  output     east   Metal3         254.10
+``dec_data[22]``  output     east   Metal3         254.94
+``dec_data[23]``  output     east   Metal3         255.78
+``dec_data[24]``  output     east   Metal3         256.62
+``dec_data[25]``  output     east   Metal3         257.46
+``dec_data[26]``  output     east   Metal3         258.30
+``dec_data[27]``  output     east   Metal3         259.14
+``dec_data[28]``  output     east   Metal3         259.98
+``dec_data[29]``  output     east   Metal3         260.82
+``dec_data[2]``   output     east   Metal3         261.66
+``dec_data[30]``  output     east   Metal3         262.50
+``dec_data[31]``  output     east   Metal3         263.34
+``dec_data[32]``  output     east   Metal3         264.18
+``dec_data[33]``  output     east   Metal3         265.02
+``dec_data[34]``  output     east   Metal3         265.86
+``dec_data[35]``  output     east   Metal3         266.70
+``dec_data[36]``  output     east   Metal3         267.54
+``dec_data[37]``  output     east   Metal3         268.38
+``dec_data[38]``  output     east   Metal3         269.22
+``dec_data[39]``  output     east   Metal3         270.06
+``dec_data[3]``   output     east   Metal3         270.90
+``dec_data[40]``  output     east   Metal3         271.74
+``dec_data[41]``  output     east   Metal3         272.58
+``dec_data[42]``  output     east   Metal3         273.42
+``dec_data[43]``  output     east   Metal3         274.26
+``dec_data[4]``   output     east   Metal3         275.10
+``dec_data[5]``   output     east   Metal3         275.94
+``dec_data[6]``   output     east   Metal3         276.78
+``dec_data[7]``   output     east   Metal3         277.62
+``dec_data[8]``   output     east   Metal3         278.46
+``dec_data[9]``   output     east   Metal3         279.30
+``dec_ready``     input      east   Metal3         280.14      0.0041
+``dec_valid``     output     east   Metal3         280.98
+``scan_in[0]``    input      south  Metal2         794.40      0.0968
+``scan_in[1]``    input      south  Metal2         795.36      0.0193
+``scan_out[0]``   output     south  Metal2         796.32
+``scan_en``       input      south  Metal2         846.24      0.0514
+``scan_in[2]``    input      south  Metal2         860.64      0.2749
+``scan_out[2]``   output     south  Metal2         876.96
+``scan_out[1]``   output     south  Metal2         938.40
+``test_mode``     input      south  Metal2       1,017.12      0.0096
+``scan_out[7]``   output     south  Metal2       1,018.08
+``scan_out[6]``   output     south  Metal2       1,019.04
+``scan_out[5]``   output     south  Metal2       1,020.00
+``scan_out[4]``   output     south  Metal2       1,020.96
+``scan_out[3]``   output     south  Metal2       1,021.92
+``scan_in[7]``    input      south  Metal2       1,022.88      0.1944
+``scan_in[6]``    input      south  Metal2       1,023.84      0.0976
+``scan_in[5]``    input      south  Metal2       1,024.80      0.1318
+``scan_in[4]``    input      south  Metal2       1,025.76      0.2625
+``scan_in[3]``    input      south  Metal2       1,026.72      0.0576
+``core_clk``      input      south  Metal2       1,812.96      0.0288
+``core_rst_n``    input      south  Metal2       1,813.92      0.0131
+================  =========  =====  ======  =============  ==========
+
+.. end generated table pins
+
+3. Power
+========
+
+3.1 Supply taps
+---------------
+
+Three VDD and three VSS TopMetal1 trunks run over the full height of the
+block. The chip's TopMetal2 lands on both ends of each trunk, which gives six
+taps per rail, three on the north edge and three on the south. The landings
+are the supply pins of the abstract, and the chip places its TopVia2 arrays
+inside them. The block contains no TopMetal2.
+
+.. begin generated table taps
+
+The supply taps of run 25 are given in the following table, from the power
+sources of ``signoff/demod.toml`` and the supply pins of ``views/demod.lef``.
+Each landing is the end of one TopMetal1 trunk.
+
+=======  =====  =========  ====================  ====================
+Net      Edge   Layer      x (um)                y (um)
+=======  =====  =========  ====================  ====================
+``VDD``  south  TopMetal1  229.68 to 259.68      0.00 to 11.34
+``VDD``  south  TopMetal1  1,170.00 to 1,200.00  0.00 to 11.34
+``VDD``  south  TopMetal1  2,110.32 to 2,140.32  0.00 to 11.34
+``VDD``  north  TopMetal1  229.68 to 259.68      2,018.52 to 2,037.42
+``VDD``  north  TopMetal1  1,170.00 to 1,200.00  2,018.52 to 2,037.42
+``VDD``  north  TopMetal1  2,110.32 to 2,140.32  2,018.52 to 2,037.42
+``VSS``  south  TopMetal1  699.84 to 729.84      0.00 to 11.34
+``VSS``  south  TopMetal1  1,640.16 to 1,670.16  0.00 to 11.34
+``VSS``  south  TopMetal1  2,580.48 to 2,610.48  0.00 to 11.34
+``VSS``  north  TopMetal1  699.84 to 729.84      2,018.52 to 2,037.42
+``VSS``  north  TopMetal1  1,640.16 to 1,670.16  2,018.52 to 2,037.42
+``VSS``  north  TopMetal1  2,580.48 to 2,610.48  2,018.52 to 2,037.42
+=======  =====  =========  ====================  ====================
+
+.. end generated table taps
+
+The chip's TopMetal2 over the block, straps and rings included, must keep
+rule TM2.bR of the kit, by which two TopMetal2 lines stand at least 5 um
+apart where one of them is wider than 5 um and they run side by side for
+more than 50 um. The block's own check of this rule sees only the block's layout, so
+the chip must check it again with its own TopMetal2 in place.
+
+3.2 Supply current
+------------------
+
+.. begin generated table current
+
+The supply current of run 24 is given in the following table at the typical
+corner and 1.2 V, macros included. The workload's power is sign-off's
+(``build/signoff/demod/power``), and the idle power is that of the idle check,
+which runs the testbench with no user enabled (``build/checks/idle.rpt``). The
+current is the power over the supply voltage, and each rail carries all of it.
+
+===============  ==========  ============  ==================
+Condition        Power (mW)  Current (mA)  Per tap, mean (mA)
+===============  ==========  ============  ==================
+workload              20.82         17.35                2.89
+1.25 x workload       26.02         21.68                3.61
+idle                   1.20          1.00                0.17
+===============  ==========  ============  ==================
+
+The idle check compares the idle power with a workload power of its own, 17.40
+mW in run 24 from a full netlist simulation, and passed there.
+
+.. end generated table current
+
+The supply is 1.2 V nominal and 1.08 V at the slow corner. Power was analysed
+at the typical corner only. The dynamic current falls with the supply
+voltage, so the slow corner draws less of it, but leakage at 125 C was not
+analysed.
+
+3.3 Static drop
+---------------
+
+The static drops of the block and of the chip's grid above it add, and
+together they must stay within the requirement's limit per rail. The chip's
+grid from its supply down to the taps must therefore stay within what the
+block leaves.
+
+.. begin generated table drop
+
+The block's own static drop in run 24 is given in the following table, from
+sign-off's analysis with ideal supplies at the six taps of each rail
+(``build/signoff/demod/ir``). The drop is linear in the current, so the 1.25 x
+column is scaled from the workload's. The last column is what remains of 2% of
+1.2 V for the chip's grid above the taps.
+
+=======  =============  ===========  ==========  ======================
+Rail     Workload (mV)  1.25 x (mV)  1.25 x (%)  Left for the chip (mV)
+=======  =============  ===========  ==========  ======================
+``VDD``           5.87         7.33        0.61                    16.7
+``VSS``           3.77         4.71        0.39                    19.3
+=======  =============  ===========  ==========  ======================
+
+At 1.25 times the workload's current the busiest grid segment carries 35.0% of
+its DC electromigration limit, from the electromigration check of run 24
+(``build/checks/em.rpt``), which passed.
+
+.. end generated table drop
+
+4. Clocks and Timing
+====================
+
+4.1 Clocks
+----------
+
+The block has two clock inputs, ``core_clk`` at 120 MHz and ``ing_clk`` at
+98.304 MHz from the finger front-end. The two are asynchronous, and every
+path between them inside the block passes a synchronizer or the FIFO and is
+bounded to one core period, so the chip need not relate them. Both enter the
+block undivided. In scan shift both clocks run at 25 MHz from one source with
+their rising edges in phase, because one chain passes between the two clock
+trees through lockup latches (section 6.1).
+
+.. begin generated table clocks
+
+The clocks of each mode are given in the following table, from
+``constraints/demod_*.sdc``.
+
+==================  ============  ===========  ======================  =====================  ==================================
+Mode                Clock         Period (ns)  Setup uncertainty (ns)  Hold uncertainty (ns)  Case analysis
+==================  ============  ===========  ======================  =====================  ==================================
+``func``, ``bist``  ``core_clk``        8.333                    0.25                   0.05  ``scan_en`` = 0, ``test_mode`` = 0
+``func``, ``bist``  ``ing_clk``        10.172                    0.30                   0.05  ``scan_en`` = 0, ``test_mode`` = 0
+``shift``           ``core_clk``       40.000                    0.25                   0.05  ``scan_en`` = 1, ``test_mode`` = 1
+``shift``           ``ing_clk``        40.000                    0.30                   0.05  ``scan_en`` = 1, ``test_mode`` = 1
+==================  ============  ===========  ======================  =====================  ==================================
+
+.. end generated table clocks
+
+4.2 Port budgets
+----------------
+
+.. begin generated table budgets
+
+The port budgets of each mode are given in the following table, from
+``constraints/demod_*.sdc``. A delay is the time taken outside the block, and
+the last column is what remains of the period inside it.
+
+==================  ==========================================  ======  ============  ========  ========  ===========
+Mode                Ports                                       Kind    Clock         Max (ns)  Min (ns)  Inside (ns)
+==================  ==========================================  ======  ============  ========  ========  ===========
+``func``, ``bist``  ``dec_ready``                               input   ``core_clk``      3.30      0.00        5.033
+``func``, ``bist``  ``scan_en``, ``scan_in[*]``, ``test_mode``  input   ``core_clk``      4.20      0.00        4.133
+``func``, ``bist``  ``dec_data[*]``, ``dec_valid``              output  ``core_clk``      3.30      0.00        5.033
+``func``, ``bist``  ``scan_out[*]``                             output  ``core_clk``      4.20      0.00        4.133
+``func``, ``bist``  ``ing_data[*]``, ``ing_valid``              input   ``ing_clk``       4.60      0.00        5.572
+``shift``           ``dec_ready``                               input   ``core_clk``      4.20      0.00       35.800
+``shift``           ``scan_en``, ``scan_in[*]``, ``test_mode``  input   ``core_clk``      4.20      0.00       35.800
+``shift``           ``dec_data[*]``, ``dec_valid``              output  ``core_clk``      4.20      0.00       35.800
+``shift``           ``scan_out[*]``                             output  ``core_clk``      4.20      0.00       35.800
+``shift``           ``ing_data[*]``, ``ing_valid``              input   ``ing_clk``       4.60      0.00       35.400
+==================  ==========================================  ======  ============  ========  ========  ===========
+
+Every input is driven by ``sg13g2_buf_4`` and every output is loaded with 10 fF
+in every mode, and delays are derated by 0.95 (early) and 1.05 (late).
+
+.. end generated table budgets
+
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The chip therefore meets them as written when its own
+register at the other end of an interface is clocked at the block's
+insertion delay (section 4.3). Any difference between the two clock arrivals
+must be taken from the chip's side of the budget. A minimum delay of 0 means
+that the block meets hold when the chip's data change no earlier than the
+clock edge at the block's registers.
+
+4.3 Timing models
+-----------------
+
+The timing models hold the block's clock tree, so the insertion delay of each
+clock stands in the model and the chip times its interfaces against it.
+
+.. begin generated table insertion
+
+The clock insertion delay of run 25 is given in the following table, from the
+timing models ``views/demod_MODE_CORNER.lib`` at an input transition of 0.15 ns
+at the clock pin. Early and late are the rising edge's shortest and longest
+paths to a register of the clock, and the minimum period is the model's own.
+
+=========  ===============  ============  ==========  =========  ===================
+Model      Corner           Clock         Early (ns)  Late (ns)  Minimum period (ns)
+=========  ===============  ============  ==========  =========  ===================
+``func``   slow_1p08V_125C  ``core_clk``       3.599      4.072                7.780
+``func``   slow_1p08V_125C  ``ing_clk``        1.404      1.464                3.645
+``func``   fast_1p32V_m40C  ``core_clk``       1.413      1.584                3.024
+``func``   fast_1p32V_m40C  ``ing_clk``        0.603      0.640                1.354
+``shift``  slow_1p08V_125C  ``core_clk``       3.599      4.072                8.347
+``shift``  slow_1p08V_125C  ``ing_clk``        1.404      1.464                3.645
+``shift``  fast_1p32V_m40C  ``core_clk``       1.413      1.588                3.024
+``shift``  fast_1p32V_m40C  ``ing_clk``        0.603      0.640                1.354
+=========  ===============  ============  ==========  =========  ===================
+
+.. end generated table insertion
+
+The models are written from the final layout with the following properties:
+
+- They carry no clock uncertainty. The chip adds its own.
+- The block's 5% on-chip variation derate is held in the check arcs of the
+  models (setup and hold at the inputs), not in the delay arcs, so the chip
+  must not derate the check arcs again.
+- The ``bist`` mode has no models of its own and shares those of ``func``.
+- The ``shift`` models differ from the ``func`` models in the arcs of the
+  reset pins, because test mode bypasses the reset synchronizers, and in the
+  minimum period of ``core_clk``.
+- ``scan_en`` and ``test_mode`` have no arcs, since they are held constant
+  in every mode. The chip must hold them stable while the clocks run.
+
+.. begin generated table unchecked
+
+The inputs of run 25 that carry no setup or hold check in a model are listed in
+the following table.
+
+=========  ============  ==========================================
+Model      Corner        Inputs without checks
+=========  ============  ==========================================
+``func``   both corners  ``scan_en``, ``scan_in[3]``, ``test_mode``
+``shift``  both corners  ``scan_en``, ``test_mode``
+=========  ============  ==========================================
+
+.. end generated table unchecked
+
+A model lumps the port net into the pin's capacitance, and on a long port net
+this departs from a flat analysis with the resistance of the wire. In run 24
+the port nets of ``scan_in[5]`` and ``scan_in[6]`` carried about 0.24 and
+0.16 pF. Against a flat run with an ``sg13g2_buf_4`` driver the model gave
+about 50 ps less setup slack and 50 ps more hold slack at ``scan_in[5]``, and
+about 40 ps of each at ``scan_in[6]``. The chip should time the long port nets
+of the current layout flat, or keep a hold margin of that size at them.
+
+.. begin generated table long_nets
+
+The inputs of run 25 whose pin capacitance in the ``func`` models reaches 0.1
+pF are listed in the following table.
+
+==============  =====  =========  =========
+Pin             Edge   Slow (pF)  Fast (pF)
+==============  =====  =========  =========
+``scan_in[2]``  south     0.2749     0.2168
+``scan_in[4]``  south     0.2625     0.2071
+``scan_in[5]``  south     0.1318     0.1045
+``scan_in[7]``  south     0.1944     0.1538
+==============  =====  =========  =========
+
+.. end generated table long_nets
+
+5. Resets
+=========
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer of their own clock inside the block, so the chip needs
+no reset synchronizer for the block. Either reset can be applied alone, and
+the two can overlap in any order. The reset pins carry no port delay. Their
+wire to the synchronizers is bounded to one core period and removal is not
+checked, so the chip must deliver each reset free of glitches. In test mode
+the synchronizers are bypassed and the reset pins act directly on every
+register. The resets are summarized in the following table from the
+Tranent-DEMOD Interface Specification, section 6, and the Tranent-DEMOD Block
+Specification, section 5.2, which also give the time from release to the
+first accepted ingress word.
+
+================  ==============  ==================================================
+Reset             Minimum length  What it does alone
+================  ==============  ==================================================
+``core_rst_n``    200 ns          Clears every user (all disabled, no gains loaded),
+                                  the scheduler, the passes, the output queue, the
+                                  registers, counters and flags, and BIST. Holds
+                                  ingress off through a synchronized handshake and
+                                  discards the FIFO after release.
+``ing_rst_n``     200 ns          Clears the ingress input register and stops FIFO
+                                  writes. The core disables every user, discards the
+                                  FIFO, sets ``STATUS.ingress_reset`` and keeps its
+                                  registers and counters.
+================  ==============  ==================================================
+
+While either side is in reset or completing its handshake, ``ing_valid`` is
+ignored, and while the core is in reset ``dec_valid`` is low. After an
+ingress reset the host must enable the users again at a symbol boundary.
+
+6. Test
+=======
+
+6.1 Test mode and scan chains
+-----------------------------
+
+With ``test_mode`` high every clock gate is open, the reset synchronizers are
+bypassed and every memory is disabled. With ``scan_en`` high as well, the
+eight chains of mux-D scan registers shift on the rising edges of their
+clocks. A capture takes one clock with ``scan_en`` low and ``test_mode``
+high. Both controls must be low in functional operation and during BIST. The
+ingress registers sit in one chain between two lockup latches.
+
+.. begin generated table scan
+
+The scan chains of run 25 are given in the following table, from
+``build/flow/reports/ihp-sg13g2/demod/base/3_scan_chains.rpt``. Chain ``n``
+runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+=====  =========  ==============  ==============
+Chain  Registers  On ``ing_clk``  Lockup latches
+=====  =========  ==============  ==============
+0          1,537             242               2
+1          1,537               0               0
+2          1,537               0               0
+3          1,537               0               0
+4          1,537               0               0
+5          1,537               0               0
+6          1,537               0               0
+7          1,536               0               0
+=====  =========  ==============  ==============
+
+A full load takes 1,537 shift cycles, 61.5 us at 25 MHz, and the chains hold
+12,295 registers in all.
+
+.. end generated table scan
+
+No test patterns are delivered with the block. The project's scan checks
+shift every chain and capture random patterns through the final netlist
+(Tranent-DEMOD Project Checks).
+
+6.2 Scan observation of the memory inputs
+-----------------------------------------
+
+BIST tests each memory from its wrapper's test selection onward. The logic
+ahead of that selection is observed in scan instead. In test mode each
+memory wrapper captures the parity of groups of its memory's functional input
+pins, taken behind the selection, in scan registers of its own. A capture
+cycle then shows a fault ahead of the selection that changes the value at a
+pin, and a fault of a select line. The clock gate of these registers opens
+only in test mode, so in operation they hold their reset value and draw no
+clock power. A stuck-at-0 on an enable pin itself is found by BIST rather
+than by scan. The groups and the rules that they follow are given in the
+Tranent-DEMOD Block Specification, section 9.1.
+
+7. Memory BIST
+==============
+
+BIST runs over all thirteen memories and is started and read back through
+configuration words on the ingress port (tag 1 in bit 24 of ``ing_data``).
+The replies return as reply words (kind 1 in bit 43 of ``dec_data``) on the
+decoder port. The words of the procedure are given in the following table,
+from the word formats and the register map of the Tranent-DEMOD Interface
+Specification, sections 2, 4 and 5.
+
+====  ===============  ==========================================================
+Step  ``ing_data``     Access
+====  ===============  ==========================================================
+1     ``0x1106001``    write 1 to ``BIST_CONTROL`` (0x06), which starts BIST
+2     ``0x1205000``    read ``STATUS`` (0x05), repeated until ``bist_done``
+                       (bit 1) is set
+3     ``0x1206000``    read ``BIST_CONTROL``, whose bits 12:0 are the fail flags
+====  ===============  ==========================================================
+
+The start is refused, and ``STATUS.bist_refused`` set, unless every user is
+disabled and the ingress FIFO, the bank write queues, the passes and both
+output queues are empty. ``test_mode`` and ``scan_en`` must be low, and
+``dec_ready`` must take the replies, because at most two reads may wait for
+their replies. While BIST runs, register reads are answered and enabling
+writes are refused.
+
+A run takes about 23,600 ``core_clk`` cycles (Tranent-DEMOD Interface
+Specification, section 8), and the testbench measured 23,627 cycles in the
+sign-off of run 33, which is 197 us at 120 MHz. ``STATUS.bist_pass`` (bit 2)
+is set when every fail flag is clear. Fail flags 0 to 7 belong to the banks,
+8 to 11 to the energy memories and 12 to the gain memory. A core reset stops
+BIST. The memory contents are undefined afterwards, which needs no care
+because no memory is read before it is written.
+
+8. Antennas
+===========
+
+The chip's router must hold the antenna ratio of every net that ends on a
+block input with the gate area of that pin, and may count the diffusion area
+given for an output's driver or a diode inside the block. An input without a
+diffusion area has no diode inside the block.
+
+.. begin generated table antenna
+
+The antenna figures of the pins of run 25 are given in the following table,
+from ``views/demod.lef`` (model ``OXIDE1``). The gate area is that which the
+pin's net reaches inside the block, and the diffusion area is that of its
+driver or of a protection diode.
+
+===============================================================  =========  ======  ==========  ===============
+Pins                                                             Direction  Layer   Gate (um2)  Diffusion (um2)
+===============================================================  =========  ======  ==========  ===============
+``core_clk``                                                     input      Metal2      0.9672
+``core_rst_n``, ``test_mode``                                    input      Metal2      0.2132
+``dec_ready``, ``ing_data[24:0]``, ``ing_rst_n``, ``ing_valid``  input      Metal3      0.2132
+``ing_clk``                                                      input      Metal3      0.4836
+``scan_en``                                                      input      Metal2      1.4508
+``scan_in[4:0]``, ``scan_in[6]``                                 input      Metal2      0.1807
+``scan_in[5]``                                                   input      Metal2      0.1807           2.0154
+``scan_in[7]``                                                   input      Metal2      0.2132           2.0154
+``dec_data[43:0]``, ``dec_valid``                                output     Metal3                       0.7086
+``scan_out[7:0]``                                                output     Metal2                       0.7086
+===============================================================  =========  ======  ==========  ===============
+
+.. end generated table antenna
+
+9. What the Chip Provides
+=========================
+
+The block leaves the items of the following table to the chip.
+
+=====================  ===============================================================
+Item                   Chip's part
+=====================  ===============================================================
+Supply grid            TopMetal2 over the block, landing on the twelve TopMetal1
+                       landings (section 3.1), with its own drop within what the
+                       block leaves (section 3.3)
+TopMetal2 rule         TM2.bR over the block, straps and rings included, checked
+                       with the chip's TopMetal2 in place
+Routing above          TopMetal2 only, because Metal1 to TopMetal1 are blocked
+Port drive and load    inputs driven at least as strongly as ``sg13g2_buf_4`` and
+                       outputs timed at their real load with the models, since the
+                       block was signed off with that driver and 10 fF
+Clocks                 ``core_clk`` and ``ing_clk`` at their ports without division,
+                       ``ing_clk`` being the clock that launches the front-end's
+                       words, the chip's interface registers clocked at the
+                       block's insertion delay, and both clocks in phase at 25 MHz
+                       in scan shift
+Clock uncertainty      added by the chip, since the models hold none
+Resets                 glitch-free asynchronous resets of at least 200 ns. No reset
+                       synchronizer is needed at the chip.
+Test access            ``test_mode`` and ``scan_en`` held constant in each mode and
+                       low in operation and BIST, and the scan ports connected to
+                       the chip's test access
+Fill                   metal density fill over the block, which holds filler cells
+                       in its rows but no metal fill
+Seal ring, pads, ESD   all at the chip
+=====================  ===============================================================
+
+10. Generated Tables
+====================
+
+The tables between the comments ``begin generated table NAME`` and
+``end generated table NAME``, with the sentences around each of them, are
+written by ``scripts/integration_tables.py`` and are not edited by hand. The
+generator reads ``views/``, the constraints, ``signoff/demod.toml``, the scan
+stitching report of the flow, sign-off's power and IR results and the
+project's idle and electromigration reports. It stops without writing when an
+input is missing or a line of it cannot be read. After the final run the
+tables are renewed from the top of the checkout with the following command,
+where ``N`` is the run's number.
+
+.. code-block:: text
+
+   make views-update
+   python3 scripts/integration_tables.py --run N doc/integration.rst
+
+The power figures need a whole sign-off run and ``make checks`` on the same
+layout. Until then ``--power-build`` names the build folder of the last such
+run and ``--power-run`` its number, and the power tables name that run.
