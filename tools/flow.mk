@@ -44,8 +44,12 @@ EQUIVALENCE_COMMAND = eqcheck --config
 
 # The job compares the placed netlist with the RTL register by register. Both
 # clocks are listed, so the rule on pulses at clocks and clears is off, which
-# leaves glitches and crossings to the timing and crossing checks. Scan is
-# held in functional mode.
+# leaves glitches and crossings to the timing and crossing checks. Scan and
+# test mode are held off: with test_mode free, the proof of the memories'
+# observation registers (a parity over up to 2,500 gates of the memory
+# inputs' logic each) did not end within the budget. The test-mode logic
+# rests on sign-off's equiv check (final against synthesized netlist, every
+# input free but scan_en) and rtl check, and on the scan capture check.
 define EQUIVALENCE_JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -60,7 +64,7 @@ clock: [core_clk, ing_clk]
 reset: {core_rst_n: 0, ing_rst_n: 0}
 reset_cycles: 4
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
 threads: $(THREADS)
 budget_wall_s: 3600
