@@ -57,17 +57,17 @@ the outline.
 
 .. begin generated table edges
 
-The outline of run 25 is 2,840.16 x 2,037.42 um (``views/demod.lef``). Its
+The outline of run 33 is 2,840.16 x 2,037.42 um (``views/demod.lef``). Its
 signal pins are grouped by edge in the following table. A position is the pin's
 centre along its edge, from the lower left corner of the outline.
 
-=====  ====  ======  ==================  =============================================================================================
-Edge   Pins  Layer   Positions (um)      Ports
-=====  ====  ======  ==================  =============================================================================================
-west     28  Metal3  243.18 to 265.86    ``ing_clk``, ``ing_data[24:0]``, ``ing_rst_n``, ``ing_valid``
-east     46  Metal3  243.18 to 280.98    ``dec_data[43:0]``, ``dec_ready``, ``dec_valid``
-south    20  Metal2  794.40 to 1,813.92  ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``
-=====  ====  ======  ==================  =============================================================================================
+=====  ====  ======  ====================  =============================================================================================
+Edge   Pins  Layer   Positions (um)        Ports
+=====  ====  ======  ====================  =============================================================================================
+west     28  Metal3  1,697.22 to 1,781.22  ``ing_clk``, ``ing_data[24:0]``, ``ing_rst_n``, ``ing_valid``
+east     46  Metal3  1,756.86 to 1,794.66  ``dec_data[43:0]``, ``dec_ready``, ``dec_valid``
+south    20  Metal2  794.40 to 1,813.92    ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``
+=====  ====  ======  ====================  =============================================================================================
 
 .. end generated table edges
 
@@ -76,107 +76,107 @@ south    20  Metal2  794.40 to 1,813.92  ``core_clk``, ``core_rst_n``, ``scan_en
 
 .. begin generated table pins
 
-Every signal pin of run 25 is listed in the following table, from
+Every signal pin of run 33 is listed in the following table, from
 ``views/demod.lef``. The input capacitance is that of
 ``views/demod_func_slow_1p08V_125C.lib``, port net included.
 
 ================  =========  =====  ======  =============  ==========
 Pin               Direction  Edge   Layer   Position (um)  Input (pF)
 ================  =========  =====  ======  =============  ==========
-``ing_clk``       input      west   Metal3         243.18      0.0093
-``ing_data[0]``   input      west   Metal3         244.02      0.0050
-``ing_data[10]``  input      west   Metal3         244.86      0.0048
-``ing_data[11]``  input      west   Metal3         245.70      0.0047
-``ing_data[12]``  input      west   Metal3         246.54      0.0051
-``ing_data[13]``  input      west   Metal3         247.38      0.0040
-``ing_data[14]``  input      west   Metal3         248.22      0.0048
-``ing_data[15]``  input      west   Metal3         249.06      0.0054
-``ing_data[16]``  input      west   Metal3         249.90      0.0047
-``ing_data[17]``  input      west   Metal3         250.74      0.0051
-``ing_data[18]``  input      west   Metal3         251.58      0.0051
-``ing_data[19]``  input      west   Metal3         252.42      0.0058
-``ing_data[1]``   input      west   Metal3         253.26      0.0072
-``ing_data[20]``  input      west   Metal3         254.10      0.0045
-``ing_data[21]``  input      west   Metal3         254.94      0.0058
-``ing_data[22]``  input      west   Metal3         255.78      0.0073
-``ing_data[23]``  input      west   Metal3         256.62      0.0063
-``ing_data[24]``  input      west   Metal3         257.46      0.0043
-``ing_data[2]``   input      west   Metal3         258.30      0.0057
-``ing_data[3]``   input      west   Metal3         259.14      0.0058
-``ing_data[4]``   input      west   Metal3         259.98      0.0045
-``ing_data[5]``   input      west   Metal3         260.82      0.0049
-``ing_data[6]``   input      west   Metal3         261.66      0.0061
-``ing_data[7]``   input      west   Metal3         262.50      0.0061
-``ing_data[8]``   input      west   Metal3         263.34      0.0050
-``ing_data[9]``   input      west   Metal3         264.18      0.0047
-``ing_rst_n``     input      west   Metal3         265.02      0.0158
-``ing_valid``     input      west   Metal3         265.86      0.0051
-``dec_data[0]``   output     east   Metal3         243.18
-``dec_data[10]``  output     east   Metal3         244.02
-``dec_data[11]``  output     east   Metal3         244.86
-``dec_data[12]``  output     east   Metal3         245.70
-``dec_data[13]``  output     east   Metal3         246.54
-``dec_data[14]``  output     east   Metal3         247.38
-``dec_data[15]``  output     east   Metal3         248.22
-``dec_data[16]``  output     east   Metal3         249.06
-``dec_data[17]``  output     east   Metal3         249.90
-``dec_data[18]``  output     east   Metal3         250.74
-``dec_data[19]``  output     east   Metal3         251.58
-``dec_data[1]``   output     east   Metal3         252.42
-``dec_data[20]``  output     east   Metal3         253.26
-``dec_data[21]``  output     east   Metal3         254.10
-``dec_data[22]``  output     east   Metal3         254.94
-``dec_data[23]``  output     east   Metal3         255.78
-``dec_data[24]``  output     east   Metal3         256.62
-``dec_data[25]``  output     east   Metal3         257.46
-``dec_data[26]``  output     east   Metal3         258.30
-``dec_data[27]``  output     east   Metal3         259.14
-``dec_data[28]``  output     east   Metal3         259.98
-``dec_data[29]``  output     east   Metal3         260.82
-``dec_data[2]``   output     east   Metal3         261.66
-``dec_data[30]``  output     east   Metal3         262.50
-``dec_data[31]``  output     east   Metal3         263.34
-``dec_data[32]``  output     east   Metal3         264.18
-``dec_data[33]``  output     east   Metal3         265.02
-``dec_data[34]``  output     east   Metal3         265.86
-``dec_data[35]``  output     east   Metal3         266.70
-``dec_data[36]``  output     east   Metal3         267.54
-``dec_data[37]``  output     east   Metal3         268.38
-``dec_data[38]``  output     east   Metal3         269.22
-``dec_data[39]``  output     east   Metal3         270.06
-``dec_data[3]``   output     east   Metal3         270.90
-``dec_data[40]``  output     east   Metal3         271.74
-``dec_data[41]``  output     east   Metal3         272.58
-``dec_data[42]``  output     east   Metal3         273.42
-``dec_data[43]``  output     east   Metal3         274.26
-``dec_data[4]``   output     east   Metal3         275.10
-``dec_data[5]``   output     east   Metal3         275.94
-``dec_data[6]``   output     east   Metal3         276.78
-``dec_data[7]``   output     east   Metal3         277.62
-``dec_data[8]``   output     east   Metal3         278.46
-``dec_data[9]``   output     east   Metal3         279.30
-``dec_ready``     input      east   Metal3         280.14      0.0041
-``dec_valid``     output     east   Metal3         280.98
-``scan_in[0]``    input      south  Metal2         794.40      0.0968
-``scan_in[1]``    input      south  Metal2         795.36      0.0193
+``ing_clk``       input      west   Metal3       1,697.22      0.0265
+``ing_valid``     input      west   Metal3       1,745.94      0.0039
+``ing_data[12]``  input      west   Metal3       1,750.98      0.0041
+``ing_data[0]``   input      west   Metal3       1,752.66      0.0048
+``ing_data[11]``  input      west   Metal3       1,753.50      0.0049
+``ing_data[9]``   input      west   Metal3       1,754.34      0.0041
+``ing_data[10]``  input      west   Metal3       1,756.02      0.0043
+``ing_data[22]``  input      west   Metal3       1,758.54      0.0042
+``ing_data[1]``   input      west   Metal3       1,760.22      0.0049
+``ing_rst_n``     input      west   Metal3       1,761.06      0.0089
+``ing_data[23]``  input      west   Metal3       1,763.58      0.0042
+``ing_data[24]``  input      west   Metal3       1,764.42      0.0046
+``ing_data[21]``  input      west   Metal3       1,766.94      0.0041
+``ing_data[15]``  input      west   Metal3       1,767.78      0.0047
+``ing_data[17]``  input      west   Metal3       1,768.62      0.0049
+``ing_data[19]``  input      west   Metal3       1,769.46      0.0044
+``ing_data[14]``  input      west   Metal3       1,770.30      0.0048
+``ing_data[18]``  input      west   Metal3       1,771.14      0.0052
+``ing_data[16]``  input      west   Metal3       1,771.98      0.0048
+``ing_data[20]``  input      west   Metal3       1,772.82      0.0051
+``ing_data[13]``  input      west   Metal3       1,773.66      0.0053
+``ing_data[8]``   input      west   Metal3       1,774.50      0.0050
+``ing_data[6]``   input      west   Metal3       1,777.02      0.0043
+``ing_data[4]``   input      west   Metal3       1,777.86      0.0048
+``ing_data[3]``   input      west   Metal3       1,778.70      0.0053
+``ing_data[7]``   input      west   Metal3       1,779.54      0.0047
+``ing_data[2]``   input      west   Metal3       1,780.38      0.0051
+``ing_data[5]``   input      west   Metal3       1,781.22      0.0050
+``dec_valid``     output     east   Metal3       1,756.86
+``dec_data[30]``  output     east   Metal3       1,757.70
+``dec_data[31]``  output     east   Metal3       1,758.54
+``dec_data[32]``  output     east   Metal3       1,759.38
+``dec_data[33]``  output     east   Metal3       1,760.22
+``dec_data[34]``  output     east   Metal3       1,761.06
+``dec_data[43]``  output     east   Metal3       1,761.90
+``dec_data[35]``  output     east   Metal3       1,762.74
+``dec_data[36]``  output     east   Metal3       1,763.58
+``dec_data[37]``  output     east   Metal3       1,764.42
+``dec_data[38]``  output     east   Metal3       1,765.26
+``dec_data[39]``  output     east   Metal3       1,766.10
+``dec_data[3]``   output     east   Metal3       1,766.94
+``dec_data[40]``  output     east   Metal3       1,767.78
+``dec_data[41]``  output     east   Metal3       1,768.62
+``dec_data[42]``  output     east   Metal3       1,769.46
+``dec_data[4]``   output     east   Metal3       1,770.30
+``dec_data[5]``   output     east   Metal3       1,771.14
+``dec_data[6]``   output     east   Metal3       1,771.98
+``dec_data[7]``   output     east   Metal3       1,772.82
+``dec_data[8]``   output     east   Metal3       1,773.66
+``dec_data[9]``   output     east   Metal3       1,774.50
+``dec_ready``     input      east   Metal3       1,775.34      0.0041
+``dec_data[2]``   output     east   Metal3       1,776.18
+``dec_data[29]``  output     east   Metal3       1,777.02
+``dec_data[28]``  output     east   Metal3       1,777.86
+``dec_data[27]``  output     east   Metal3       1,778.70
+``dec_data[26]``  output     east   Metal3       1,779.54
+``dec_data[25]``  output     east   Metal3       1,780.38
+``dec_data[24]``  output     east   Metal3       1,781.22
+``dec_data[23]``  output     east   Metal3       1,782.06
+``dec_data[22]``  output     east   Metal3       1,782.90
+``dec_data[21]``  output     east   Metal3       1,783.74
+``dec_data[20]``  output     east   Metal3       1,784.58
+``dec_data[1]``   output     east   Metal3       1,785.42
+``dec_data[19]``  output     east   Metal3       1,786.26
+``dec_data[18]``  output     east   Metal3       1,787.10
+``dec_data[17]``  output     east   Metal3       1,787.94
+``dec_data[16]``  output     east   Metal3       1,788.78
+``dec_data[15]``  output     east   Metal3       1,789.62
+``dec_data[14]``  output     east   Metal3       1,790.46
+``dec_data[13]``  output     east   Metal3       1,791.30
+``dec_data[12]``  output     east   Metal3       1,792.14
+``dec_data[11]``  output     east   Metal3       1,792.98
+``dec_data[10]``  output     east   Metal3       1,793.82
+``dec_data[0]``   output     east   Metal3       1,794.66
+``scan_in[0]``    input      south  Metal2         794.40      0.1229
+``scan_in[1]``    input      south  Metal2         795.36      0.3256
 ``scan_out[0]``   output     south  Metal2         796.32
-``scan_en``       input      south  Metal2         846.24      0.0514
-``scan_in[2]``    input      south  Metal2         860.64      0.2749
-``scan_out[2]``   output     south  Metal2         876.96
-``scan_out[1]``   output     south  Metal2         938.40
-``test_mode``     input      south  Metal2       1,017.12      0.0096
-``scan_out[7]``   output     south  Metal2       1,018.08
-``scan_out[6]``   output     south  Metal2       1,019.04
-``scan_out[5]``   output     south  Metal2       1,020.00
-``scan_out[4]``   output     south  Metal2       1,020.96
-``scan_out[3]``   output     south  Metal2       1,021.92
-``scan_in[7]``    input      south  Metal2       1,022.88      0.1944
-``scan_in[6]``    input      south  Metal2       1,023.84      0.0976
-``scan_in[5]``    input      south  Metal2       1,024.80      0.1318
-``scan_in[4]``    input      south  Metal2       1,025.76      0.2625
-``scan_in[3]``    input      south  Metal2       1,026.72      0.0576
-``core_clk``      input      south  Metal2       1,812.96      0.0288
-``core_rst_n``    input      south  Metal2       1,813.92      0.0131
+``scan_en``       input      south  Metal2         846.24      0.0561
+``scan_out[1]``   output     south  Metal2         907.68
+``scan_in[2]``    input      south  Metal2         909.60      0.0758
+``test_mode``     input      south  Metal2       1,016.16      0.0055
+``scan_out[7]``   output     south  Metal2       1,017.12
+``scan_out[6]``   output     south  Metal2       1,018.08
+``scan_out[5]``   output     south  Metal2       1,019.04
+``scan_out[4]``   output     south  Metal2       1,020.00
+``scan_out[3]``   output     south  Metal2       1,020.96
+``scan_out[2]``   output     south  Metal2       1,021.92
+``scan_in[7]``    input      south  Metal2       1,022.88      0.3217
+``scan_in[6]``    input      south  Metal2       1,023.84      0.1241
+``scan_in[5]``    input      south  Metal2       1,024.80      0.0103
+``scan_in[4]``    input      south  Metal2       1,025.76      0.0173
+``scan_in[3]``    input      south  Metal2       1,026.72      0.2051
+``core_clk``      input      south  Metal2       1,812.96      0.0234
+``core_rst_n``    input      south  Metal2       1,813.92      0.0106
 ================  =========  =====  ======  =============  ==========
 
 .. end generated table pins
@@ -195,7 +195,7 @@ inside them. The block contains no TopMetal2.
 
 .. begin generated table taps
 
-The supply taps of run 25 are given in the following table, from the power
+The supply taps of run 33 are given in the following table, from the power
 sources of ``signoff/demod.toml`` and the supply pins of ``views/demod.lef``.
 Each landing is the end of one TopMetal1 trunk.
 
@@ -229,7 +229,7 @@ the chip must check it again with its own TopMetal2 in place.
 
 .. begin generated table current
 
-The supply current of run 24 is given in the following table at the typical
+The supply current of run 33 is given in the following table at the typical
 corner and 1.2 V, macros included. The workload's power is sign-off's
 (``build/signoff/demod/power``), and the idle power is that of the idle check,
 which runs the testbench with no user enabled (``build/checks/idle.rpt``). The
@@ -238,13 +238,13 @@ current is the power over the supply voltage, and each rail carries all of it.
 ===============  ==========  ============  ==================
 Condition        Power (mW)  Current (mA)  Per tap, mean (mA)
 ===============  ==========  ============  ==================
-workload              20.82         17.35                2.89
-1.25 x workload       26.02         21.68                3.61
-idle                   1.20          1.00                0.17
+workload              20.86         17.38                2.90
+1.25 x workload       26.07         21.73                3.62
+idle                   1.29          1.07                0.18
 ===============  ==========  ============  ==================
 
-The idle check compares the idle power with a workload power of its own, 17.40
-mW in run 24 from a full netlist simulation, and passed there.
+The idle check compares the idle power with a workload power of its own, 17.20
+mW in run 33 from a full netlist simulation, and passed there.
 
 .. end generated table current
 
@@ -263,7 +263,7 @@ block leaves.
 
 .. begin generated table drop
 
-The block's own static drop in run 24 is given in the following table, from
+The block's own static drop in run 33 is given in the following table, from
 sign-off's analysis with ideal supplies at the six taps of each rail
 (``build/signoff/demod/ir``). The drop is linear in the current, so the 1.25 x
 column is scaled from the workload's. The last column is what remains of 2% of
@@ -272,12 +272,12 @@ column is scaled from the workload's. The last column is what remains of 2% of
 =======  =============  ===========  ==========  ======================
 Rail     Workload (mV)  1.25 x (mV)  1.25 x (%)  Left for the chip (mV)
 =======  =============  ===========  ==========  ======================
-``VDD``           5.87         7.33        0.61                    16.7
-``VSS``           3.77         4.71        0.39                    19.3
+``VDD``           3.54         4.43        0.37                    19.6
+``VSS``           3.09         3.86        0.32                    20.1
 =======  =============  ===========  ==========  ======================
 
-At 1.25 times the workload's current the busiest grid segment carries 35.0% of
-its DC electromigration limit, from the electromigration check of run 24
+At 1.25 times the workload's current the busiest grid segment carries 25.1% of
+its DC electromigration limit, from the electromigration check of run 33
 (``build/checks/em.rpt``), which passed.
 
 .. end generated table drop
@@ -357,7 +357,7 @@ clock stands in the model and the chip times its interfaces against it.
 
 .. begin generated table insertion
 
-The clock insertion delay of run 25 is given in the following table, from the
+The clock insertion delay of run 33 is given in the following table, from the
 timing models ``views/demod_MODE_CORNER.lib`` at an input transition of 0.15 ns
 at the clock pin. Early and late are the rising edge's shortest and longest
 paths to a register of the clock, and the minimum period is the model's own.
@@ -365,14 +365,14 @@ paths to a register of the clock, and the minimum period is the model's own.
 =========  ===============  ============  ==========  =========  ===================
 Model      Corner           Clock         Early (ns)  Late (ns)  Minimum period (ns)
 =========  ===============  ============  ==========  =========  ===================
-``func``   slow_1p08V_125C  ``core_clk``       3.599      4.072                7.780
-``func``   slow_1p08V_125C  ``ing_clk``        1.404      1.464                3.645
-``func``   fast_1p32V_m40C  ``core_clk``       1.413      1.584                3.024
-``func``   fast_1p32V_m40C  ``ing_clk``        0.603      0.640                1.354
-``shift``  slow_1p08V_125C  ``core_clk``       3.599      4.072                8.347
-``shift``  slow_1p08V_125C  ``ing_clk``        1.404      1.464                3.645
-``shift``  fast_1p32V_m40C  ``core_clk``       1.413      1.588                3.024
-``shift``  fast_1p32V_m40C  ``ing_clk``        0.603      0.640                1.354
+``func``   slow_1p08V_125C  ``core_clk``       3.435      4.020                7.831
+``func``   slow_1p08V_125C  ``ing_clk``        1.604      1.662                4.423
+``func``   fast_1p32V_m40C  ``core_clk``       1.414      1.610                3.019
+``func``   fast_1p32V_m40C  ``ing_clk``        0.675      0.695                1.689
+``shift``  slow_1p08V_125C  ``core_clk``       3.435      4.020                8.227
+``shift``  slow_1p08V_125C  ``ing_clk``        1.604      1.662                4.423
+``shift``  fast_1p32V_m40C  ``core_clk``       1.414      1.610                3.075
+``shift``  fast_1p32V_m40C  ``ing_clk``        0.675      0.695                1.689
 =========  ===============  ============  ==========  =========  ===================
 
 .. end generated table insertion
@@ -392,15 +392,14 @@ The models are written from the final layout with the following properties:
 
 .. begin generated table unchecked
 
-The inputs of run 25 that carry no setup or hold check in a model are listed in
+The inputs of run 33 that carry no setup or hold check in a model are listed in
 the following table.
 
-=========  ============  ==========================================
-Model      Corner        Inputs without checks
-=========  ============  ==========================================
-``func``   both corners  ``scan_en``, ``scan_in[3]``, ``test_mode``
-``shift``  both corners  ``scan_en``, ``test_mode``
-=========  ============  ==========================================
+===================  ============  ==========================
+Model                Corner        Inputs without checks
+===================  ============  ==========================
+``func``, ``shift``  both corners  ``scan_en``, ``test_mode``
+===================  ============  ==========================
 
 .. end generated table unchecked
 
@@ -414,16 +413,17 @@ of the current layout flat, or keep a hold margin of that size at them.
 
 .. begin generated table long_nets
 
-The inputs of run 25 whose pin capacitance in the ``func`` models reaches 0.1
+The inputs of run 33 whose pin capacitance in the ``func`` models reaches 0.1
 pF are listed in the following table.
 
 ==============  =====  =========  =========
 Pin             Edge   Slow (pF)  Fast (pF)
 ==============  =====  =========  =========
-``scan_in[2]``  south     0.2749     0.2168
-``scan_in[4]``  south     0.2625     0.2071
-``scan_in[5]``  south     0.1318     0.1045
-``scan_in[7]``  south     0.1944     0.1538
+``scan_in[0]``  south     0.1229     0.0976
+``scan_in[1]``  south     0.3256     0.2567
+``scan_in[3]``  south     0.2051     0.1621
+``scan_in[6]``  south     0.1241     0.0984
+``scan_in[7]``  south     0.3217     0.2536
 ==============  =====  =========  =========
 
 .. end generated table long_nets
@@ -476,7 +476,7 @@ ingress registers sit in one chain between two lockup latches.
 
 .. begin generated table scan
 
-The scan chains of run 25 are given in the following table, from
+The scan chains of run 33 are given in the following table, from
 ``build/flow/reports/ihp-sg13g2/demod/base/3_scan_chains.rpt``. Chain ``n``
 runs from ``scan_in[n]`` to ``scan_out[n]``.
 
@@ -560,25 +560,26 @@ diffusion area has no diode inside the block.
 
 .. begin generated table antenna
 
-The antenna figures of the pins of run 25 are given in the following table,
+The antenna figures of the pins of run 33 are given in the following table,
 from ``views/demod.lef`` (model ``OXIDE1``). The gate area is that which the
 pin's net reaches inside the block, and the diffusion area is that of its
 driver or of a protection diode.
 
-===============================================================  =========  ======  ==========  ===============
-Pins                                                             Direction  Layer   Gate (um2)  Diffusion (um2)
-===============================================================  =========  ======  ==========  ===============
-``core_clk``                                                     input      Metal2      0.9672
-``core_rst_n``, ``test_mode``                                    input      Metal2      0.2132
-``dec_ready``, ``ing_data[24:0]``, ``ing_rst_n``, ``ing_valid``  input      Metal3      0.2132
-``ing_clk``                                                      input      Metal3      0.4836
-``scan_en``                                                      input      Metal2      1.4508
-``scan_in[4:0]``, ``scan_in[6]``                                 input      Metal2      0.1807
-``scan_in[5]``                                                   input      Metal2      0.1807           2.0154
-``scan_in[7]``                                                   input      Metal2      0.2132           2.0154
-``dec_data[43:0]``, ``dec_valid``                                output     Metal3                       0.7086
-``scan_out[7:0]``                                                output     Metal2                       0.7086
-===============================================================  =========  ======  ==========  ===============
+================================================  =========  ======  ==========  ===============
+Pins                                              Direction  Layer   Gate (um2)  Diffusion (um2)
+================================================  =========  ======  ==========  ===============
+``core_clk``                                      input      Metal2      1.9344
+``core_rst_n``, ``scan_en``                       input      Metal2      0.7254
+``dec_ready``, ``ing_data[24:0]``, ``ing_valid``  input      Metal3      0.2132
+``ing_clk``                                       input      Metal3      0.9672
+``ing_rst_n``                                     input      Metal3      0.1807
+``scan_in[0]``                                    input      Metal2      0.2132           2.0154
+``scan_in[1]``, ``scan_in[3]``                    input      Metal2      0.1807           2.0154
+``scan_in[2]``, ``scan_in[7:6]``                  input      Metal2      0.2132
+``scan_in[5:4]``, ``test_mode``                   input      Metal2      0.1807
+``dec_data[43:0]``, ``dec_valid``                 output     Metal3                       0.7086
+``scan_out[7:0]``                                 output     Metal2                       0.7086
+================================================  =========  ======  ==========  ===============
 
 .. end generated table antenna
 

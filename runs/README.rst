@@ -50,6 +50,7 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 30     4fa2ca9   sign-off, part  --      --      --      --        0      --     ``r25_scan_observation``
 31     4fa2ca9   sign-off, part  --      --      --      --        0      --     ``r25_scan_observation``
 32     4fa2ca9   sign-off, part  0.239   0.00    0.074   170       0      56.0   ``r25_scan_observation``
+33     4fa2ca9   sign-off        0.239   0.00    0.074   170       0      56.0   ``r33_release``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
@@ -77,3 +78,7 @@ run 32, since a release run compares with the record and cannot write it.
 Runs 25 to 32 were judged by sign-off's checks run on their own (slack and
 electrical, and from run 29 most of the others), and runs 30 and 31 by the
 checks that they failed.
+
+Run 33 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of commit 51d6e3c, whose layout equals that of run 32. It ended
+``SIGNOFF PASS`` with every figure within the record.
