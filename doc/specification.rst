@@ -203,13 +203,13 @@ must clear well before the next symbol's chip 20 arrives.
 The clocks are listed in the following table. The two functional clocks are
 asynchronous to each other.
 
-============= =================== ========== ================ ===============
+============= =================== ========== ================= ================
 Port          Mode                Period     Setup uncertainty Hold uncertainty
-============= =================== ========== ================ ===============
-``core_clk``  ``func``, ``bist``  8.333 ns   0.25 ns          0.05 ns
-``ing_clk``   ``func``, ``bist``  10.172 ns  0.30 ns          0.05 ns
-both          ``shift``           40.0 ns    as above         as above
-============= =================== ========== ================ ===============
+============= =================== ========== ================= ================
+``core_clk``  ``func``, ``bist``  8.333 ns   0.25 ns           0.05 ns
+``ing_clk``   ``func``, ``bist``  10.172 ns  0.30 ns           0.05 ns
+both          ``shift``           40.0 ns    as above          as above
+============= =================== ========== ================= ================
 
 Every path between the two clocks passes a synchronizer or the FIFO and is
 bounded to one core period (8.333 ns) with the clock latencies left out.
