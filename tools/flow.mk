@@ -19,8 +19,9 @@ SYNTH_COMMAND = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
                 gatesyn tools/synth.tcl
 
 # Reference for the equivalence check: the RTL as word-level cells, without
-# the scan outputs, which the RTL ties low and the layout drives.
-REFERENCE_COMMAND = gatesyn ref --top demod --threads $(THREADS) \
+# the scan outputs, which the RTL ties low and the layout drives. Its register
+# names follow synthesis (--names slang, as -arrays bits in tools/synth.tcl).
+REFERENCE_COMMAND = gatesyn ref --top demod --names slang --threads $(THREADS) \
                     $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out
 
 # -----------------------------------------------------------------------------

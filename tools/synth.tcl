@@ -57,7 +57,12 @@ foreach folder $include_dirs {
 foreach define $defines {
     lappend read_options -define $define
 }
-read_rtl -top demod -ignore_assertions {*}$read_options {*}$rtl_files
+# Bits of unpacked arrays are named as slang names them in Yosys (-arrays
+# bits), which is how sign-off's rtl check reads the RTL: element[351] rather
+# than element[7][7][18]. With the default names no register of such an array
+# pairs with the RTL by name, and the check's verdict then rests on pairing
+# them by other means, which a clean rebuild did not repeat.
+read_rtl -top demod -arrays bits -ignore_assertions {*}$read_options {*}$rtl_files
 
 # Registers keep their names, polarity and count so that the register-level
 # equivalence checks of sign-off can pair them with the RTL.
