@@ -11,6 +11,12 @@
 # polarity, so the logic is unchanged. Pins that carry copies of one signal
 # share their taps in any order: each group still holds one copy.
 
+# The observation register is named after the wrapper's output port
+# (observed) or after its own variable (observed_q), as synthesis names it.
+proc demod_observe_is_register {name} {
+    regexp {\.u_observe_[^.]+\.observed(_q)?(\$|$)} $name
+}
+
 proc demod_observe_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -367,11 +373,11 @@ proc demod_observe_place {} {
                     continue
                 }
                 set pin [[$iterm getMTerm] getName]
-                if {[string first observed_q [$inst getName]] >= 0 && $pin ne "D"} {
+                if {[demod_observe_is_register [$inst getName]] && $pin ne "D"} {
                     continue
                 }
                 set driver [demod_observe_driver [$iterm getNet]]
-                if {$driver ne "" && [string first observed_q [[$driver getInst] getName]] >= 0} {
+                if {$driver ne "" && [demod_observe_is_register [[$driver getInst] getName]]} {
                     # The register's own output, which holds it outside test mode
                     continue
                 }
@@ -416,7 +422,7 @@ proc demod_observe_place {} {
         lassign [dict get $sums [$inst getName]] sx sy count
         # The registers stay where the clock tree reached them: a register
         # moved after the tree would draw a long clock wire.
-        if {$count == 0 || [string first observed_q [$inst getName]] >= 0} {
+        if {$count == 0 || [demod_observe_is_register [$inst getName]]} {
             continue
         }
         set x [expr {int($sx / $count)}]
@@ -463,7 +469,7 @@ proc demod_observe_taps {} {
                 incr pins
             }
         } elseif {[regexp {^(.*)\.u_observe_[^.]+\.} $name -> wrapper]} {
-            set register [expr {[string first observed_q $name] >= 0}]
+            set register [demod_observe_is_register $name]
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || ($register && [[$iterm getMTerm] getName] ne "D")} {
                     continue

@@ -16,6 +16,7 @@ FUNCTIONAL_PIN = re.compile(r"^(A|B)_(MEN|WEN|REN|ADDR|DIN|BM)$")
 HOLD_NAME = re.compile(r"(^|\.)hold\d+$")
 SEQUENCER_PREFIX = "u_bist."
 OBSERVE = ".u_observe_"
+OBSERVED_REGISTER = re.compile(r"\.u_observe_[^.]+\.observed(_q)?(\$|$)")
 CHAIN_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+|inv_\d+)$")
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.MULTILINE | re.DOTALL)
@@ -185,7 +186,7 @@ def observation(macros, drivers, inputs, cells):
             # A parity input, or the head of a chain of cells that carries
             # only it, such as the delay cells of its register's hold repair.
             if name.startswith(wrapper + OBSERVE):
-                return not inverted and ("observed_q" not in name or pin == "D")
+                return not inverted and (not OBSERVED_REGISTER.search(name) or pin == "D")
             if not CHAIN_CELL.match(cells[name]):
                 return False
             below = driven.get(name, [])

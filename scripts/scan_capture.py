@@ -134,8 +134,10 @@ def observers(cells, chains, wrappers):
         wrapper = macro[:-len(".u_macro")]
         module, pin_of, groups = wrappers[cells[macro]]
         for group, members_of_group in groups.items():
-            prefix = f"{wrapper}.{group}.observed_q"
-            flops = [flop for flop in position if flop == prefix or flop.startswith(prefix + "$")]
+            # Named after the wrapper's output port or after its own variable
+            prefix = f"{wrapper}.{group}.observed"
+            flops = [flop for flop in position
+                     if any(flop == name or flop.startswith(name + "$") for name in (prefix, prefix + "_q"))]
             if len(flops) != 1:
                 raise CaptureError(f"{module} {wrapper}: {len(flops)} scan flops named {prefix}, not one")
             chain, cycle, inverted = position[flops[0]]
