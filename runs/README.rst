@@ -51,6 +51,9 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 31     4fa2ca9   sign-off, part  --      --      --      --        0      --     ``r25_scan_observation``
 32     4fa2ca9   sign-off, part  0.239   0.00    0.074   170       0      56.0   ``r25_scan_observation``
 33     4fa2ca9   sign-off        0.239   0.00    0.074   170       0      56.0   ``r33_release``
+34     4fa2ca9   rtl check       0.239   0.00    0.074   170       0      56.0   ``r34_rtl_pairing``
+35     4fa2ca9   sign-off        0.166   0.00    0.054   226       0      56.5   ``r34_rtl_pairing``
+36     4fa2ca9   rtl check       0.166   0.00    0.054   226       0      56.5   ``r34_rtl_pairing``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
@@ -72,9 +75,11 @@ by geometry, and DRC passed in runs 14 and 24. Open items would stand in
 The figures that sign-off's ``record`` check compares stand in
 ``runs/signoff.csv``. The file is written by the sign-off command itself,
 with ``--record``, and is not edited by hand. It holds the figures of run
-32, recorded by a run of the checks that give them (bench, size, placement,
+35, recorded by a run of the checks that give them (bench, size, placement,
 slack, power, exceptions, constrained, routing and goals) on the layout of
-run 32, since a release run compares with the record and cannot write it.
+run 35, whose wire length had moved 3.9% from run 32's record with the
+renamed registers. Before that it held run 32's figures, recorded the same
+way, since a release run compares with the record and cannot write it.
 Runs 25 to 32 were judged by sign-off's checks run on their own (slack and
 electrical, and from run 29 most of the others), and runs 30 and 31 by the
 checks that they failed.
@@ -82,3 +87,9 @@ checks that they failed.
 Run 33 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean clone of commit 51d6e3c, whose layout equals that of run 32. It ended
 ``SIGNOFF PASS`` with every figure within the record.
+
+Runs 34 to 36 concern the register names of sign-off's ``rtl`` check
+(``r34_rtl_pairing``). Run 34 is that check alone on the layout of run 33,
+run 35 ``make signoff`` from a clean clone of commit ec96a5f, which names
+the bits of unpacked arrays in synthesis as the check reads them, and run
+36 the check alone again on the build of run 35.
