@@ -303,36 +303,23 @@ module demod_chip_write (
         end
     end
 
-    always_ff @(posedge write_clk or negedge rst_n) begin
+    // Enabled flags, open group and guard fields
+    logic table_clk;
+
+    demod_clock_gate u_table_gate (
+        .clk       (write_clk),
+        .enable    (!rst_n || word_valid_q || command_valid || disable_all_now),
+        .test_mode (test_mode),
+        .gated_clk (table_clk)
+    );
+
+    always_ff @(posedge table_clk or negedge rst_n) begin
         if (!rst_n) begin
             enabled <= '0;
-            for (int user = 0; user < USERS; user++) begin
-                position[user]     <= '0;
-                symbol_chip[user]  <= '0;
-                peak_bits[user]    <= '0;
-                symbol_count[user] <= '0;
-            end
         end else begin
             for (int user = 0; user < USERS; user++) begin
                 if (command_valid && command_user == 5'(user)) begin
                     enabled[user] <= command_enable;
-                    if (command_enable) begin
-                        position[user]     <= '0;
-                        symbol_chip[user]  <= '0;
-                        peak_bits[user]    <= '0;
-                        symbol_count[user] <= '0;
-                    end
-                end
-
-                if (accept && word_user == 5'(user)) begin
-                    peak_bits[user] <= (close && symbol_end) ? 4'd0 : merged_peak_bits;
-                    if (close) begin
-                        position[user]    <= (row_position == 7'd83) ? 7'd0 : row_position + 7'd1;
-                        symbol_chip[user] <= row_chip + 6'd1;
-                        if (symbol_end) begin
-                            symbol_count[user] <= row_count + 2'd1;
-                        end
-                    end
                 end
 
                 // A violation or an ingress reset in the same cycle wins over
@@ -346,7 +333,48 @@ module demod_chip_write (
         end
     end
 
-    always_ff @(posedge write_clk or negedge rst_n) begin
+    // User rows
+    for (genvar user = 0; user < USERS; user++) begin : g_row
+        logic row_clk;
+
+        demod_clock_gate u_row_gate (
+            .clk       (write_clk),
+            .enable    (!rst_n || (word_valid_q && word_user == 5'(user)) ||
+                        (command_valid && command_user == 5'(user))),
+            .test_mode (test_mode),
+            .gated_clk (row_clk)
+        );
+
+        always_ff @(posedge row_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                position[user]     <= '0;
+                symbol_chip[user]  <= '0;
+                peak_bits[user]    <= '0;
+                symbol_count[user] <= '0;
+            end else begin
+                if (command_valid && command_user == 5'(user) && command_enable) begin
+                    position[user]     <= '0;
+                    symbol_chip[user]  <= '0;
+                    peak_bits[user]    <= '0;
+                    symbol_count[user] <= '0;
+                end
+
+                if (accept && word_user == 5'(user)) begin
+                    peak_bits[user] <= (close && symbol_end) ? 4'd0 : merged_peak_bits;
+                    if (close) begin
+                        position[user]    <= (row_position == 7'd83) ? 7'd0 : row_position + 7'd1;
+                        symbol_chip[user] <= row_chip + 6'd1;
+                        if (symbol_end) begin
+                            symbol_count[user] <= row_count + 2'd1;
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    // Open group
+    always_ff @(posedge table_clk or negedge rst_n) begin
         if (!rst_n) begin
             group_open <= 1'b0;
             group_user <= '0;
@@ -388,6 +416,8 @@ module demod_chip_write (
         ) u_queue (
             .clk            (write_clk),
             .rst_n          (rst_n),
+            .test_mode      (test_mode),
+            .push_possible  (word_valid_q),
             .push           (accept && bank == 3'(index)),
             .push_entry     (push_entry),
             .pop            (write_grant[index]),
@@ -489,24 +519,10 @@ module demod_chip_write (
             slot_valid <= '0;
             slot_head  <= '0;
             slot_tail  <= '0;
-            for (int slot = 0; slot < SLOTS; slot++) begin
-                slot_user[slot]       <= '0;
-                slot_start_word[slot] <= '0;
-                slot_peak_bits[slot]  <= '0;
-                slot_count[slot]      <= '0;
-                for (int index = 0; index < 8; index++) begin
-                    slot_remaining[slot][index] <= '0;
-                end
-            end
         end else begin
             for (int slot = 0; slot < SLOTS; slot++) begin
                 if (removed_now[slot_user[slot]]) begin
                     slot_valid[slot] <= 1'b0;
-                end
-                for (int index = 0; index < 8; index++) begin
-                    if (write_grant[index] && slot_remaining[slot][index] != 3'd0) begin
-                        slot_remaining[slot][index] <= slot_remaining[slot][index] - 3'd1;
-                    end
                 end
             end
 
@@ -516,14 +532,49 @@ module demod_chip_write (
             end
 
             if (allocate) begin
-                slot_valid[slot_tail]      <= 1'b1;
-                slot_user[slot_tail]       <= word_user;
-                slot_start_word[slot_tail] <= start_word;
-                slot_peak_bits[slot_tail]  <= merged_peak_bits;
-                slot_count[slot_tail]      <= row_count;
-                slot_tail                  <= slot_tail + 2'd1;
+                slot_valid[slot_tail] <= 1'b1;
+                slot_tail             <= slot_tail + 2'd1;
+            end
+        end
+    end
+
+    // Slot contents
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+        logic slot_clk;
+
+        // A count is nonzero only while its slot is busy, so the busy flag
+        // covers the count-down, and a word at the tail covers allocation.
+        demod_clock_gate u_slot_gate (
+            .clk       (write_clk),
+            .enable    (!rst_n || slot_busy[slot] || (word_valid_q && slot_tail == 2'(slot))),
+            .test_mode (test_mode),
+            .gated_clk (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                slot_user[slot]       <= '0;
+                slot_start_word[slot] <= '0;
+                slot_peak_bits[slot]  <= '0;
+                slot_count[slot]      <= '0;
                 for (int index = 0; index < 8; index++) begin
-                    slot_remaining[slot_tail][index] <= queue_occupancy_next[index];
+                    slot_remaining[slot][index] <= '0;
+                end
+            end else begin
+                for (int index = 0; index < 8; index++) begin
+                    if (write_grant[index] && slot_remaining[slot][index] != 3'd0) begin
+                        slot_remaining[slot][index] <= slot_remaining[slot][index] - 3'd1;
+                    end
+                end
+
+                if (allocate && slot_tail == 2'(slot)) begin
+                    slot_user[slot]       <= word_user;
+                    slot_start_word[slot] <= start_word;
+                    slot_peak_bits[slot]  <= merged_peak_bits;
+                    slot_count[slot]      <= row_count;
+                    for (int index = 0; index < 8; index++) begin
+                        slot_remaining[slot][index] <= queue_occupancy_next[index];
+                    end
                 end
             end
         end
@@ -541,28 +592,46 @@ module demod_chip_write (
 
     always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
-            completion_valid      <= 1'b0;
+            completion_valid <= 1'b0;
+            guard_valid      <= 1'b0;
+        end else begin
+            completion_valid <= completion_next;
+            guard_valid      <= guard_next;
+        end
+    end
+
+    // Completion fields
+    logic completion_clk;
+
+    demod_clock_gate u_completion_gate (
+        .clk       (write_clk),
+        .enable    (!rst_n || slot_busy != '0),
+        .test_mode (test_mode),
+        .gated_clk (completion_clk)
+    );
+
+    always_ff @(posedge completion_clk or negedge rst_n) begin
+        if (!rst_n) begin
             completion_user       <= '0;
             completion_start_word <= '0;
             completion_peak_bits  <= '0;
             completion_count      <= '0;
-            guard_valid           <= 1'b0;
-            guard_user            <= '0;
-            guard_word            <= '0;
-        end else begin
-            completion_valid <= completion_next;
-            if (slot_done) begin
-                completion_user       <= slot_user[slot_head];
-                completion_start_word <= slot_start_word[slot_head];
-                completion_peak_bits  <= slot_peak_bits[slot_head];
-                completion_count      <= slot_count[slot_head];
-            end
+        end else if (slot_done) begin
+            completion_user       <= slot_user[slot_head];
+            completion_start_word <= slot_start_word[slot_head];
+            completion_peak_bits  <= slot_peak_bits[slot_head];
+            completion_count      <= slot_count[slot_head];
+        end
+    end
 
-            guard_valid <= guard_next;
-            if (guard_next) begin
-                guard_user <= word_user;
-                guard_word <= ring_word;
-            end
+    // Guard fields
+    always_ff @(posedge table_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            guard_user <= '0;
+            guard_word <= '0;
+        end else if (guard_next) begin
+            guard_user <= word_user;
+            guard_word <= ring_word;
         end
     end
 
@@ -589,5 +658,15 @@ module demod_chip_write (
         @(posedge write_clk) disable iff (!rst_n)
         word_active && !repeated && bank_full |-> word_violation && !accept
     );
+
+    // The slot gates rely on this.
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_check
+        for (genvar index = 0; index < 8; index++) begin : g_bank
+            free_slot_is_drained : assert property (
+                @(posedge write_clk) disable iff (!rst_n)
+                !slot_busy[slot] |-> slot_remaining[slot][index] == 3'd0
+            );
+        end
+    end
 
 endmodule
