@@ -68,12 +68,11 @@ module demod_chip_buffer (
     // Banks
     // =========================================================================
 
-    logic [63:0] bank_dout    [8];
-    logic [63:0] capture      [8];
+    logic [63:0] bank_dout [8];
+    logic [63:0] capture   [8];
     logic        read_any;
-    logic        read_any_q;
-    logic        capture_enable;
-    logic        capture_clk;
+    logic [7:0]  bank_read_q;
+    logic        bist_read_q;
     logic [7:0]  bank_request;
 
     for (genvar index = 0; index < 8; index++) begin : bank
@@ -85,7 +84,14 @@ module demod_chip_buffer (
         logic [8:0]  write_address;
         logic [1:0]  write_lane;
         logic [15:0] write_chip;
+        logic [1:0]  held_lane;
+        logic [15:0] held_chip;
+        logic [1:0]  data_lane;
+        logic [15:0] data_chip;
+        logic [63:0] write_data;
         logic [63:0] write_mask;
+        logic        hold_clk;
+        logic        capture_clk;
 
         assign second_a      = second_valid && second_bank_a[index];
         assign second_b      = second_valid && second_bank_b[index];
@@ -98,7 +104,45 @@ module demod_chip_buffer (
                               ({9{noncoherent_b}} & noncoherent_address_b);
 
         assign {write_address, write_lane, write_chip} = write_entry[index];
-        assign write_mask = 64'hFFFF << {write_lane, 4'b0000};
+
+        // ---------------------------------------------------------------------
+        // Held write data and mask
+        // ---------------------------------------------------------------------
+
+        // Between writes the data and mask pins keep the last write's chip
+        // and lane, and only the lane that the mask selects carries the
+        // chip, so a bank that is not written sees no toggle on these pins.
+        // The hold is taken ahead of the wrapper's test selection from the
+        // functional write, so that scan still controls every pin.
+        demod_clock_gate u_hold_gate (
+            .clk       (clk),
+            .enable    (!rst_n || write_valid[index]),
+            .test_mode (test_mode),
+            .gated_clk (hold_clk)
+        );
+
+        always_ff @(posedge hold_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                held_lane <= '0;
+                held_chip <= '0;
+            end else if (write_grant[index]) begin
+                held_lane <= write_lane;
+                held_chip <= write_chip;
+            end
+        end
+
+        assign data_lane = write_valid[index] ? write_lane : held_lane;
+        assign data_chip = write_valid[index] ? write_chip : held_chip;
+
+        for (genvar lane = 0; lane < 4; lane++) begin : lane_data
+            assign write_data[16*lane +: 16] = (data_lane == lane) ? data_chip : 16'h0000;
+        end
+
+        assign write_mask = 64'hFFFF << {data_lane, 4'b0000};
+
+        // ---------------------------------------------------------------------
+        // Memory
+        // ---------------------------------------------------------------------
 
         demod_sram_512x64 u_sram (
             .clk             (clk),
@@ -108,7 +152,7 @@ module demod_chip_buffer (
             .wen             (write_grant[index]),
             .ren             (read_banks[index]),
             .addr            (write_grant[index] ? write_address : read_address),
-            .din             ({4{write_chip}}),
+            .din             (write_data),
             .bm              (write_mask),
             .dout            (bank_dout[index]),
             .captured_dout   (capture[index]),
@@ -128,6 +172,29 @@ module demod_chip_buffer (
             .clock_request   (bank_request[index])
         );
 
+        // ---------------------------------------------------------------------
+        // Read capture
+        // ---------------------------------------------------------------------
+
+        // The capture word clocks only in the cycle after a read of its own
+        // bank. BIST compares through these registers, so a BIST read opens
+        // the gate as well, and the functional-input test and reset keep it
+        // open.
+        demod_clock_gate u_capture_gate (
+            .clk       (clk),
+            .enable    (!rst_n || bank_read_q[index] || bist_read_q || function_test),
+            .test_mode (test_mode),
+            .gated_clk (capture_clk)
+        );
+
+        always_ff @(posedge capture_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                capture[index] <= '0;
+            end else begin
+                capture[index] <= bank_dout[index];
+            end
+        end
+
         one_reader_per_bank : assert property (
             @(posedge clk) disable iff (!rst_n)
             !(second_a && second_b) && !(noncoherent_a && noncoherent_b) &&
@@ -141,51 +208,69 @@ module demod_chip_buffer (
     end
 
     // =========================================================================
-    // Capture and select
+    // Read strobes
     // =========================================================================
 
-    // Read data is captured straight from the macro pins in the cycle after
-    // the read and selected for each reader in the cycle after that. The
-    // capture clock runs in those two cycles only.
+    logic [1:0] noncoherent_read_q;
+    logic [1:0] second_read_q;
+
     assign read_any = read_banks != 8'h00;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_any_q     <= 1'b0;
-            capture_enable <= 1'b0;
+            bank_read_q        <= '0;
+            bist_read_q        <= 1'b0;
+            noncoherent_read_q <= '0;
+            second_read_q      <= '0;
         end else begin
-            read_any_q     <= read_any;
-            capture_enable <= read_any || read_any_q;
+            bank_read_q        <= read_banks;
+            bist_read_q        <= bist_men && bist_ren;
+            noncoherent_read_q <= {noncoherent_read_q[0], noncoherent_grant};
+            second_read_q      <= {second_read_q[0], second_valid};
         end
     end
 
-    assign clock_request = read_any || read_any_q || capture_enable || bist_sel || function_test || bank_request != '0;
+    assign clock_request = read_any || bank_read_q != '0 || bist_read_q || noncoherent_read_q != '0 ||
+                           second_read_q != '0 || bist_sel || function_test || bank_request != '0;
 
-    // The gate is also open in reset, so that the capture registers are
-    // cleared by a reset that has no falling edge. It is open through BIST
-    // as well, because the banks' read compare takes the capture registers.
-    demod_clock_gate u_capture_gate (
+    // =========================================================================
+    // Select
+    // =========================================================================
+
+    // Each reader's words are selected from the capture registers two cycles
+    // after its read, and its output registers clock in that cycle only.
+    logic noncoherent_clk;
+    logic second_clk;
+
+    demod_clock_gate u_noncoherent_data_gate (
         .clk       (clk),
-        .enable    (!rst_n || capture_enable || bist_sel || function_test),
+        .enable    (!rst_n || noncoherent_read_q[1]),
         .test_mode (test_mode),
-        .gated_clk (capture_clk)
+        .gated_clk (noncoherent_clk)
     );
 
-    always_ff @(posedge capture_clk or negedge rst_n) begin
+    demod_clock_gate u_second_data_gate (
+        .clk       (clk),
+        .enable    (!rst_n || second_read_q[1]),
+        .test_mode (test_mode),
+        .gated_clk (second_clk)
+    );
+
+    always_ff @(posedge noncoherent_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int index = 0; index < 8; index++) begin
-                capture[index] <= '0;
-            end
             noncoherent_data <= '0;
-            second_data      <= '0;
         end else begin
-            for (int index = 0; index < 8; index++) begin
-                capture[index] <= bank_dout[index];
-            end
             noncoherent_data[0] <= capture[noncoherent_select_a];
             noncoherent_data[1] <= capture[noncoherent_select_b];
-            second_data[0]      <= capture[second_select_a];
-            second_data[1]      <= capture[second_select_b];
+        end
+    end
+
+    always_ff @(posedge second_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            second_data <= '0;
+        end else begin
+            second_data[0] <= capture[second_select_a];
+            second_data[1] <= capture[second_select_b];
         end
     end
 
