@@ -194,8 +194,6 @@ module demod_coherent (
             combined_odd   <= 1'b0;
             for (int lane = 0; lane < 4; lane++) begin
                 accumulator[lane] <= '0;
-                combined[lane]    <= '0;
-                even_half[lane]   <= '0;
             end
         end else begin
             combined_valid <= read_valid[5] && read_pair[5] == 2'd3;
@@ -204,12 +202,48 @@ module demod_coherent (
                 if (read_valid[5]) begin
                     accumulator[lane] <= total[lane];
                 end
-                if (read_valid[5] && read_pair[5] == 2'd3) begin
-                    combined[lane] <= total[lane][25:10];
-                end
-                if (combined_valid && !combined_odd) begin
-                    even_half[lane] <= combined[lane];
-                end
+            end
+        end
+    end
+
+    // Combined chips and the even half
+    logic combined_clk;
+    logic even_half_clk;
+
+    demod_clock_gate u_combined_gate (
+        .clk       (unit_clk),
+        .enable    (!rst_n || (read_valid[5] && read_pair[5] == 2'd3)),
+        .test_mode (test_mode),
+        .gated_clk (combined_clk)
+    );
+
+    demod_clock_gate u_even_half_gate (
+        .clk       (unit_clk),
+        .enable    (!rst_n || (combined_valid && !combined_odd)),
+        .test_mode (test_mode),
+        .gated_clk (even_half_clk)
+    );
+
+    always_ff @(posedge combined_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                combined[lane] <= '0;
+            end
+        end else if (read_valid[5] && read_pair[5] == 2'd3) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                combined[lane] <= total[lane][25:10];
+            end
+        end
+    end
+
+    always_ff @(posedge even_half_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                even_half[lane] <= '0;
+            end
+        end else if (combined_valid && !combined_odd) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                even_half[lane] <= combined[lane];
             end
         end
     end
@@ -227,6 +261,10 @@ module demod_coherent (
     logic             column_first;
     logic             column_last;
     logic             transpose_busy;
+    logic             transpose_holding;
+    logic             first_clk;
+    logic             second_clk;
+    logic             spectrum_clk;
     logic [7:0][21:0] spectrum;
     logic [7:0][21:0] spectrum_q;
     logic             spectrum_stage_valid;
@@ -241,17 +279,26 @@ module demod_coherent (
         end
     end
 
+    // The first transform takes a row once both halves are in.
+    demod_clock_gate u_first_gate (
+        .clk       (unit_clk),
+        .enable    (!rst_n || (combined_valid && combined_odd)),
+        .test_mode (test_mode),
+        .gated_clk (first_clk)
+    );
+
     demod_fht8 #(
         .WIDTH (16)
     ) u_first (
-        .clk      (unit_clk),
+        .clk      (first_clk),
         .rst_n    (rst_n),
         .data_in  (row),
         .data_out (row_spectrum)
     );
 
     demod_transpose #(
-        .WIDTH (19)
+        .WIDTH   (19),
+        .OVERLAP (1'b0)
     ) u_transpose (
         .clk           (unit_clk),
         .rst_n         (rst_n),
@@ -266,13 +313,22 @@ module demod_coherent (
         .out_last      (column_last),
         .out_index     (column_index),
         .out_data      (column),
-        .busy          (transpose_busy)
+        .busy          (transpose_busy),
+        .holding       (transpose_holding)
+    );
+
+    // Columns leave the transpose only while it holds a fill.
+    demod_clock_gate u_second_gate (
+        .clk       (unit_clk),
+        .enable    (!rst_n || transpose_holding),
+        .test_mode (test_mode),
+        .gated_clk (second_clk)
     );
 
     demod_fht8 #(
         .WIDTH (19)
     ) u_second (
-        .clk      (unit_clk),
+        .clk      (second_clk),
         .rst_n    (rst_n),
         .data_in  (column),
         .data_out (spectrum)
@@ -285,20 +341,34 @@ module demod_coherent (
             spectrum_stage_index <= '0;
             spectrum_valid       <= 1'b0;
             spectrum_index       <= '0;
-            spectrum_q           <= '0;
         end else begin
             row_valid            <= combined_valid && combined_odd;
             spectrum_stage_valid <= column_valid;
             spectrum_stage_index <= column_index;
             spectrum_valid       <= spectrum_stage_valid;
             spectrum_index       <= spectrum_stage_index;
-            spectrum_q           <= spectrum;
+        end
+    end
+
+    demod_clock_gate u_spectrum_gate (
+        .clk       (unit_clk),
+        .enable    (!rst_n || spectrum_stage_valid),
+        .test_mode (test_mode),
+        .gated_clk (spectrum_clk)
+    );
+
+    always_ff @(posedge spectrum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spectrum_q <= '0;
+        end else begin
+            spectrum_q <= spectrum;
         end
     end
 
     demod_dual_max u_dual_max (
         .clk          (unit_clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .in_valid     (spectrum_valid),
         .in_index     (spectrum_index),
         .in_data      (spectrum_q),

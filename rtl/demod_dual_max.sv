@@ -5,6 +5,7 @@
 module demod_dual_max (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_mode,
     input  logic             in_valid,
     input  logic [2:0]       in_index,
     input  logic [7:0][21:0] in_data,
@@ -64,13 +65,29 @@ module demod_dual_max (
         if (!rst_n) begin
             group_valid <= 1'b0;
             group_index <= '0;
+        end else begin
+            group_valid <= in_valid;
+            group_index <= in_index;
+        end
+    end
+
+    // Only maxima taken with in_valid are ever used.
+    logic group_clk;
+
+    demod_clock_gate u_group_gate (
+        .clk       (clk),
+        .enable    (!rst_n || in_valid),
+        .test_mode (test_mode),
+        .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int bit_index = 0; bit_index < 3; bit_index++) begin
                 group_max_q[bit_index][0] <= '0;
                 group_max_q[bit_index][1] <= '0;
             end
         end else begin
-            group_valid <= in_valid;
-            group_index <= in_index;
             for (int bit_index = 0; bit_index < 3; bit_index++) begin
                 group_max_q[bit_index][0] <= group_max[bit_index][0];
                 group_max_q[bit_index][1] <= group_max[bit_index][1];
@@ -99,33 +116,46 @@ module demod_dual_max (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             best_done <= 1'b0;
+        end else begin
+            best_done <= group_valid && group_index == 3'd7;
+        end
+    end
+
+    logic best_clk;
+
+    demod_clock_gate u_best_gate (
+        .clk       (clk),
+        .enable    (!rst_n || group_valid),
+        .test_mode (test_mode),
+        .gated_clk (best_clk)
+    );
+
+    always_ff @(posedge best_clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int bit_index = 0; bit_index < 6; bit_index++) begin
                 best_zero[bit_index] <= '0;
                 best_one[bit_index]  <= '0;
             end
-        end else begin
-            best_done <= group_valid && group_index == 3'd7;
-            if (group_valid) begin
-                for (int bit_index = 0; bit_index < 3; bit_index++) begin
-                    if (group_index == 3'd0) begin
-                        best_zero[bit_index] <= column_max;
-                        best_one[bit_index]  <= LOWEST;
-                    end else if (group_index[bit_index]) begin
-                        best_one[bit_index] <= side_larger[bit_index];
-                    end else begin
-                        best_zero[bit_index] <= side_larger[bit_index];
-                    end
+        end else if (group_valid) begin
+            for (int bit_index = 0; bit_index < 3; bit_index++) begin
+                if (group_index == 3'd0) begin
+                    best_zero[bit_index] <= column_max;
+                    best_one[bit_index]  <= LOWEST;
+                end else if (group_index[bit_index]) begin
+                    best_one[bit_index] <= side_larger[bit_index];
+                end else begin
+                    best_zero[bit_index] <= side_larger[bit_index];
                 end
+            end
 
-                // Bits 3 to 5 come from the position within the column.
-                for (int bit_index = 0; bit_index < 3; bit_index++) begin
-                    if (group_index == 3'd0) begin
-                        best_zero[bit_index + 3] <= group_max_q[bit_index][0];
-                        best_one[bit_index + 3]  <= group_max_q[bit_index][1];
-                    end else begin
-                        best_zero[bit_index + 3] <= larger(best_zero[bit_index + 3], group_max_q[bit_index][0]);
-                        best_one[bit_index + 3]  <= larger(best_one[bit_index + 3], group_max_q[bit_index][1]);
-                    end
+            // Bits 3 to 5 come from the position within the column.
+            for (int bit_index = 0; bit_index < 3; bit_index++) begin
+                if (group_index == 3'd0) begin
+                    best_zero[bit_index + 3] <= group_max_q[bit_index][0];
+                    best_one[bit_index + 3]  <= group_max_q[bit_index][1];
+                end else begin
+                    best_zero[bit_index + 3] <= larger(best_zero[bit_index + 3], group_max_q[bit_index][0]);
+                    best_one[bit_index + 3]  <= larger(best_one[bit_index + 3], group_max_q[bit_index][1]);
                 end
             end
         end
@@ -163,9 +193,7 @@ module demod_dual_max (
             soft_busy        <= 1'b0;
             difference_valid <= 1'b0;
             difference_last  <= 1'b0;
-            difference       <= '0;
             result_valid     <= 1'b0;
-            result_soft      <= '0;
         end else begin
             if (best_done) begin
                 soft_busy  <= 1'b1;
@@ -177,6 +205,24 @@ module demod_dual_max (
 
             difference_valid <= best_done || soft_busy;
             difference_last  <= soft_busy && soft_index == 3'd5;
+            result_valid     <= difference_last;
+        end
+    end
+
+    logic soft_clk;
+
+    demod_clock_gate u_soft_gate (
+        .clk       (clk),
+        .enable    (!rst_n || best_done || soft_busy || difference_valid),
+        .test_mode (test_mode),
+        .gated_clk (soft_clk)
+    );
+
+    always_ff @(posedge soft_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            difference  <= '0;
+            result_soft <= '0;
+        end else begin
             if (best_done || soft_busy) begin
                 difference <= 23'(best_zero[soft_index]) - 23'(best_one[soft_index]);
             end
@@ -184,7 +230,6 @@ module demod_dual_max (
             if (difference_valid) begin
                 result_soft <= {soft_value, result_soft[35:6]};
             end
-            result_valid <= difference_last;
         end
     end
 

@@ -15,8 +15,11 @@ module demod_ingress_fifo #(
     output logic [WIDTH-1:0]         read_data
 );
 
-    logic             storage_clk;
-    logic [WIDTH-1:0] entry [DEPTH];
+    // Packed, because with a clock for each entry an unpacked array reads in
+    // Yosys as a memory of eight write clocks, which sign-off's rtl and
+    // mutant checks cannot model.
+    logic                        storage_clk;
+    logic [DEPTH-1:0][WIDTH-1:0] entry;
 
     demod_clock_gate u_storage_gate (
         .clk       (write_clk),
@@ -28,8 +31,18 @@ module demod_ingress_fifo #(
     // The entries have no reset. An ingress reset must never change an entry
     // that the core may be reading in the same cycle, and no entry is read
     // before the write pointer has passed it.
-    always_ff @(posedge storage_clk) begin
-        for (int index = 0; index < DEPTH; index++) begin
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+        logic entry_clk;
+
+        // Behind the storage gate, so the write address alone selects
+        demod_clock_gate u_entry_gate (
+            .clk       (storage_clk),
+            .enable    (write_address == ($clog2(DEPTH))'(index)),
+            .test_mode (test_mode),
+            .gated_clk (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
             if (write_enable && write_address == ($clog2(DEPTH))'(index)) begin
                 entry[index] <= write_data;
             end

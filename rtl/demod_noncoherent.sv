@@ -192,7 +192,8 @@ module demod_noncoherent (
         .out_last      (column_last),
         .out_index     (column_index),
         .out_data      (column),
-        .busy          (transpose_busy)
+        .busy          (transpose_busy),
+        .holding       ()
     );
 
     always_comb begin

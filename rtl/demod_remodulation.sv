@@ -261,11 +261,6 @@ module demod_remodulation (
             filter_shift      <= '0;
             step_valid        <= 1'b0;
             step_stream       <= '0;
-            step_i            <= '0;
-            step_q            <= '0;
-            estimate_i        <= '0;
-            estimate_q        <= '0;
-            gains             <= '0;
             gains_ready       <= '0;
             gains_done        <= 1'b0;
         end else begin
@@ -284,20 +279,59 @@ module demod_remodulation (
 
             step_valid  <= correlation_valid;
             step_stream <= correlation_stream;
-            step_i      <= (17'(correlation_i) - 17'(old_gain_i)) >>> filter_shift;
-            step_q      <= (17'(correlation_q) - 17'(old_gain_q)) >>> filter_shift;
-            estimate_i  <= correlation_i;
-            estimate_q  <= correlation_q;
 
             if (step_valid) begin
-                if (load_direct) begin
-                    gains[step_stream] <= {16'(estimate_i), 16'(estimate_q)};
-                end else begin
-                    gains[step_stream] <= {16'(old_gain_i + step_i), 16'(old_gain_q + step_q)};
-                end
                 gains_ready[step_stream] <= 1'b1;
             end
             gains_done <= step_valid && step_stream == 3'd7;
+        end
+    end
+
+    // Filter step, used only in the cycle after correlation_valid
+    logic step_clk;
+
+    demod_clock_gate u_step_gate (
+        .clk       (unit_clk),
+        .enable    (!rst_n || correlation_valid),
+        .test_mode (test_mode),
+        .gated_clk (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            step_i     <= '0;
+            step_q     <= '0;
+            estimate_i <= '0;
+            estimate_q <= '0;
+        end else begin
+            step_i     <= (17'(correlation_i) - 17'(old_gain_i)) >>> filter_shift;
+            step_q     <= (17'(correlation_q) - 17'(old_gain_q)) >>> filter_shift;
+            estimate_i <= correlation_i;
+            estimate_q <= correlation_q;
+        end
+    end
+
+    // One gate for each stream's gain
+    for (genvar stream = 0; stream < 8; stream++) begin : g_gain
+        logic gain_clk;
+
+        demod_clock_gate u_gain_gate (
+            .clk       (unit_clk),
+            .enable    (!rst_n || (step_valid && step_stream == 3'(stream))),
+            .test_mode (test_mode),
+            .gated_clk (gain_clk)
+        );
+
+        always_ff @(posedge gain_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                gains[stream] <= '0;
+            end else if (step_valid && step_stream == 3'(stream)) begin
+                if (load_direct) begin
+                    gains[stream] <= {16'(estimate_i), 16'(estimate_q)};
+                end else begin
+                    gains[stream] <= {16'(old_gain_i + step_i), 16'(old_gain_q + step_q)};
+                end
+            end
         end
     end
 

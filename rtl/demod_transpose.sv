@@ -3,7 +3,8 @@
 // =============================================================================
 
 module demod_transpose #(
-    parameter int WIDTH = 22
+    parameter int WIDTH   = 22,
+    parameter bit OVERLAP = 1'b1
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
@@ -18,20 +19,19 @@ module demod_transpose #(
     output logic                  out_last,
     output logic [2:0]            out_index,
     output logic [7:0][WIDTH-1:0] out_data,
-    output logic                  busy
+    output logic                  busy,
+    output logic                  holding
 );
 
-    // Vector p of a fill enters as row p or as column p, alternating from one
-    // fill to the next. Every shift moves the whole array one place, takes
-    // one vector of the new fill and pushes out element j of every vector of
-    // the previous fill, so one array holds both fills without a second
-    // store.
+    // Vector p of a fill is written into row p, and output p is read from
+    // column p, which holds element p of every vector. Where a fill can enter
+    // while the previous one leaves (OVERLAP), fills alternate between rows
+    // and columns, and the row or column that is read is written in the same
+    // cycle. Either way only eight elements load in a cycle.
     logic [WIDTH-1:0] element [8][8];
-    logic [WIDTH-1:0] entry [8];
     logic [2:0]       phase;
     logic             across;
     logic             output_across;
-    logic             holding;
     logic             held_first;
     logic             held_last;
     logic             drain;
@@ -41,11 +41,14 @@ module demod_transpose #(
     // Control
     // -------------------------------------------------------------------------
 
-    logic holding_next;
-    logic held_last_next;
-    logic shift_next;
-    logic shift_enable;
-    logic array_clk;
+    logic       holding_next;
+    logic       held_last_next;
+    logic       shift_next;
+    logic       shift_enable;
+    logic       array_clk;
+    logic [2:0] phase_next;
+    logic       across_next;
+    logic [7:0] row_open;
 
     // The last fill of a run leaves without new input behind it.
     assign drain = holding && held_last && !in_valid;
@@ -59,20 +62,16 @@ module demod_transpose #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase         <= '0;
-            across        <= 1'b0;
-            output_across <= 1'b0;
-            holding       <= 1'b0;
-            held_first    <= 1'b0;
-            held_last     <= 1'b0;
+            phase      <= '0;
+            holding    <= 1'b0;
+            held_first <= 1'b0;
+            held_last  <= 1'b0;
         end else if (shift) begin
             phase <= phase + 3'd1;
             if (phase == 3'd7) begin
-                across        <= !across;
-                output_across <= !across;
-                holding       <= in_valid;
-                held_first    <= in_first;
-                held_last     <= in_last;
+                holding    <= in_valid;
+                held_first <= in_first;
+                held_last  <= in_last;
             end
         end
     end
@@ -99,41 +98,128 @@ module demod_transpose #(
         .gated_clk (array_clk)
     );
 
+    // Row of the next write
+    assign phase_next  = shift ? phase + 3'd1 : phase;
+    assign across_next = (shift && phase == 3'd7) ? !across : across;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_open <= '0;
+        end else begin
+            for (int index = 0; index < 8; index++) begin
+                row_open[index] <= in_valid_next && !(OVERLAP && across_next) && phase_next == 3'(index);
+            end
+        end
+    end
+
     // -------------------------------------------------------------------------
     // Array
     // -------------------------------------------------------------------------
 
-    // Elements enter in reverse order, which brings the outputs out in
-    // natural order. The output select has a copy of the direction register
-    // of its own, away from the large fanout of the array.
-    always_comb begin
-        for (int index = 0; index < 8; index++) begin
-            entry[index] = in_data[7 - index];
+    // The gates sit behind the array gate and open on the row or column that
+    // the cycle writes, registered a cycle ahead like the array gate. They
+    // pass exactly the writes, so the elements take no enable of their own,
+    // and the assertions below hold them to it. Drain cycles write nothing.
+    if (OVERLAP) begin : g_overlap
+        logic [7:0] column_open;
+
+        // The output select has a copy of the direction register of its own,
+        // away from the large fanout of the array.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                across        <= 1'b0;
+                output_across <= 1'b0;
+            end else if (shift && phase == 3'd7) begin
+                across        <= !across;
+                output_across <= !across;
+            end
         end
 
-        for (int index = 0; index < 8; index++) begin
-            out_data[index] = output_across ? element[7 - index][7] : element[7][7 - index];
-        end
-    end
-
-    always_ff @(posedge array_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int row = 0; row < 8; row++) begin
-                for (int column = 0; column < 8; column++) begin
-                    element[row][column] <= '0;
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                column_open <= '0;
+            end else begin
+                for (int index = 0; index < 8; index++) begin
+                    column_open[index] <= in_valid_next && across_next && phase_next == 3'(index);
                 end
             end
-        end else begin
-            for (int row = 0; row < 8; row++) begin
-                for (int column = 0; column < 8; column++) begin
-                    if (across) begin
-                        element[row][column] <= (column == 0) ? entry[row] : element[row][(column+7)%8];
+        end
+
+        for (genvar row = 0; row < 8; row++) begin : g_row
+            for (genvar column = 0; column < 8; column++) begin : g_column
+                logic element_clk;
+
+                demod_clock_gate u_element_gate (
+                    .clk       (array_clk),
+                    .enable    (!rst_n || row_open[row] || column_open[column]),
+                    .test_mode (test_mode),
+                    .gated_clk (element_clk)
+                );
+
+                always_ff @(posedge element_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        element[row][column] <= '0;
                     end else begin
-                        element[row][column] <= (row == 0) ? entry[column] : element[(row+7)%8][column];
+                        element[row][column] <= across ? in_data[row] : in_data[column];
                     end
                 end
             end
         end
+
+        always_comb begin
+            for (int index = 0; index < 8; index++) begin
+                out_data[index] = output_across ? element[index][phase] : element[phase][index];
+            end
+        end
+
+        element_clocks_match_writes : assert property (
+            @(posedge clk) disable iff (!rst_n)
+            row_open == (in_valid && !across ? 8'(1) << phase : 8'd0) &&
+            column_open == (in_valid && across ? 8'(1) << phase : 8'd0)
+        );
+    end else begin : g_apart
+        // Rows only: the direction never changes
+        assign across        = 1'b0;
+        assign output_across = 1'b0;
+
+        for (genvar row = 0; row < 8; row++) begin : g_row
+            logic row_clk;
+
+            demod_clock_gate u_row_gate (
+                .clk       (array_clk),
+                .enable    (!rst_n || row_open[row]),
+                .test_mode (test_mode),
+                .gated_clk (row_clk)
+            );
+
+            always_ff @(posedge row_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    for (int column = 0; column < 8; column++) begin
+                        element[row][column] <= '0;
+                    end
+                end else begin
+                    for (int column = 0; column < 8; column++) begin
+                        element[row][column] <= in_data[column];
+                    end
+                end
+            end
+        end
+
+        always_comb begin
+            for (int index = 0; index < 8; index++) begin
+                out_data[index] = element[index][phase];
+            end
+        end
+
+        row_clocks_match_writes : assert property (
+            @(posedge clk) disable iff (!rst_n)
+            row_open == (in_valid ? 8'(1) << phase : 8'd0)
+        );
+
+        no_input_while_holding : assert property (
+            @(posedge clk) disable iff (!rst_n)
+            holding |-> !in_valid
+        );
     end
 
     // -------------------------------------------------------------------------
