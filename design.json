@@ -21,6 +21,7 @@
     "rtl/demod_remodulation.sv",
     "rtl/demod_reset_sync.sv",
     "rtl/demod_scheduler.sv",
+    "rtl/demod_spare_cells.sv",
     "rtl/demod_sram_256x32.sv",
     "rtl/demod_sram_2p256x32.sv",
     "rtl/demod_sram_512x64.sv",
