@@ -53,10 +53,11 @@ $(STAMPS)/synth.hash: FORCE
 $(STAMPS)/floorplan.hash: $(SYNTH_DIR)/demod.v FORCE
 	$(call write_stamp,$(SYNTH_DIR)/demod.v $(CONSTRAINTS) $(FLOW_CONFIG) \
 	    flow/outline.tcl flow/scan_cells.tcl flow/scan_insert.tcl flow/make_tracks.tcl \
-	    flow/fastroute.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl,$(LAYOUT_FLOW))
+	    flow/fastroute.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/spare_place.tcl,$(LAYOUT_FLOW))
 
 $(STAMPS)/global_place.hash: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_stamp,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/place_padding.tcl $(FLOW_CONFIG),)
+	$(call write_stamp,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spare_place.tcl flow/pins.tcl \
+	    flow/place_padding.tcl $(FLOW_CONFIG),)
 
 $(STAMPS)/place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_stamp,$(RESULTS)/3_3_place_gp.odb $(FLOW_CONFIG),)
@@ -212,6 +213,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds views
 	status=0; signoff run signoff/demod.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory power-corners || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 

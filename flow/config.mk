@@ -23,6 +23,10 @@ export SDC_FILE            = $(DEMOD_ROOT)/constraints/demod_flow.sdc
 # constraints again under this name.
 export DEMOD_SDC = $(SDC_FILE)
 
+# Spare cells are held through the floorplan's dead-logic removal here, and
+# spread on a grid before the chains are stitched (scan_stitch.tcl).
+export POST_SYNTH_TCL = $(DEMOD_ROOT)/flow/spare_place.tcl
+
 # -----------------------------------------------------------------------------
 # Libraries and corners
 # -----------------------------------------------------------------------------

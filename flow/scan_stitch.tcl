@@ -3,6 +3,7 @@
 # =============================================================================
 
 source $::env(DEMOD_ROOT)/flow/scan_cells.tcl
+source $::env(DEMOD_ROOT)/flow/spare_place.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
