@@ -60,7 +60,7 @@ check_modes     = $(shell $(CHECK_PYTHON) -c 'import tomllib; \
                   modes = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["mode"]; print($(1))')
 
 .PHONY: checks checks-bad-inputs grid-currents check-em check-idle check-reset-x check-scan check-tm2 check-clock-slew \
-        check-memory-select
+        check-memory-select check-spares power-corners
 
 # -----------------------------------------------------------------------------
 # Netlist of a layout stage
@@ -79,9 +79,10 @@ $(CHECKS)/netlist/%.v: $(RESULTS)/%.odb scripts/write_netlist.tcl
 # A check with nothing to judge says so and counts as not applicable.
 checks:
 	@mkdir -p $(CHECKS); failed=""; passed=0; inapplicable=""; \
-	for check in check-em check-idle check-reset-x check-scan check-tm2 check-clock-slew check-memory-select; do \
+	for check in check-em check-idle check-reset-x check-scan check-tm2 check-clock-slew check-memory-select \
+	    check-spares; do \
 	    if $(CHECK_MAKE) $$check > $(CHECKS)/$$check.log 2>&1; then \
-	        if grep -q "^check [a-z_-]*: not applicable" $(CHECKS)/$$check.log; then \
+	        if grep -q "^check $${check#check-}: not applicable" $(CHECKS)/$$check.log; then \
 	            inapplicable="$$inapplicable $$check"; else passed=$$((passed + 1)); fi; \
 	    else failed="$$failed $$check"; fi; \
 	    cat $(CHECKS)/$$check.log; \
@@ -165,6 +166,24 @@ check-idle: $(POWER_NETLIST)
 	    --workload $(POWER_DIR)/$(POWER_RUN).power --workload-log $(POWER_DIR)/$(POWER_RUN).sim.log \
 	    --report $(CHECK_OUT)/idle.rpt
 
+# The idle check's two dumps are taken again at the slow and fast corners,
+# with sign-off's parasitics of each corner, for the chip's budget of the
+# worst-case supply current. check-idle must have run on the stage first.
+power-corners:
+	@for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_CORNER_LIBS)"; spef=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
+	    else libs="$(FAST_CORNER_LIBS)"; spef=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef; fi; \
+	    for run in $(POWER_IDLE) $(POWER_RUN); do \
+	        rm -f $(POWER_DIR)/$$run.$$corner.power.*; \
+	        POWER_SETUP=$(POWER_DIR)/$$run.setup.tcl POWER_OUT=$(POWER_DIR)/$$run.$$corner.power POWER_LIBS="$$libs" \
+	        POWER_DB=$(CHECK_DB) POWER_SPEF=$$spef POWER_VCD=$(POWER_DIR)/$$run.vcd \
+	        POWER_SCOPE=$(CHECK_BENCH_TOP)/dut PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(LAYOUT_TOOL) scripts/power.tcl > $(POWER_DIR)/$$run.$$corner.power.log 2>&1 || true; \
+	    done; \
+	done
+	@$(CHECK_PYTHON) scripts/supply_currents.py --power-dir $(POWER_DIR) --idle $(POWER_IDLE) \
+	    --workload $(POWER_RUN) --label "$(CHECK_LABEL)" --report $(CHECK_OUT)/supply_currents.rpt
+
 # -----------------------------------------------------------------------------
 # Control outputs after reset
 # -----------------------------------------------------------------------------
@@ -208,8 +227,13 @@ check-scan: $(SCAN_NETLIST)
 # unloaded. The memories' observation registers must be known, toggle and
 # match the parity of their pins at the capture edge. Every flop's response
 # is compared with those recorded from SCAN_GOOD_NETLIST. A passing run on
-# that netlist itself records them where no record of it exists.
-SCAN_PATTERNS     ?= 64
+# that netlist itself records them where no record of it exists, and the
+# comparison then says that it is not applicable. A bank's data lane
+# carries the chip only while the pattern selects that lane in the
+# functional position, so its group's parity is odd in about one pattern in
+# sixteen. 64 patterns then leave one group in 60 without a toggle, and 256
+# fewer than one in ten million.
+SCAN_PATTERNS     ?= 256
 SCAN_SEED         ?= 1
 SCAN_GOOD_NETLIST ?= $(SCAN_NETLIST)
 SCAN_RECORD       ?= $(SCAN_DIR)/capture_responses.tsv
@@ -291,6 +315,16 @@ check-memory-select: $(MEMORY_SELECT_NETLIST)
 	    --report $(CHECK_OUT)/memory_select.rpt
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+SPARES_DEF ?= $(BUILD)/views/$(CHECK_STAGE).def
+
+check-spares:
+	@$(CHECK_PYTHON) scripts/check_spares.py --def $(SPARES_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
+	    --label $(SPARES_DEF) --report $(CHECK_OUT)/spares.rpt
+
+# -----------------------------------------------------------------------------
 # Checks on bad inputs
 # -----------------------------------------------------------------------------
 
@@ -302,6 +336,8 @@ BAD_DIR             := $(CHECKS)/bad_inputs
 BAD_REGISTER        ?= u_output_queue\.result_level\[0\].*
 BAD_SELECT_REGISTER ?= u_datapath\.u_noncoherent\.energy_sum\[4\]\[2\]\$$.*
 BAD_OBSERVED_MACRO  ?= u_datapath\.u_chip_buffer\.bank\[3\]\.u_sram\.u_macro
+BAD_SPARE_INPUT     ?= u_spare_cells\.cluster\[0\]\.u_nand_0
+BAD_SPARE_NET       ?= ing_valid
 
 checks-bad-inputs: $(SCAN_NETLIST) $(MEMORY_SELECT_NETLIST)
 	@mkdir -p $(BAD_DIR)
@@ -316,6 +352,8 @@ checks-bad-inputs: $(SCAN_NETLIST) $(MEMORY_SELECT_NETLIST)
 	@$(CHECK_PYTHON) tests/insert_buffer.py --input --instance '$(BAD_OBSERVED_MACRO)' --pin A_WEN \
 	    --name observe_ahead900001 $(MEMORY_SELECT_NETLIST) $(BAD_DIR)/observe_ahead.v
 	@$(LAYOUT_PYTHON) tests/make_tm2_case.py --case close --output $(BAD_DIR)/tm2_close.gds
+	@$(CHECK_PYTHON) tests/break_spares.py --instance '$(BAD_SPARE_INPUT)' --pin A --net $(BAD_SPARE_NET) \
+	    $(SPARES_DEF) $(BAD_DIR)/spare_input.def
 	@$(CHECK_PYTHON) tests/make_em_case.py --case overload $(EM_CURRENTS) $(BAD_DIR)/em_overload
 	@$(CHECK_PYTHON) tests/make_em_case.py --case unparsed $(EM_CURRENTS) $(BAD_DIR)/em_unparsed
 	@printf '%s\n' 'source $(call SLEW_SDC_MODE,func)' \
@@ -343,6 +381,7 @@ checks-bad-inputs: $(SCAN_NETLIST) $(MEMORY_SELECT_NETLIST)
 	    --report $(BAD_DIR)/idle.rpt; \
 	expect_fail clock_slew_tight $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-clock-slew \
 	    SLEW_SDC_MODE=$(BAD_DIR)/tight_clock_slew.sdc; \
+	expect_fail spare_input $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-spares SPARES_DEF=$(BAD_DIR)/spare_input.def; \
 	if [ -n "$$clean_failed" ]; then echo "checks-bad-inputs: failed on the clean input:$$clean_failed"; exit 1; fi; \
 	if [ -n "$$passed" ]; then echo "checks-bad-inputs: passed on bad inputs:$$passed"; exit 1; fi; \
 	echo "checks-bad-inputs: every check failed on its bad input"
