@@ -513,6 +513,21 @@ def read_idle(path):
             "verdict": verdict.group(1)}
 
 
+def read_supply_currents(path):
+    text = existing(path).read_text()
+    if not re.search(r"^check supply-currents: pass\b", text, re.MULTILINE):
+        raise Unreadable(f"{path} gives no passing verdict")
+    rows = []
+    for line in text.splitlines():
+        fields = line.split()
+        if len(fields) == 6 and fields[0] in ("typical", "slow", "fast"):
+            rows.append({"corner": fields[0], "volts": number(fields[1], str(path)), "run": fields[2],
+                         "power": number(fields[3], str(path)), "current": number(fields[5], str(path))})
+    if len(rows) != 6:
+        raise Unreadable(f"{path} gives {len(rows)} rows of corner and run, not 6")
+    return rows
+
+
 def read_em(path):
     text = existing(path).read_text()
     match = re.search(r"^check em: (pass|fail)\b.*worst ([\d.]+)% of the DC limit", text, re.MULTILINE)
@@ -600,7 +615,7 @@ def taps_table(block, taps, run, lef_label, config_label):
     return lines
 
 
-def power_table(workload_watts, idle, run):
+def power_table(workload_watts, idle, corners, run):
     lines = paragraph(f"The supply current of run {run} is given in the following table at the "
                       f"typical corner and {SUPPLY_VOLTS} V, macros included. The workload's power is "
                       f"sign-off's (``build/signoff/demod/power``), and the idle power is that of the "
@@ -619,6 +634,15 @@ def power_table(workload_watts, idle, run):
     lines += [""] + paragraph(f"The idle check compares the idle power with a workload power of its own, "
                               f"{fixed(idle['workload'] * 1000, 2)} mW in run {run} from a full netlist "
                               f"simulation, and {outcome} there.")
+    lines += [""] + paragraph(f"The project's own power runs take the idle check's two simulations again "
+                              f"at the slow and fast corners, each with its Liberty and sign-off's "
+                              f"parasitics of that corner (``make power-corners``, "
+                              f"``build/checks/supply_currents.rpt``). Their figures for run {run}, "
+                              f"macros and leakage included, are given in the following table. Leakage "
+                              f"at 125 C is part of the slow corner's figure.") + [""]
+    rows = [[row["run"], row["corner"], fixed(row["volts"], 2), fixed(row["power"], 2), fixed(row["current"], 2)]
+            for row in corners]
+    lines += table(["Run", "Corner", "Supply (V)", "Power (mW)", "Current (mA)"], rows, right={2, 3, 4})
     return lines
 
 
@@ -874,13 +898,14 @@ def main():
                  "VSS": read_worst_drop(signoff / "ir/VSS.voltage.csv", 0.0)}
         idle = read_idle(power_build / "checks/idle.rpt")
         em = read_em(power_build / "checks/em.rpt")
+        corners = read_supply_currents(power_build / "checks/supply_currents.rpt")
 
         generated = {
             "edges": edges_table(block, places, options.run, lef_label),
             "pins": pins_table(places, models[("func", CORNERS[0])], options.run, lef_label,
                                f"{views_label}/demod_func_{CORNERS[0]}.lib"),
             "taps": taps_table(block, taps, options.run, lef_label, options.signoff_config.as_posix()),
-            "current": power_table(workload, idle, power_run),
+            "current": power_table(workload, idle, corners, power_run),
             "drop": drop_table(drops, em, power_run),
             "clocks": clocks_table(modes, constraints_label),
             "budgets": budgets_table(modes, constraints_label),

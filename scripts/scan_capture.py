@@ -302,8 +302,10 @@ def responses(options):
         options.record.parent.mkdir(parents=True, exist_ok=True)
         options.record.write_text(f"netlist {good} seed {options.seed} patterns {options.patterns}\n" +
                                   "".join(f"{flop}\t{values}\n" for flop, values in sorted(found.items())))
-        return "pass", (f"{len(found)} flops x {options.patterns} patterns recorded as the reference, "
-                        f"{unknown} of {total} bits unknown"), [f"Recorded in {options.record}"]
+        # A record compares nothing, so it is no pass.
+        return "not applicable", (f"no record of netlist {good} to compare with, {len(found)} flops x "
+                                  f"{options.patterns} patterns recorded as the reference, "
+                                  f"{unknown} of {total} bits unknown"), [f"Recorded in {options.record}"]
 
     lines = []
     compared = 0
@@ -364,7 +366,7 @@ def main():
         options.report_file.parent.mkdir(parents=True, exist_ok=True)
         options.report_file.write_text("\n".join(lines + ["", summary]).lstrip("\n") + "\n")
         print("\n".join(lines + [summary]))
-        return 0 if verdict == "pass" else 1
+        return 0 if verdict in ("pass", "not applicable") else 1
 
     inputs = [options.netlist] + ([options.report] if options.command == "prepare" else
                                   [options.good_netlist, options.order, options.unload])
