@@ -18,7 +18,7 @@ MACRO demod
     ANTENNAGATEAREA 1.9344 ;
     PORT
       LAYER Metal2 ;
-        RECT 1812.86 0 1813.06 0.72 ;
+        RECT 1813.82 0 1814.02 0.72 ;
     END
   END core_clk
   PIN core_rst_n
@@ -28,7 +28,7 @@ MACRO demod
     ANTENNAGATEAREA 0.7254 ;
     PORT
       LAYER Metal2 ;
-        RECT 1813.82 0 1814.02 0.72 ;
+        RECT 1812.86 0 1813.06 0.72 ;
     END
   END core_rst_n
   PIN dec_data[0]
@@ -37,7 +37,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 273.32 2840.16 273.52 ;
+        RECT 2839.44 1775.24 2840.16 1775.44 ;
     END
   END dec_data[0]
   PIN dec_data[1]
@@ -46,7 +46,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 268.28 2840.16 268.48 ;
+        RECT 2839.44 1767.68 2840.16 1767.88 ;
     END
   END dec_data[1]
   PIN dec_data[2]
@@ -55,7 +55,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 244.76 2840.16 244.96 ;
+        RECT 2839.44 1791.2 2840.16 1791.4 ;
     END
   END dec_data[2]
   PIN dec_data[3]
@@ -64,7 +64,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 259.04 2840.16 259.24 ;
+        RECT 2839.44 1788.68 2840.16 1788.88 ;
     END
   END dec_data[3]
   PIN dec_data[4]
@@ -73,7 +73,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 252.32 2840.16 252.52 ;
+        RECT 2839.44 1762.64 2840.16 1762.84 ;
     END
   END dec_data[4]
   PIN dec_data[5]
@@ -82,7 +82,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 246.44 2840.16 246.64 ;
+        RECT 2839.44 1765.16 2840.16 1765.36 ;
     END
   END dec_data[5]
   PIN dec_data[6]
@@ -91,7 +91,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 272.48 2840.16 272.68 ;
+        RECT 2839.44 1769.36 2840.16 1769.56 ;
     END
   END dec_data[6]
   PIN dec_data[7]
@@ -100,7 +100,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 269.12 2840.16 269.32 ;
+        RECT 2839.44 1781.96 2840.16 1782.16 ;
     END
   END dec_data[7]
   PIN dec_data[8]
@@ -109,7 +109,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 243.92 2840.16 244.12 ;
+        RECT 2839.44 1780.28 2840.16 1780.48 ;
     END
   END dec_data[8]
   PIN dec_data[9]
@@ -118,7 +118,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 265.76 2840.16 265.96 ;
+        RECT 2839.44 1782.8 2840.16 1783 ;
     END
   END dec_data[9]
   PIN dec_data[10]
@@ -127,7 +127,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 256.52 2840.16 256.72 ;
+        RECT 2839.44 1760.12 2840.16 1760.32 ;
     END
   END dec_data[10]
   PIN dec_data[11]
@@ -136,7 +136,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 264.08 2840.16 264.28 ;
+        RECT 2839.44 1766 2840.16 1766.2 ;
     END
   END dec_data[11]
   PIN dec_data[12]
@@ -145,7 +145,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 263.24 2840.16 263.44 ;
+        RECT 2839.44 1770.2 2840.16 1770.4 ;
     END
   END dec_data[12]
   PIN dec_data[13]
@@ -154,7 +154,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 247.28 2840.16 247.48 ;
+        RECT 2839.44 1772.72 2840.16 1772.92 ;
     END
   END dec_data[13]
   PIN dec_data[14]
@@ -163,7 +163,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 243.08 2840.16 243.28 ;
+        RECT 2839.44 1760.96 2840.16 1761.16 ;
     END
   END dec_data[14]
   PIN dec_data[15]
@@ -172,7 +172,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 257.36 2840.16 257.56 ;
+        RECT 2839.44 1773.56 2840.16 1773.76 ;
     END
   END dec_data[15]
   PIN dec_data[16]
@@ -181,7 +181,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 266.6 2840.16 266.8 ;
+        RECT 2839.44 1792.88 2840.16 1793.08 ;
     END
   END dec_data[16]
   PIN dec_data[17]
@@ -190,7 +190,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 278.36 2840.16 278.56 ;
+        RECT 2839.44 1783.64 2840.16 1783.84 ;
     END
   END dec_data[17]
   PIN dec_data[18]
@@ -199,7 +199,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 261.56 2840.16 261.76 ;
+        RECT 2839.44 1764.32 2840.16 1764.52 ;
     END
   END dec_data[18]
   PIN dec_data[19]
@@ -208,7 +208,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 250.64 2840.16 250.84 ;
+        RECT 2839.44 1787.84 2840.16 1788.04 ;
     END
   END dec_data[19]
   PIN dec_data[20]
@@ -217,7 +217,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 251.48 2840.16 251.68 ;
+        RECT 2839.44 1789.52 2840.16 1789.72 ;
     END
   END dec_data[20]
   PIN dec_data[21]
@@ -226,7 +226,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 275.84 2840.16 276.04 ;
+        RECT 2839.44 1761.8 2840.16 1762 ;
     END
   END dec_data[21]
   PIN dec_data[22]
@@ -235,7 +235,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 248.96 2840.16 249.16 ;
+        RECT 2839.44 1777.76 2840.16 1777.96 ;
     END
   END dec_data[22]
   PIN dec_data[23]
@@ -244,7 +244,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 262.4 2840.16 262.6 ;
+        RECT 2839.44 1786.16 2840.16 1786.36 ;
     END
   END dec_data[23]
   PIN dec_data[24]
@@ -253,7 +253,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 254.84 2840.16 255.04 ;
+        RECT 2839.44 1763.48 2840.16 1763.68 ;
     END
   END dec_data[24]
   PIN dec_data[25]
@@ -262,7 +262,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 253.16 2840.16 253.36 ;
+        RECT 2839.44 1792.04 2840.16 1792.24 ;
     END
   END dec_data[25]
   PIN dec_data[26]
@@ -271,7 +271,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 249.8 2840.16 250 ;
+        RECT 2839.44 1790.36 2840.16 1790.56 ;
     END
   END dec_data[26]
   PIN dec_data[27]
@@ -280,7 +280,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 267.44 2840.16 267.64 ;
+        RECT 2839.44 1774.4 2840.16 1774.6 ;
     END
   END dec_data[27]
   PIN dec_data[28]
@@ -289,7 +289,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 270.8 2840.16 271 ;
+        RECT 2839.44 1768.52 2840.16 1768.72 ;
     END
   END dec_data[28]
   PIN dec_data[29]
@@ -298,7 +298,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 254 2840.16 254.2 ;
+        RECT 2839.44 1776.92 2840.16 1777.12 ;
     END
   END dec_data[29]
   PIN dec_data[30]
@@ -307,7 +307,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 269.96 2840.16 270.16 ;
+        RECT 2839.44 1779.44 2840.16 1779.64 ;
     END
   END dec_data[30]
   PIN dec_data[31]
@@ -316,7 +316,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 274.16 2840.16 274.36 ;
+        RECT 2839.44 1785.32 2840.16 1785.52 ;
     END
   END dec_data[31]
   PIN dec_data[32]
@@ -325,7 +325,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 264.92 2840.16 265.12 ;
+        RECT 2839.44 1766.84 2840.16 1767.04 ;
     END
   END dec_data[32]
   PIN dec_data[33]
@@ -334,7 +334,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 277.52 2840.16 277.72 ;
+        RECT 2839.44 1776.08 2840.16 1776.28 ;
     END
   END dec_data[33]
   PIN dec_data[34]
@@ -343,7 +343,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 271.64 2840.16 271.84 ;
+        RECT 2839.44 1778.6 2840.16 1778.8 ;
     END
   END dec_data[34]
   PIN dec_data[35]
@@ -352,7 +352,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 275 2840.16 275.2 ;
+        RECT 2839.44 1794.56 2840.16 1794.76 ;
     END
   END dec_data[35]
   PIN dec_data[36]
@@ -361,7 +361,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 248.12 2840.16 248.32 ;
+        RECT 2839.44 1759.28 2840.16 1759.48 ;
     END
   END dec_data[36]
   PIN dec_data[37]
@@ -370,7 +370,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 255.68 2840.16 255.88 ;
+        RECT 2839.44 1787 2840.16 1787.2 ;
     END
   END dec_data[37]
   PIN dec_data[38]
@@ -379,7 +379,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 259.88 2840.16 260.08 ;
+        RECT 2839.44 1771.88 2840.16 1772.08 ;
     END
   END dec_data[38]
   PIN dec_data[39]
@@ -388,7 +388,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 258.2 2840.16 258.4 ;
+        RECT 2839.44 1771.04 2840.16 1771.24 ;
     END
   END dec_data[39]
   PIN dec_data[40]
@@ -397,7 +397,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 260.72 2840.16 260.92 ;
+        RECT 2839.44 1793.72 2840.16 1793.92 ;
     END
   END dec_data[40]
   PIN dec_data[41]
@@ -406,7 +406,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 245.6 2840.16 245.8 ;
+        RECT 2839.44 1781.12 2840.16 1781.32 ;
     END
   END dec_data[41]
   PIN dec_data[42]
@@ -415,7 +415,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 276.68 2840.16 276.88 ;
+        RECT 2839.44 1784.48 2840.16 1784.68 ;
     END
   END dec_data[42]
   PIN dec_data[43]
@@ -424,7 +424,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 329.6 2840.16 329.8 ;
+        RECT 2839.44 1549.28 2840.16 1549.48 ;
     END
   END dec_data[43]
   PIN dec_ready
@@ -434,7 +434,7 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 279.2 2840.16 279.4 ;
+        RECT 2839.44 1535 2840.16 1535.2 ;
     END
   END dec_ready
   PIN dec_valid
@@ -443,17 +443,17 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal3 ;
-        RECT 2839.44 377.48 2840.16 377.68 ;
+        RECT 2839.44 1527.44 2840.16 1527.64 ;
     END
   END dec_valid
   PIN ing_clk
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2418 ;
+    ANTENNAGATEAREA 0.4836 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1188.08 0.72 1188.28 ;
+        RECT 0 1393.04 0.72 1393.24 ;
     END
   END ing_clk
   PIN ing_data[0]
@@ -463,17 +463,17 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1210.76 0.72 1210.96 ;
+        RECT 0 1433.36 0.72 1433.56 ;
     END
   END ing_data[0]
   PIN ing_data[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1221.68 0.72 1221.88 ;
+        RECT 0 1432.52 0.72 1432.72 ;
     END
   END ing_data[1]
   PIN ing_data[2]
@@ -481,19 +481,20 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1235.96 0.72 1236.16 ;
+        RECT 0 1449.32 0.72 1449.52 ;
     END
   END ing_data[2]
   PIN ing_data[3]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1239.32 0.72 1239.52 ;
+        RECT 0 1441.76 0.72 1441.96 ;
     END
   END ing_data[3]
   PIN ing_data[4]
@@ -504,7 +505,7 @@ MACRO demod
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1227.56 0.72 1227.76 ;
+        RECT 0 1457.72 0.72 1457.92 ;
     END
   END ing_data[4]
   PIN ing_data[5]
@@ -512,9 +513,10 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1230.08 0.72 1230.28 ;
+        RECT 0 1451 0.72 1451.2 ;
     END
   END ing_data[5]
   PIN ing_data[6]
@@ -522,29 +524,30 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1234.28 0.72 1234.48 ;
+        RECT 0 1458.56 0.72 1458.76 ;
     END
   END ing_data[6]
   PIN ing_data[7]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1092 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1238.48 0.72 1238.68 ;
+        RECT 0 1444.28 0.72 1444.48 ;
     END
   END ing_data[7]
   PIN ing_data[8]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1230.92 0.72 1231.12 ;
+        RECT 0 1442.6 0.72 1442.8 ;
     END
   END ing_data[8]
   PIN ing_data[9]
@@ -552,19 +555,20 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1241 0.72 1241.2 ;
+        RECT 0 1445.96 0.72 1446.16 ;
     END
   END ing_data[9]
   PIN ing_data[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1228.4 0.72 1228.6 ;
+        RECT 0 1436.72 0.72 1436.92 ;
     END
   END ing_data[10]
   PIN ing_data[11]
@@ -574,39 +578,37 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1232.6 0.72 1232.8 ;
+        RECT 0 1437.56 0.72 1437.76 ;
     END
   END ing_data[11]
   PIN ing_data[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1220 0.72 1220.2 ;
+        RECT 0 1435.04 0.72 1435.24 ;
     END
   END ing_data[12]
   PIN ing_data[13]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1231.76 0.72 1231.96 ;
+        RECT 0 1435.88 0.72 1436.08 ;
     END
   END ing_data[13]
   PIN ing_data[14]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1224.2 0.72 1224.4 ;
+        RECT 0 1434.2 0.72 1434.4 ;
     END
   END ing_data[14]
   PIN ing_data[15]
@@ -616,48 +618,47 @@ MACRO demod
     ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1233.44 0.72 1233.64 ;
+        RECT 0 1440.08 0.72 1440.28 ;
     END
   END ing_data[15]
   PIN ing_data[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1223.36 0.72 1223.56 ;
+        RECT 0 1427.48 0.72 1427.68 ;
     END
   END ing_data[16]
   PIN ing_data[17]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1229.24 0.72 1229.44 ;
+        RECT 0 1428.32 0.72 1428.52 ;
     END
   END ing_data[17]
   PIN ing_data[18]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1219.16 0.72 1219.36 ;
+        RECT 0 1438.4 0.72 1438.6 ;
     END
   END ing_data[18]
   PIN ing_data[19]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1218.32 0.72 1218.52 ;
+        RECT 0 1439.24 0.72 1439.44 ;
     END
   END ing_data[19]
   PIN ing_data[20]
@@ -665,19 +666,20 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1225.04 0.72 1225.24 ;
+        RECT 0 1450.16 0.72 1450.36 ;
     END
   END ing_data[20]
   PIN ing_data[21]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1220.84 0.72 1221.04 ;
+        RECT 0 1440.92 0.72 1441.12 ;
     END
   END ing_data[21]
   PIN ing_data[22]
@@ -688,17 +690,17 @@ MACRO demod
     ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1217.48 0.72 1217.68 ;
+        RECT 0 1446.8 0.72 1447 ;
     END
   END ing_data[22]
   PIN ing_data[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1222.52 0.72 1222.72 ;
+        RECT 0 1443.44 0.72 1443.64 ;
     END
   END ing_data[23]
   PIN ing_data[24]
@@ -706,9 +708,10 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1225.88 0.72 1226.08 ;
+        RECT 0 1445.12 0.72 1445.32 ;
     END
   END ing_data[24]
   PIN ing_rst_n
@@ -718,24 +721,24 @@ MACRO demod
     ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1207.4 0.72 1207.6 ;
+        RECT 0 1510.64 0.72 1510.84 ;
     END
   END ing_rst_n
   PIN ing_valid
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
-        RECT 0 1200.68 0.72 1200.88 ;
+        RECT 0 1303.16 0.72 1303.36 ;
     END
   END ing_valid
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.7254 ;
+    ANTENNAGATEAREA 1.9344 ;
     PORT
       LAYER Metal2 ;
         RECT 846.14 0 846.34 0.72 ;
@@ -755,7 +758,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal2 ;
         RECT 795.26 0 795.46 0.72 ;
@@ -766,9 +769,10 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
-        RECT 911.42 0 911.62 0.72 ;
+        RECT 873.02 0 873.22 0.72 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -785,7 +789,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT 1025.66 0 1025.86 0.72 ;
@@ -795,8 +799,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT 1024.7 0 1024.9 0.72 ;
@@ -807,6 +810,7 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT 1023.74 0 1023.94 0.72 ;
@@ -817,7 +821,6 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT 1022.78 0 1022.98 0.72 ;
@@ -838,7 +841,7 @@ MACRO demod
     ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
-        RECT 892.22 0 892.42 0.72 ;
+        RECT 855.74 0 855.94 0.72 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -880,7 +883,7 @@ MACRO demod
   PIN scan_out[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7086 ;
+    ANTENNADIFFAREA 0.7068 ;
     PORT
       LAYER Metal2 ;
         RECT 1017.98 0 1018.18 0.72 ;
@@ -899,7 +902,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT 1016.06 0 1016.26 0.72 ;
@@ -939,9 +942,9 @@ MACRO demod
       RECT 794.71 0 795.05 0.93 ;
       RECT 795.67 0 796.01 0.93 ;
       RECT 796.63 0 845.93 0.93 ;
-      RECT 846.55 0 892.01 0.93 ;
-      RECT 892.63 0 911.21 0.93 ;
-      RECT 911.83 0 1015.85 0.93 ;
+      RECT 846.55 0 855.53 0.93 ;
+      RECT 856.15 0 872.81 0.93 ;
+      RECT 873.43 0 1015.85 0.93 ;
       RECT 1016.47 0 1016.81 0.93 ;
       RECT 1017.43 0 1017.77 0.93 ;
       RECT 1018.39 0 1018.73 0.93 ;
@@ -958,83 +961,83 @@ MACRO demod
       RECT 1814.23 0 2840.16 0.93 ;
       RECT 0 0.93 2840.16 2037.42 ;
     LAYER Metal3 ;
-      RECT 0 0 0.93 1187.87 ;
+      RECT 0 0 0.93 1302.95 ;
       RECT 0.93 0 2839.23 2037.42 ;
-      RECT 2839.23 0 2840.16 242.87 ;
-      RECT 2839.23 243.49 2840.16 243.71 ;
-      RECT 2839.23 244.33 2840.16 244.55 ;
-      RECT 2839.23 245.17 2840.16 245.39 ;
-      RECT 2839.23 246.01 2840.16 246.23 ;
-      RECT 2839.23 246.85 2840.16 247.07 ;
-      RECT 2839.23 247.69 2840.16 247.91 ;
-      RECT 2839.23 248.53 2840.16 248.75 ;
-      RECT 2839.23 249.37 2840.16 249.59 ;
-      RECT 2839.23 250.21 2840.16 250.43 ;
-      RECT 2839.23 251.05 2840.16 251.27 ;
-      RECT 2839.23 251.89 2840.16 252.11 ;
-      RECT 2839.23 252.73 2840.16 252.95 ;
-      RECT 2839.23 253.57 2840.16 253.79 ;
-      RECT 2839.23 254.41 2840.16 254.63 ;
-      RECT 2839.23 255.25 2840.16 255.47 ;
-      RECT 2839.23 256.09 2840.16 256.31 ;
-      RECT 2839.23 256.93 2840.16 257.15 ;
-      RECT 2839.23 257.77 2840.16 257.99 ;
-      RECT 2839.23 258.61 2840.16 258.83 ;
-      RECT 2839.23 259.45 2840.16 259.67 ;
-      RECT 2839.23 260.29 2840.16 260.51 ;
-      RECT 2839.23 261.13 2840.16 261.35 ;
-      RECT 2839.23 261.97 2840.16 262.19 ;
-      RECT 2839.23 262.81 2840.16 263.03 ;
-      RECT 2839.23 263.65 2840.16 263.87 ;
-      RECT 2839.23 264.49 2840.16 264.71 ;
-      RECT 2839.23 265.33 2840.16 265.55 ;
-      RECT 2839.23 266.17 2840.16 266.39 ;
-      RECT 2839.23 267.01 2840.16 267.23 ;
-      RECT 2839.23 267.85 2840.16 268.07 ;
-      RECT 2839.23 268.69 2840.16 268.91 ;
-      RECT 2839.23 269.53 2840.16 269.75 ;
-      RECT 2839.23 270.37 2840.16 270.59 ;
-      RECT 2839.23 271.21 2840.16 271.43 ;
-      RECT 2839.23 272.05 2840.16 272.27 ;
-      RECT 2839.23 272.89 2840.16 273.11 ;
-      RECT 2839.23 273.73 2840.16 273.95 ;
-      RECT 2839.23 274.57 2840.16 274.79 ;
-      RECT 2839.23 275.41 2840.16 275.63 ;
-      RECT 2839.23 276.25 2840.16 276.47 ;
-      RECT 2839.23 277.09 2840.16 277.31 ;
-      RECT 2839.23 277.93 2840.16 278.15 ;
-      RECT 2839.23 278.77 2840.16 278.99 ;
-      RECT 2839.23 279.61 2840.16 329.39 ;
-      RECT 2839.23 330.01 2840.16 377.27 ;
-      RECT 2839.23 377.89 2840.16 2037.42 ;
-      RECT 0 1188.49 0.93 1200.47 ;
-      RECT 0 1201.09 0.93 1207.19 ;
-      RECT 0 1207.81 0.93 1210.55 ;
-      RECT 0 1211.17 0.93 1217.27 ;
-      RECT 0 1217.89 0.93 1218.11 ;
-      RECT 0 1218.73 0.93 1218.95 ;
-      RECT 0 1219.57 0.93 1219.79 ;
-      RECT 0 1220.41 0.93 1220.63 ;
-      RECT 0 1221.25 0.93 1221.47 ;
-      RECT 0 1222.09 0.93 1222.31 ;
-      RECT 0 1222.93 0.93 1223.15 ;
-      RECT 0 1223.77 0.93 1223.99 ;
-      RECT 0 1224.61 0.93 1224.83 ;
-      RECT 0 1225.45 0.93 1225.67 ;
-      RECT 0 1226.29 0.93 1227.35 ;
-      RECT 0 1227.97 0.93 1228.19 ;
-      RECT 0 1228.81 0.93 1229.03 ;
-      RECT 0 1229.65 0.93 1229.87 ;
-      RECT 0 1230.49 0.93 1230.71 ;
-      RECT 0 1231.33 0.93 1231.55 ;
-      RECT 0 1232.17 0.93 1232.39 ;
-      RECT 0 1233.01 0.93 1233.23 ;
-      RECT 0 1233.85 0.93 1234.07 ;
-      RECT 0 1234.69 0.93 1235.75 ;
-      RECT 0 1236.37 0.93 1238.27 ;
-      RECT 0 1238.89 0.93 1239.11 ;
-      RECT 0 1239.73 0.93 1240.79 ;
-      RECT 0 1241.41 0.93 2037.42 ;
+      RECT 2839.23 0 2840.16 1527.23 ;
+      RECT 0 1303.57 0.93 1392.83 ;
+      RECT 0 1393.45 0.93 1427.27 ;
+      RECT 0 1427.89 0.93 1428.11 ;
+      RECT 0 1428.73 0.93 1432.31 ;
+      RECT 0 1432.93 0.93 1433.15 ;
+      RECT 0 1433.77 0.93 1433.99 ;
+      RECT 0 1434.61 0.93 1434.83 ;
+      RECT 0 1435.45 0.93 1435.67 ;
+      RECT 0 1436.29 0.93 1436.51 ;
+      RECT 0 1437.13 0.93 1437.35 ;
+      RECT 0 1437.97 0.93 1438.19 ;
+      RECT 0 1438.81 0.93 1439.03 ;
+      RECT 0 1439.65 0.93 1439.87 ;
+      RECT 0 1440.49 0.93 1440.71 ;
+      RECT 0 1441.33 0.93 1441.55 ;
+      RECT 0 1442.17 0.93 1442.39 ;
+      RECT 0 1443.01 0.93 1443.23 ;
+      RECT 0 1443.85 0.93 1444.07 ;
+      RECT 0 1444.69 0.93 1444.91 ;
+      RECT 0 1445.53 0.93 1445.75 ;
+      RECT 0 1446.37 0.93 1446.59 ;
+      RECT 0 1447.21 0.93 1449.11 ;
+      RECT 0 1449.73 0.93 1449.95 ;
+      RECT 0 1450.57 0.93 1450.79 ;
+      RECT 0 1451.41 0.93 1457.51 ;
+      RECT 0 1458.13 0.93 1458.35 ;
+      RECT 0 1458.97 0.93 1510.43 ;
+      RECT 0 1511.05 0.93 2037.42 ;
+      RECT 2839.23 1527.85 2840.16 1534.79 ;
+      RECT 2839.23 1535.41 2840.16 1549.07 ;
+      RECT 2839.23 1549.69 2840.16 1759.07 ;
+      RECT 2839.23 1759.69 2840.16 1759.91 ;
+      RECT 2839.23 1760.53 2840.16 1760.75 ;
+      RECT 2839.23 1761.37 2840.16 1761.59 ;
+      RECT 2839.23 1762.21 2840.16 1762.43 ;
+      RECT 2839.23 1763.05 2840.16 1763.27 ;
+      RECT 2839.23 1763.89 2840.16 1764.11 ;
+      RECT 2839.23 1764.73 2840.16 1764.95 ;
+      RECT 2839.23 1765.57 2840.16 1765.79 ;
+      RECT 2839.23 1766.41 2840.16 1766.63 ;
+      RECT 2839.23 1767.25 2840.16 1767.47 ;
+      RECT 2839.23 1768.09 2840.16 1768.31 ;
+      RECT 2839.23 1768.93 2840.16 1769.15 ;
+      RECT 2839.23 1769.77 2840.16 1769.99 ;
+      RECT 2839.23 1770.61 2840.16 1770.83 ;
+      RECT 2839.23 1771.45 2840.16 1771.67 ;
+      RECT 2839.23 1772.29 2840.16 1772.51 ;
+      RECT 2839.23 1773.13 2840.16 1773.35 ;
+      RECT 2839.23 1773.97 2840.16 1774.19 ;
+      RECT 2839.23 1774.81 2840.16 1775.03 ;
+      RECT 2839.23 1775.65 2840.16 1775.87 ;
+      RECT 2839.23 1776.49 2840.16 1776.71 ;
+      RECT 2839.23 1777.33 2840.16 1777.55 ;
+      RECT 2839.23 1778.17 2840.16 1778.39 ;
+      RECT 2839.23 1779.01 2840.16 1779.23 ;
+      RECT 2839.23 1779.85 2840.16 1780.07 ;
+      RECT 2839.23 1780.69 2840.16 1780.91 ;
+      RECT 2839.23 1781.53 2840.16 1781.75 ;
+      RECT 2839.23 1782.37 2840.16 1782.59 ;
+      RECT 2839.23 1783.21 2840.16 1783.43 ;
+      RECT 2839.23 1784.05 2840.16 1784.27 ;
+      RECT 2839.23 1784.89 2840.16 1785.11 ;
+      RECT 2839.23 1785.73 2840.16 1785.95 ;
+      RECT 2839.23 1786.57 2840.16 1786.79 ;
+      RECT 2839.23 1787.41 2840.16 1787.63 ;
+      RECT 2839.23 1788.25 2840.16 1788.47 ;
+      RECT 2839.23 1789.09 2840.16 1789.31 ;
+      RECT 2839.23 1789.93 2840.16 1790.15 ;
+      RECT 2839.23 1790.77 2840.16 1790.99 ;
+      RECT 2839.23 1791.61 2840.16 1791.83 ;
+      RECT 2839.23 1792.45 2840.16 1792.67 ;
+      RECT 2839.23 1793.29 2840.16 1793.51 ;
+      RECT 2839.23 1794.13 2840.16 1794.35 ;
+      RECT 2839.23 1794.97 2840.16 2037.42 ;
     LAYER Metal4 ;
       RECT 0 0 2840.16 2037.42 ;
     LAYER Metal5 ;
