@@ -13,9 +13,11 @@ The plan was reviewed before design work against the requirements, by working
 concrete cases through it. A second set of cases (S) was raised later against
 the same plan, a third (C) against the block clock gate, which changed the
 clock architecture, a fourth (D) against the functional-input test of BIST,
-which changed the test architecture, and a fifth (E) against the scan
+which changed the test architecture, a fifth (E) against the scan
 observation of the memory inputs and the ``BIST_EN`` change across a core
-reset. Each finding is listed in the following table with its failing case,
+reset, a sixth (A and P) against the plan of release 1.1's power recovery,
+and a seventh (F) against its RTL change, by a reviewer given only the
+specification and the change. Each finding is listed in the following table with its failing case,
 severity, the fix taken and the test or run that covers it. The status
 column gives the state at the commit that last changed this file.
 
@@ -349,6 +351,140 @@ column gives the state at the commit that last changed this file.
      - ``make formal`` (the tightened bound ends unproved), bench check that
        the four slots are never all busy (``make bench-checks``)
      - open, accepted
+   * - A1
+     - The transposes and the output queue are at their minimum size and
+       flip-flops are about half the cell area, so a 20% area cut has no
+       source.
+     - minor
+     - Release 1.1 recovers power, not area.
+     - none (scope)
+     - closed
+   * - A2
+     - With the macros fixed, the reachable area cut shrinks the die by only
+       4 to 7%.
+     - minor
+     - As A1: outline and macros unchanged.
+     - sign-off's goals (die area)
+     - closed
+   * - A3
+     - A transpose written in one direction or a shared squarer adds 56 to 64
+       cycles of latency against 43 of room.
+     - blocks a requirement
+     - No gate or hold adds a cycle; the transposes keep their cycle timing
+       (specification section 11.2).
+     - ``FIGURE latency_cycles`` 257 and ``FIGURE clear_cycles`` 3,247 in the
+       workload run
+     - closed (run 40)
+   * - A4
+     - Gate enables launch from flip-flops at 3.4 to 4.0 ns of insertion
+       delay, which synthesis with ideal clocks does not see.
+     - costs margin
+     - Slack is taken from the routed layout at the slow corner.
+     - sign-off's slack in every mode and corner
+     - closed (run 40)
+   * - A5
+     - Spare flip-flops with tied inputs would be unclocked plain flip-flops
+       outside the scan chains.
+     - blocks a requirement
+     - Spare flip-flops are scan flip-flops in the chains, behind a gate
+       opened by test mode or the synchronized core reset.
+     - CI's placed constraint check, scan shift and capture, spare cell check
+     - closed (run 40)
+   * - P1
+     - A gate that only ``test_mode`` opens leaves its flip-flops unclocked
+       in ``func`` and ``bist``.
+     - blocks a requirement
+     - The spare gate's enable holds the synchronized core reset as well.
+     - sign-off's timing (no unclocked register), scan checks
+     - closed (run 40)
+   * - P2
+     - A fine gate's clock pin sits 0.6 to 0.7 ns ahead of its registers, so
+       an enable decided late in the cycle fails once the tree is built.
+     - blocks a requirement
+     - Each fine gate opens on a registered superset of its load; synthesis
+       and placement carry 0.7 ns of setup margin on the fine gates.
+     - clock-gating checks in sign-off's timing at the slow corner
+     - closed (run 40)
+   * - P3
+     - Capture gates opened only by the functional read strobe stay shut
+       through March LR, and every bank fails BIST.
+     - blocks a requirement
+     - The registered BIST read strobe opens every capture gate.
+     - bench runs ``bist`` and ``bist_fault``; the ``bist`` run fails with
+       the BIST term removed
+     - closed
+   * - P4
+     - The idle ratio fails once the idle check's full-load figure falls
+       below about 8.5 mW.
+     - blocks a requirement
+     - The idle check runs on each layout of the change.
+     - the idle check
+     - closed (run 40)
+   * - P5
+     - A changed tree moves the port registers' insertion delay that the chip
+       times the interface from.
+     - costs the chip margin
+     - Insertion delay held within 0.1 ns of release 1.0's, or stated as an
+       interface change.
+     - timing-model check, insertion table of the integration notes
+     - closed, stated as an interface change
+   * - P6
+     - A bus held still behind the selection freezes the scan observation of
+       the memory inputs.
+     - blocks a requirement
+     - Bank data and mask are held ahead of the selection, keyed on the
+       functional queue head.
+     - ``make bench-probes`` (observation registers equal their pins'
+       parity), scan capture, memory selection check
+     - closed (run 40)
+   * - F1
+     - The completion fields load on ``slot_done`` while their gate opens on
+       any busy slot; a done slot with no busy slot would be missed.
+     - blocks a requirement
+     - None needed: ``slot_done`` is the head slot's busy flag with its
+       counts at zero, so it implies a busy slot.
+     - RTL definition of ``slot_done``; bench runs with contract violations
+     - closed
+   * - F2
+     - The idle ratio loses most of its margin as the workload figure falls.
+     - costs margin
+     - As P4.
+     - the idle check
+     - closed (run 40)
+   * - F3
+     - The transposes' read multiplexers add cells and logic levels on the
+       decision path.
+     - costs margin
+     - Judged at placement and sign-off.
+     - synthesis cell count, sign-off's slack
+     - closed (run 40)
+   * - F4
+     - If a wrapper registered the BIST accesses, the capture word would load
+       one cycle early in March LR.
+     - blocks a requirement
+     - None needed: the BIST enables reach the macro pins without a register.
+     - bench runs ``bist`` and ``bist_fault``
+     - closed
+   * - F5
+     - The coherent transpose leaves its direction registers undriven.
+     - minor
+     - Tied to 0 where the transpose has rows only.
+     - synthesis, sign-off's structure check
+     - closed
+   * - F6
+     - Only the transposes assert that their gates pass exactly their loads.
+     - minor
+     - None yet: the other groups rest on the bench runs and the proof of
+       sign-off's rtl check.
+     - bench runs, rtl check
+     - open, accepted
+   * - F7
+     - Section 9.1 still described the bank data pins as copies of the chip
+       word.
+     - minor
+     - Section 9.1 reworded: a chip bit reaches one pin of each lane.
+     - memory selection check, scan capture
+     - closed
 
 The review of the block gate also simulated the 12 bench runs in lockstep
 against a copy of the block with the block gate held open, comparing the

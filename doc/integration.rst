@@ -248,10 +248,9 @@ mW in run 33 from a full netlist simulation, and passed there.
 
 .. end generated table current
 
-The supply is 1.2 V nominal and 1.08 V at the slow corner. Power was analysed
-at the typical corner only. The dynamic current falls with the supply
-voltage, so the slow corner draws less of it, but leakage at 125 C was not
-analysed.
+The supply is 1.2 V nominal, 1.08 V at the slow corner and 1.32 V at the
+fast corner. The chip budgets its worst-case current from the corner table
+above, which takes each corner's cell models with the testbench's activity.
 
 3.3 Static drop
 ---------------
@@ -502,6 +501,14 @@ No test patterns are delivered with the block. The project's scan checks
 shift every chain and capture random patterns through the final netlist
 (Tranent-DEMOD Project Checks).
 
+The memories are disabled in test mode, so the 800 registers that capture
+their read data (512 of them the chip buffer's capture words) take an
+unknown value in every capture cycle, 800 of the 12,548 bits that each
+pattern unloads. The
+tester masks these registers in every unloaded response. BIST covers the
+path from each memory's outputs to its capture registers, since its
+comparator reads the read data through them.
+
 6.2 Scan observation of the memory inputs
 -----------------------------------------
 
@@ -515,6 +522,32 @@ only in test mode, so in operation they hold their reset value and draw no
 clock power. A stuck-at-0 on an enable pin itself is found by BIST rather
 than by scan. The groups and the rules that they follow are given in the
 Tranent-DEMOD Block Specification, section 9.1.
+
+6.3 Spare cells
+---------------
+
+The base layers carry 760 spare cells for later metal-only changes, 1.0% of
+the logic cells, in 76 identical clusters of 22.56 x 7.56 um, two rows
+high. Each cluster holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one ``sg13g2_a21o_1``, one
+``sg13g2_buf_1`` and one scan flip-flop (``sg13g2_sdfrbpq_1``), and three
+``sg13g2_tielo`` cells that are not counted as spares. Every gate input is
+tied low and every gate output is open. Every spare cell is named
+``u_spare_cells.cluster[N].*`` with N from 0 to 75.
+
+The clusters sit on a grid of 201.5 um pitch over the core, leaving out
+points within 40 um of a memory and inside placement blockages, so that no
+point of the standard-cell rows is farther than about 354 um from a cluster.
+The layout's spare cell report (``3_spare_cells.rpt``) and the spare cell
+check list each cluster's place. The gates and tie cells are fixed and held
+from repair.
+
+Each spare flip-flop has its data input tied low and its reset on the
+synchronized core reset, and stands in a scan chain. Its clock gate
+(``u_spare_cells.u_spare_gate``) opens while the synchronized core reset is
+asserted and in test mode, so the spare flip-flops are timed in every mode
+and draw no clock power in operation. A metal-only change that uses one
+moves its clock pin to the clock of its new neighbours.
 
 7. Memory BIST
 ==============

@@ -288,8 +288,14 @@ the scan observation of the memory inputs and the delayed clear of
 ``BIST_EN`` (commits 7536a0f and the one that moves the observation
 registers onto the wrapper's clock, section 9), which adds 1,251 XOR cells
 and 163 registers, 75,928 logic cells in all, and leaves the outline as it
-is. The figures of the freeze are given in the following
-table.
+is. A third change is release 1.1's power recovery (section 11): the
+power breakdown of release 1.0 (section 11.1) showed that half of the
+workload's power went to flip-flops clocked in every cycle while their
+contents do not change, so register groups got fine clock gates, the bank
+data and mask inputs are held between writes, the transposes are written
+by address, and 76 spare cell clusters were added. Function, ports,
+clocks, modes, memories, cycle timing and the outline are unchanged. The
+figures of the freeze are given in the following table.
 
 =========================================== ======================
 Item                                        Value
@@ -354,7 +360,8 @@ the core reset synchronizer. Of these, 35 flip-flops run free and the 25 of
 the FIFO word register have a gate of their own. Below the block gate each unit
 (chip write, scheduler, noncoherent pass, remodulation, coherent pass, output
 queue, configuration and BIST) has its own gates, and the transposes have
-gates inside their pass. Every gate is an ``sg13g2_slgcp_1`` behind a
+gates inside their pass. Below these, register groups that load in few of
+their unit's cycles have fine gates of their own (section 11.2). Every gate is an ``sg13g2_slgcp_1`` behind a
 wrapper. ``test_mode`` opens every gate, and so does the core reset, because
 a reset that is low from power-up has no falling edge and clears the flops
 behind a closed gate only at clock edges.
@@ -391,11 +398,25 @@ workload's.
 9. Test
 =======
 
-Every flip-flop is a mux-D scan flop. Eight chains of 1,536 and 1,537
-flops (12,295 in all) are stitched by location after global placement. The ingress flops sit in one
-chain between two lockup latches, and no chain ends on a synchronizer's first
-stage. In ``test_mode`` the clock gates are open, the reset synchronizers are
-bypassed and the memories are disabled.
+Every flip-flop is a mux-D scan flop, and the flops are stitched into eight
+chains by location after global placement (section 10 gives their number).
+The ingress flops sit in one chain between two lockup latches, and no chain
+ends on a synchronizer's first stage. In ``test_mode`` the clock gates are
+open, the reset synchronizers are bypassed and the memories are disabled.
+
+Because the memories are disabled, the 800 flops that capture their read
+data take an unknown value in every capture cycle, and the tester masks
+them in every unloaded response. BIST covers the path from each memory's
+outputs to these flops, because its comparator reads the read data through
+them.
+
+Each of the 76 spare cell clusters holds one scan flop, with its data input
+tied low and its reset on the synchronized core reset, stitched into the
+chains like every other flop. Its clock gate opens while the synchronized
+core reset is asserted and in ``test_mode``, so the spare flops shift and
+capture in test mode, are timed in every mode, and hold their reset value
+without a clock in operation. The spare gates have their inputs tied low
+and their outputs open, so scan neither controls nor observes them.
 
 Memory BIST runs March LR over all thirteen memories on their BIST ports and
 then a functional-input test through their functional pins, as the interface
@@ -440,8 +461,9 @@ position of the selection, functional or test:
   an odd number of pins of some group. This separates the enables (in the
   banks and the gain memory the enable is the OR of the write and read
   enables, and in the energy memories the enable and the write or read
-  enable are one signal), the four copies of the chip word on a bank's data
-  pins, and the 16 copies of a lane enable on a bank's mask pins. The test
+  enable are one signal), the four lanes of a bank's data pins, where a chip
+  bit reaches one pin in each lane through a gate of its own (section 11.2),
+  and the 16 copies of a lane enable on a bank's mask pins. The test
   value of BIST reaches every data pin, an even number in each data group,
   so the first data pin of each memory joins its address group, which
   leaves an odd number in two groups.
@@ -463,8 +485,8 @@ given in the following table.
 Memory              Groups Groups (pins)
 =================== ====== ===========================================================
 Bank (8 x)          13     enable (selected enable, pin), write enable, read enable,
-                           address (9) and data pin 0, data copy 0 (pins 1 to 15)
-                           and copies 1 to 3 (16 each), mask lane 0 to 3 (pins 1 to
+                           address (9) and data pin 0, data lane 0 (pins 1 to 15)
+                           and lanes 1 to 3 (16 each), mask lane 0 to 3 (pins 1 to
                            15 of the lane), first mask pin of each lane (4)
 Energy (4 x)        7      port A enable (selected enable, pin), port A read enable,
                            port A address (8), port B enable (selected enable, pin),
@@ -523,3 +545,303 @@ from the whole block, both before the clock gates of section 8 were added, so
 the rows do not add up exactly to the frozen netlist's 74,202. A 15 x 8 bit multiply costs about 470 cells, because the library has
 no full-adder cell. ``POINTS_PER_CYCLE`` sets the size, but 24 users need
 W = 8 (users served are 3W), so a smaller width would cut function.
+
+11. Power
+=========
+
+Power is given for the sustained workload of the testbench at the typical
+corner, as sign-off's power check measures it from its own simulation of the
+final netlist with extracted parasitics.
+
+11.1 Release 1.0
+----------------
+
+Release 1.0 draws 20.86 mW. Half of it is the clock pins of flip-flops that
+are clocked in every cycle while their contents do not change, and a
+quarter is the clock tree that drives them. The following table splits the
+power by kind of cell (run 33).
+
+.. begin generated table power_kinds_1_0
+
+================== ========= ===== =====
+Group              Instances    mW     %
+================== ========= ===== =====
+Flip-flops            12,531 10.45  50.1
+Clock tree buffers     4,106  5.82  27.9
+Clock gates               35  0.06   0.3
+Other logic          744,654  3.12  14.9
+Memory macros             13  1.41   6.8
+Total                761,339 20.86 100.0
+================== ========= ===== =====
+
+.. end generated table power_kinds_1_0
+
+The units' shares are given in the following table. Clock tree buffers are
+not split by unit. Repair buffers carry no unit name and stand in a row of
+their own.
+
+.. begin generated table power_units_1_0
+
+========================= ========== ============ ======== ======== ========
+Unit                      Flip-flops Flip-flop mW Logic mW Macro mW Total mW
+========================= ========== ============ ======== ======== ========
+Chip write                     1,705         4.53     0.16     0.00     4.69
+Chip buffer                      994         1.16     0.30     1.31     2.77
+Noncoherent pass               3,226         1.91     0.52     0.10     2.52
+Coherent pass                  3,072         1.19     0.69     0.00     1.88
+Repair buffers, top level        240         0.03     1.34     0.00     1.37
+Ingress FIFO                     200         0.42     0.02     0.00     0.44
+Scheduler                        615         0.38     0.00     0.00     0.39
+Ingress read side                 58         0.28     0.05     0.00     0.33
+Remodulation                     554         0.24     0.09     0.00     0.32
+Ingress write side                40         0.22     0.00     0.00     0.22
+Configuration                    221         0.06     0.01     0.00     0.07
+Output queue                   1,550         0.03     0.00     0.00     0.03
+BIST                              56         0.00     0.00     0.00     0.00
+========================= ========== ============ ======== ======== ========
+
+.. end generated table power_units_1_0
+
+The register groups that draw most are listed in the following table. A
+flip-flop whose clock runs in every cycle draws about 2.4 uW, and one behind
+a gate that is mostly shut draws a few tenths of that.
+
+.. begin generated table power_registers_1_0
+
+================================================= ========== ==== =======
+Register group                                    Flip-flops   mW uW each
+================================================= ========== ==== =======
+``u_datapath.u_chip_write.g_queue.u_queue.entry``        864 2.13    2.47
+``u_datapath.u_noncoherent.u_transpose.element``       1,408 0.85    0.60
+``u_datapath.u_chip_buffer.capture``                     512 0.44    0.87
+``u_fifo.entry``                                         200 0.42    2.12
+``u_datapath.u_chip_write.position``                     168 0.41    2.44
+``u_datapath.u_chip_write.symbol_chip``                  144 0.34    2.38
+``u_datapath.u_chip_write.slot_remaining``                96 0.30    3.18
+``u_datapath.u_chip_write.peak_bits``                     96 0.27    2.81
+``u_datapath.u_chip_buffer.second_data``                 128 0.16    1.24
+``u_datapath.u_coherent.u_transpose.element``          1,216 0.15    0.12
+``u_ingress.input_data``                                  25 0.14    5.79
+``u_datapath.u_chip_buffer.noncoherent_data``            128 0.13    0.99
+================================================= ========== ==== =======
+
+.. end generated table power_registers_1_0
+
+.. begin generated table power_idle_1_0
+
+Run 33: the idle check's own workload figure for standard cells is 15.79 mW and its idle figure 1.281 mW, a ratio of 0.081 (limit 0.15). The ratio reaches the limit once the workload figure falls to 8.54 mW.
+
+.. end generated table power_idle_1_0
+
+The chip write unit runs through the whole workload, because the ingress
+stream never stops, and its 1,705 flip-flops draw 4.5 mW behind a unit gate
+that is open in almost every cycle.
+
+11.2 Fine clock gates
+---------------------
+
+Release 1.1 lowers the workload's power without a change of function, ports,
+clocks, modes, memories, outline or cycle timing. Below the unit gates of
+section 8, every group of registers that loads in few of its unit's cycles
+has a gate of its own, and the data and mask inputs of the chip buffer banks
+are held still between writes. Latency stays 257 cycles and the clear of 24
+users 3,247 cycles, because no gate or hold adds a cycle to any path.
+
+A fine gate drives a small group, so once the tree is built its clock pin
+sits about 0.65 ns ahead of its registers at the slow corner. Its enable is
+therefore taken from flip-flops through a short decode: a valid flag and a
+registered pointer, a busy flag, or a read strobe registered once or twice.
+Each gate opens on a condition that contains every load of its group,
+including the loads of commands, clears and BIST, and the exact load stays
+on the registers' own enable. A closed gate thus never hides a load. Where a
+group has no load condition of its own (the transposes and some pipeline
+registers), the gate opens on exactly the cycles in which the group loads,
+from an enable registered one cycle ahead, and assertions compare the
+registered enables with the writes. ``test_mode`` opens every fine gate
+through its SCE pin, and the core reset opens every gate whose registers
+have a reset, as for the unit gates.
+
+Synthesis and placement time the fine gates' enables with 0.7 ns of setup
+margin above the clock uncertainty, which stands for the gate's early clock
+until the tree is built. After the tree the real arrival is timed.
+
+The gates of the chip write unit are listed in the following table. The
+open fraction is the share of core cycles of the workload in which the gate
+passed an edge.
+
+============================ ===== ============================ ===== =================================== ==============
+Gate                         Count Registers                    Flops Enable (besides reset)              Open
+============================ ===== ============================ ===== =================================== ==============
+Bank queue entry             32    ``entry[e]`` of one queue    864   ``word_valid_q`` and ``tail == e``  11.9 to 12.6%
+User row                     24    ``position``,                456   a word or a command of the user     2.0%
+                                   ``symbol_chip``,
+                                   ``peak_bits``,
+                                   ``symbol_count``
+Completion slot              4     the slot's user, start       160   slot busy, or a word with the slot  48.4% (slot 0),
+                                   word, peak bits, counts            tail at the slot                    0.25% (1 to 3)
+User table                   1     ``enabled``, open group,     48    a word, a command or a disable      48.9%
+                                   guard
+Completion                   1     completion fields            16    any slot busy                       0.24%
+============================ ===== ============================ ===== =================================== ==============
+
+The user row gates decode the registered user number of the word or
+command, about five gate levels, so their enables arrive about 1.55 ns after
+the clock against 0.7 to 1.0 ns for the others. Slot 0 is open in half the
+cycles because the 24 aligned symbol ends return the slot tail to it. An
+assertion holds the write counts of every free slot at zero, which the slot
+gates rely on. Pointers, occupancies, flags and report registers (85
+flip-flops) stay on the unit's clock.
+
+The chip buffer's gates and held inputs are listed in the following table.
+A read issued in cycle t returns its data in cycle t + 1, the bank's capture
+word loads it at the end of that cycle, and the reader's read-out pair loads
+the selected word one cycle later.
+
+============================ ===== ========== ==================================== ================
+Gate or input                Count Flops      Enable or hold                       Per 1,000 cycles
+============================ ===== ========== ==================================== ================
+Capture word                 8     64 each    bank read registered once, BIST read 32.3 open
+                                              registered once, functional-input
+                                              test
+Noncoherent read-out pair    1     128        noncoherent grant registered twice   44.0 open
+Second read-out pair         1     128        second reader valid registered twice 85.1 open
+Held chip and lane           8     18 each    queue head valid of the bank         63.6 open
+Bank data inputs (64)                         held pair, chip on the masked lane   3,911 to 510
+                                              only                                 toggles
+Bank mask inputs (64)                         held pair                            568 to 81 toggles
+============================ ===== ========== ==================================== ================
+
+BIST compares a bank's read data through its capture word, and March LR
+reads through the BIST ports, so the registered BIST read strobe opens all
+eight capture gates. Each bank keeps the chip and lane of its last write in
+the held pair, which loads on the write grant. While a write waits in the
+bank's queue the data and mask inputs take the queue head, and otherwise the
+held pair. Only the lane that the mask selects carries the chip, and the
+three other lanes are 0, which leaves the memory contents as before. The
+hold is taken ahead of the memory wrapper's test selection from the
+functional queue head, never from ``test_mode`` or the guarded enable, so
+scan still sets every data and mask pin (section 9.1). Addresses are 0
+between accesses and enables are high only in the access cycle, so they are
+not held. The energy and gain memories' inputs move little while their
+memory is idle and are not held either.
+
+The gates in the datapath and the ingress FIFO are listed in the following
+table, with the share of the unit's gated clock edges that each passed
+(``ing_clk`` edges for the FIFO).
+
+=============================== ===== =============================== ===== =====
+Gate                            Count Registers                       Flops Open
+=============================== ===== =============================== ===== =====
+Noncoherent transpose element   64    ``element`` (one each)          1,408 8.9%
+Coherent transpose row          8     ``element`` (one row each)      1,216 1.1%
+Coherent ``combined``           1     ``combined``                    64    17.6%
+Coherent ``even_half``          1     ``even_half``                   64    8.8%
+Coherent first transform        1     ``u_first.second_level_q``      144   8.8%
+Coherent second transform       1     ``u_second.second_level_q``     168   8.8%
+Coherent spectrum               1     ``spectrum_q``                  176   8.8%
+Dual-max group maxima           1     ``group_max_q``                 132   8.8%
+Dual-max best values            1     ``best_zero``, ``best_one``     264   8.8%
+Dual-max soft bits              1     ``difference``, ``result_soft`` 59    7.7%
+Remodulation gain word          8     ``gains[s]``                    256   1.4%
+Remodulation step               1     step and estimate registers     64    11.1%
+FIFO entry                      8     ``entry[i]``                    200   7.1%
+=============================== ===== =============================== ===== =====
+
+The noncoherent transpose now writes vector p of a fill into row p or column
+p, alternating from fill to fill, and in the same cycle reads row p or
+column p of the previous fill, so only eight elements load at a time where
+all 64 shifted before. The coherent transpose never takes a fill while it
+holds one, so it writes rows and reads columns. Both open their gates one
+cycle ahead from the next cycle's input valid, phase and direction. Each
+FIFO entry gate sits behind the storage gate and opens on the registered
+write address. The noncoherent pass's own pipeline loads in 71% of its
+cycles, and the coherent products and sums in 70%, so they have no fine
+gates.
+
+11.3 Release 1.1
+----------------
+
+Release 1.1 draws 13.86 mW in the workload, against 20.86 mW, a cut of
+33.6%. Flip-flops fall from 10.45 to 5.63 mW and the clock tree from 5.82 to
+4.25 mW, although the tree has 6,254 buffers against 4,106, since most of
+them now stand behind gates that are mostly shut. The following table
+splits the power by kind of cell (run 40).
+
+.. begin generated table power_kinds_1_1
+
+================== ========= ===== =====
+Group              Instances    mW     %
+================== ========= ===== =====
+Flip-flops            12,868  5.63  40.6
+Clock tree buffers     6,254  4.25  30.6
+Clock gates              212  0.23   1.7
+Other logic          730,041  2.93  21.1
+Memory macros             13  0.82   5.9
+Total                749,388 13.86 100.0
+================== ========= ===== =====
+
+.. end generated table power_kinds_1_1
+
+The units' shares are given in the following table.
+
+.. begin generated table power_units_1_1
+
+========================= ========== ============ ======== ======== ========
+Unit                      Flip-flops Flip-flop mW Logic mW Macro mW Total mW
+========================= ========== ============ ======== ======== ========
+Chip buffer                    1,149         1.07     0.29     0.72     2.08
+Noncoherent pass               3,242         1.34     0.55     0.10     1.98
+Chip write                     1,705         1.30     0.27     0.00     1.57
+Coherent pass                  3,078         0.68     0.68     0.00     1.36
+Repair buffers, top level        324         0.03     1.20     0.00     1.23
+Scheduler                        615         0.38     0.00     0.00     0.38
+Ingress read side                 58         0.29     0.05     0.00     0.35
+Remodulation                     554         0.14     0.08     0.00     0.22
+Ingress write side                40         0.21     0.00     0.00     0.21
+Ingress FIFO                     200         0.11     0.03     0.00     0.13
+Configuration                    221         0.06     0.01     0.00     0.07
+Output queue                   1,550         0.03     0.00     0.00     0.03
+BIST                              56         0.00     0.00     0.00     0.00
+Spare cells                       76         0.00     0.00     0.00     0.00
+========================= ========== ============ ======== ======== ========
+
+.. end generated table power_units_1_1
+
+The register groups that draw most are listed in the following table.
+
+.. begin generated table power_registers_1_1
+
+====================================================== ========== ==== =======
+Register group                                         Flip-flops   mW uW each
+====================================================== ========== ==== =======
+``u_datapath.u_chip_write.g_queue.u_queue.entry``             864 0.46    0.53
+``u_datapath.u_chip_buffer.capture``                          512 0.30    0.59
+``u_datapath.u_noncoherent.u_transpose.element``            1,408 0.28    0.20
+``u_datapath.u_chip_buffer.second_data``                      128 0.15    1.15
+``u_ingress.write_data``                                       25 0.14    5.46
+``u_datapath.u_noncoherent.bin_energy``                       224 0.13    0.58
+``u_ingress_read.word``                                        24 0.11    4.72
+``u_datapath.u_chip_write.arrival_data``                       24 0.11    4.51
+``u_fifo.entry``                                              200 0.11    0.53
+``u_datapath.u_chip_write.g_queue.u_queue.occupancy``          24 0.08    3.48
+``u_ingress_read.g_write_gray_sync.u_sync.sync_stage``         16 0.08    5.06
+``u_datapath.u_scheduler.ready_start_word``                   120 0.08    0.65
+====================================================== ========== ==== =======
+
+.. end generated table power_registers_1_1
+
+The idle ratio rises from 0.081 to 0.103, still within 0.15, so idle was
+not cut further (review P4).
+
+The fine gates add a level of gate and buffers to much of the tree. The
+mean clock arrival at the registers at the slow corner, from which the port
+budgets count, is 4.14 ns in run 40 against 3.78 ns in release 1.0 (and
+4.21 ns in run 35, the relaid release 1.0). The port registers' insertion
+delay moves with it by more than 0.1 ns, which the timing models and the
+integration notes give as an interface change (review P5).
+
+.. begin generated table power_idle_1_1
+
+Run 40: the idle check's own workload figure for standard cells is 11.02 mW and its idle figure 1.139 mW, a ratio of 0.103 (limit 0.15). The ratio reaches the limit once the workload figure falls to 7.59 mW.
+
+.. end generated table power_idle_1_1

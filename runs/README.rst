@@ -54,6 +54,9 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 34     4fa2ca9   rtl check       0.239   0.00    0.074   170       0      56.0   ``r34_rtl_pairing``
 35     4fa2ca9   sign-off        0.166   0.00    0.054   226       0      56.5   ``r34_rtl_pairing``
 36     4fa2ca9   rtl check       0.166   0.00    0.054   226       0      56.5   ``r34_rtl_pairing``
+38     working   sign-off, part  -0.317  -2.09   0.025   --        0      --     ``r38_power_recovery``
+39     working   sign-off, part  0.263   0.00    0.076   --        0      58.0   ``r38_power_recovery``
+40     0f7c4af   sign-off, part  0.342   0.00    0.016   --        0      57.6   ``r38_power_recovery``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
@@ -69,8 +72,10 @@ main database could go on to the next floorplan. The overflow of runs 6 to
 13 lies under the adjusted capacity alone, with free tracks on every edge
 that it names. DRC is the router's count at the end of detailed routing.
 Sign-off's whole run on run 9 failed DRC (rule NW.b1), which run 11 removes
-by geometry, and DRC passed in runs 14 and 24. Open items would stand in
-``signoff/pending``, which is empty since run 14.
+by geometry, and DRC passed in runs 14 and 24. Open items stood in
+``signoff/pending``, which was empty from run 14 to run 37. Since release
+1.1 they stand in ``tb/pending``, the place of the locked list, which holds
+one row: the mutant score of the all draw (run 40).
 
 The figures that sign-off's ``record`` check compares stand in
 ``runs/signoff.csv``. The file is written by the sign-off command itself,
@@ -93,3 +98,9 @@ Runs 34 to 36 concern the register names of sign-off's ``rtl`` check
 run 35 ``make signoff`` from a clean clone of commit ec96a5f, which names
 the bits of unpacked arrays in synthesis as the check reads them, and run
 36 the check alone again on the build of run 35.
+
+Runs 38 to 40 are release 1.1's power recovery (``r38_power_recovery``),
+judged by sign-off's checks run on their own. Runs 38 and 39 were built
+from working copies: their RTL is that of commit 0f7c4af but for the
+FIFO entries, which run 40 packs, and run 38 has no spare cells.
+

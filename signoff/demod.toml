@@ -14,8 +14,10 @@ synth = "build/synth/demod.v"
 def   = "build/views/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/demod/base/6_final.gds"
 
-# The kit's extra DRC rules run on one core and take over an hour on a core
-# of 5.7 mm2, so the main rules run alone, as in a release of this size.
+# The kit's extra DRC rules run on one core in six parts. On this layout
+# five of them ended with no marker within 4.8 hours, and the part with the
+# latch-up rules LU.c and LU.c1 was still running after 6.3 hours, so the
+# main rules run alone, as in a release of this size.
 [decks]
 extra_rules = false
 
