@@ -57,15 +57,15 @@ the outline.
 
 .. begin generated table edges
 
-The outline of run 33 is 2,840.16 x 2,037.42 um (``views/demod.lef``). Its
+The outline of run 41 is 2,840.16 x 2,037.42 um (``views/demod.lef``). Its
 signal pins are grouped by edge in the following table. A position is the pin's
 centre along its edge, from the lower left corner of the outline.
 
 =====  ====  ======  ====================  =============================================================================================
 Edge   Pins  Layer   Positions (um)        Ports
 =====  ====  ======  ====================  =============================================================================================
-west     28  Metal3  1,697.22 to 1,781.22  ``ing_clk``, ``ing_data[24:0]``, ``ing_rst_n``, ``ing_valid``
-east     46  Metal3  1,756.86 to 1,794.66  ``dec_data[43:0]``, ``dec_ready``, ``dec_valid``
+west     28  Metal3  1,303.26 to 1,510.74  ``ing_clk``, ``ing_data[24:0]``, ``ing_rst_n``, ``ing_valid``
+east     46  Metal3  1,527.54 to 1,794.66  ``dec_data[43:0]``, ``dec_ready``, ``dec_valid``
 south    20  Metal2  794.40 to 1,813.92    ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``test_mode``
 =====  ====  ======  ====================  =============================================================================================
 
@@ -76,107 +76,107 @@ south    20  Metal2  794.40 to 1,813.92    ``core_clk``, ``core_rst_n``, ``scan_
 
 .. begin generated table pins
 
-Every signal pin of run 33 is listed in the following table, from
+Every signal pin of run 41 is listed in the following table, from
 ``views/demod.lef``. The input capacitance is that of
 ``views/demod_func_slow_1p08V_125C.lib``, port net included.
 
 ================  =========  =====  ======  =============  ==========
 Pin               Direction  Edge   Layer   Position (um)  Input (pF)
 ================  =========  =====  ======  =============  ==========
-``ing_clk``       input      west   Metal3       1,697.22      0.0265
-``ing_valid``     input      west   Metal3       1,745.94      0.0039
-``ing_data[12]``  input      west   Metal3       1,750.98      0.0041
-``ing_data[0]``   input      west   Metal3       1,752.66      0.0048
-``ing_data[11]``  input      west   Metal3       1,753.50      0.0049
-``ing_data[9]``   input      west   Metal3       1,754.34      0.0041
-``ing_data[10]``  input      west   Metal3       1,756.02      0.0043
-``ing_data[22]``  input      west   Metal3       1,758.54      0.0042
-``ing_data[1]``   input      west   Metal3       1,760.22      0.0049
-``ing_rst_n``     input      west   Metal3       1,761.06      0.0089
-``ing_data[23]``  input      west   Metal3       1,763.58      0.0042
-``ing_data[24]``  input      west   Metal3       1,764.42      0.0046
-``ing_data[21]``  input      west   Metal3       1,766.94      0.0041
-``ing_data[15]``  input      west   Metal3       1,767.78      0.0047
-``ing_data[17]``  input      west   Metal3       1,768.62      0.0049
-``ing_data[19]``  input      west   Metal3       1,769.46      0.0044
-``ing_data[14]``  input      west   Metal3       1,770.30      0.0048
-``ing_data[18]``  input      west   Metal3       1,771.14      0.0052
-``ing_data[16]``  input      west   Metal3       1,771.98      0.0048
-``ing_data[20]``  input      west   Metal3       1,772.82      0.0051
-``ing_data[13]``  input      west   Metal3       1,773.66      0.0053
-``ing_data[8]``   input      west   Metal3       1,774.50      0.0050
-``ing_data[6]``   input      west   Metal3       1,777.02      0.0043
-``ing_data[4]``   input      west   Metal3       1,777.86      0.0048
-``ing_data[3]``   input      west   Metal3       1,778.70      0.0053
-``ing_data[7]``   input      west   Metal3       1,779.54      0.0047
-``ing_data[2]``   input      west   Metal3       1,780.38      0.0051
-``ing_data[5]``   input      west   Metal3       1,781.22      0.0050
-``dec_valid``     output     east   Metal3       1,756.86
-``dec_data[30]``  output     east   Metal3       1,757.70
-``dec_data[31]``  output     east   Metal3       1,758.54
-``dec_data[32]``  output     east   Metal3       1,759.38
-``dec_data[33]``  output     east   Metal3       1,760.22
-``dec_data[34]``  output     east   Metal3       1,761.06
-``dec_data[43]``  output     east   Metal3       1,761.90
-``dec_data[35]``  output     east   Metal3       1,762.74
-``dec_data[36]``  output     east   Metal3       1,763.58
-``dec_data[37]``  output     east   Metal3       1,764.42
-``dec_data[38]``  output     east   Metal3       1,765.26
-``dec_data[39]``  output     east   Metal3       1,766.10
-``dec_data[3]``   output     east   Metal3       1,766.94
-``dec_data[40]``  output     east   Metal3       1,767.78
-``dec_data[41]``  output     east   Metal3       1,768.62
-``dec_data[42]``  output     east   Metal3       1,769.46
-``dec_data[4]``   output     east   Metal3       1,770.30
-``dec_data[5]``   output     east   Metal3       1,771.14
-``dec_data[6]``   output     east   Metal3       1,771.98
-``dec_data[7]``   output     east   Metal3       1,772.82
-``dec_data[8]``   output     east   Metal3       1,773.66
-``dec_data[9]``   output     east   Metal3       1,774.50
-``dec_ready``     input      east   Metal3       1,775.34      0.0041
-``dec_data[2]``   output     east   Metal3       1,776.18
+``ing_valid``     input      west   Metal3       1,303.26      0.0040
+``ing_clk``       input      west   Metal3       1,393.14      0.0069
+``ing_data[16]``  input      west   Metal3       1,427.58      0.0047
+``ing_data[17]``  input      west   Metal3       1,428.42      0.0044
+``ing_data[1]``   input      west   Metal3       1,432.62      0.0049
+``ing_data[0]``   input      west   Metal3       1,433.46      0.0042
+``ing_data[14]``  input      west   Metal3       1,434.30      0.0047
+``ing_data[12]``  input      west   Metal3       1,435.14      0.0063
+``ing_data[13]``  input      west   Metal3       1,435.98      0.0061
+``ing_data[10]``  input      west   Metal3       1,436.82      0.0046
+``ing_data[11]``  input      west   Metal3       1,437.66      0.0048
+``ing_data[18]``  input      west   Metal3       1,438.50      0.0055
+``ing_data[19]``  input      west   Metal3       1,439.34      0.0059
+``ing_data[15]``  input      west   Metal3       1,440.18      0.0055
+``ing_data[21]``  input      west   Metal3       1,441.02      0.0045
+``ing_data[3]``   input      west   Metal3       1,441.86      0.0059
+``ing_data[8]``   input      west   Metal3       1,442.70      0.0058
+``ing_data[23]``  input      west   Metal3       1,443.54      0.0058
+``ing_data[7]``   input      west   Metal3       1,444.38      0.0055
+``ing_data[24]``  input      west   Metal3       1,445.22      0.1193
+``ing_data[9]``   input      west   Metal3       1,446.06      0.1247
+``ing_data[22]``  input      west   Metal3       1,446.90      0.1391
+``ing_data[2]``   input      west   Metal3       1,449.42      0.1389
+``ing_data[20]``  input      west   Metal3       1,450.26      0.1444
+``ing_data[5]``   input      west   Metal3       1,451.10      0.1133
+``ing_data[4]``   input      west   Metal3       1,457.82      0.1391
+``ing_data[6]``   input      west   Metal3       1,458.66      0.1336
+``ing_rst_n``     input      west   Metal3       1,510.74      0.0097
+``dec_valid``     output     east   Metal3       1,527.54
+``dec_ready``     input      east   Metal3       1,535.10      0.0037
+``dec_data[43]``  output     east   Metal3       1,549.38
+``dec_data[36]``  output     east   Metal3       1,759.38
+``dec_data[10]``  output     east   Metal3       1,760.22
+``dec_data[14]``  output     east   Metal3       1,761.06
+``dec_data[21]``  output     east   Metal3       1,761.90
+``dec_data[4]``   output     east   Metal3       1,762.74
+``dec_data[24]``  output     east   Metal3       1,763.58
+``dec_data[18]``  output     east   Metal3       1,764.42
+``dec_data[5]``   output     east   Metal3       1,765.26
+``dec_data[11]``  output     east   Metal3       1,766.10
+``dec_data[32]``  output     east   Metal3       1,766.94
+``dec_data[1]``   output     east   Metal3       1,767.78
+``dec_data[28]``  output     east   Metal3       1,768.62
+``dec_data[6]``   output     east   Metal3       1,769.46
+``dec_data[12]``  output     east   Metal3       1,770.30
+``dec_data[39]``  output     east   Metal3       1,771.14
+``dec_data[38]``  output     east   Metal3       1,771.98
+``dec_data[13]``  output     east   Metal3       1,772.82
+``dec_data[15]``  output     east   Metal3       1,773.66
+``dec_data[27]``  output     east   Metal3       1,774.50
+``dec_data[0]``   output     east   Metal3       1,775.34
+``dec_data[33]``  output     east   Metal3       1,776.18
 ``dec_data[29]``  output     east   Metal3       1,777.02
-``dec_data[28]``  output     east   Metal3       1,777.86
-``dec_data[27]``  output     east   Metal3       1,778.70
-``dec_data[26]``  output     east   Metal3       1,779.54
-``dec_data[25]``  output     east   Metal3       1,780.38
-``dec_data[24]``  output     east   Metal3       1,781.22
-``dec_data[23]``  output     east   Metal3       1,782.06
-``dec_data[22]``  output     east   Metal3       1,782.90
-``dec_data[21]``  output     east   Metal3       1,783.74
-``dec_data[20]``  output     east   Metal3       1,784.58
-``dec_data[1]``   output     east   Metal3       1,785.42
-``dec_data[19]``  output     east   Metal3       1,786.26
-``dec_data[18]``  output     east   Metal3       1,787.10
-``dec_data[17]``  output     east   Metal3       1,787.94
-``dec_data[16]``  output     east   Metal3       1,788.78
-``dec_data[15]``  output     east   Metal3       1,789.62
-``dec_data[14]``  output     east   Metal3       1,790.46
-``dec_data[13]``  output     east   Metal3       1,791.30
-``dec_data[12]``  output     east   Metal3       1,792.14
-``dec_data[11]``  output     east   Metal3       1,792.98
-``dec_data[10]``  output     east   Metal3       1,793.82
-``dec_data[0]``   output     east   Metal3       1,794.66
-``scan_in[0]``    input      south  Metal2         794.40      0.1229
-``scan_in[1]``    input      south  Metal2         795.36      0.3256
+``dec_data[22]``  output     east   Metal3       1,777.86
+``dec_data[34]``  output     east   Metal3       1,778.70
+``dec_data[30]``  output     east   Metal3       1,779.54
+``dec_data[8]``   output     east   Metal3       1,780.38
+``dec_data[41]``  output     east   Metal3       1,781.22
+``dec_data[7]``   output     east   Metal3       1,782.06
+``dec_data[9]``   output     east   Metal3       1,782.90
+``dec_data[17]``  output     east   Metal3       1,783.74
+``dec_data[42]``  output     east   Metal3       1,784.58
+``dec_data[31]``  output     east   Metal3       1,785.42
+``dec_data[23]``  output     east   Metal3       1,786.26
+``dec_data[37]``  output     east   Metal3       1,787.10
+``dec_data[19]``  output     east   Metal3       1,787.94
+``dec_data[3]``   output     east   Metal3       1,788.78
+``dec_data[20]``  output     east   Metal3       1,789.62
+``dec_data[26]``  output     east   Metal3       1,790.46
+``dec_data[2]``   output     east   Metal3       1,791.30
+``dec_data[25]``  output     east   Metal3       1,792.14
+``dec_data[16]``  output     east   Metal3       1,792.98
+``dec_data[40]``  output     east   Metal3       1,793.82
+``dec_data[35]``  output     east   Metal3       1,794.66
+``scan_in[0]``    input      south  Metal2         794.40      0.1055
+``scan_in[1]``    input      south  Metal2         795.36      0.2293
 ``scan_out[0]``   output     south  Metal2         796.32
-``scan_en``       input      south  Metal2         846.24      0.0561
-``scan_out[1]``   output     south  Metal2         907.68
-``scan_in[2]``    input      south  Metal2         909.60      0.0758
-``test_mode``     input      south  Metal2       1,016.16      0.0055
+``scan_en``       input      south  Metal2         846.24      0.0229
+``scan_out[1]``   output     south  Metal2         855.84
+``scan_in[2]``    input      south  Metal2         873.12      0.2792
+``test_mode``     input      south  Metal2       1,016.16      0.0133
 ``scan_out[7]``   output     south  Metal2       1,017.12
 ``scan_out[6]``   output     south  Metal2       1,018.08
 ``scan_out[5]``   output     south  Metal2       1,019.04
 ``scan_out[4]``   output     south  Metal2       1,020.00
 ``scan_out[3]``   output     south  Metal2       1,020.96
 ``scan_out[2]``   output     south  Metal2       1,021.92
-``scan_in[7]``    input      south  Metal2       1,022.88      0.3217
-``scan_in[6]``    input      south  Metal2       1,023.84      0.1241
-``scan_in[5]``    input      south  Metal2       1,024.80      0.0103
-``scan_in[4]``    input      south  Metal2       1,025.76      0.0173
-``scan_in[3]``    input      south  Metal2       1,026.72      0.2051
-``core_clk``      input      south  Metal2       1,812.96      0.0234
-``core_rst_n``    input      south  Metal2       1,813.92      0.0106
+``scan_in[7]``    input      south  Metal2       1,022.88      0.0997
+``scan_in[6]``    input      south  Metal2       1,023.84      0.1768
+``scan_in[5]``    input      south  Metal2       1,024.80      0.0343
+``scan_in[4]``    input      south  Metal2       1,025.76      0.0441
+``scan_in[3]``    input      south  Metal2       1,026.72      0.2055
+``core_rst_n``    input      south  Metal2       1,812.96      0.0195
+``core_clk``      input      south  Metal2       1,813.92      0.0242
 ================  =========  =====  ======  =============  ==========
 
 .. end generated table pins
@@ -195,7 +195,7 @@ inside them. The block contains no TopMetal2.
 
 .. begin generated table taps
 
-The supply taps of run 33 are given in the following table, from the power
+The supply taps of run 41 are given in the following table, from the power
 sources of ``signoff/demod.toml`` and the supply pins of ``views/demod.lef``.
 Each landing is the end of one TopMetal1 trunk.
 
@@ -229,7 +229,7 @@ the chip must check it again with its own TopMetal2 in place.
 
 .. begin generated table current
 
-The supply current of run 33 is given in the following table at the typical
+The supply current of run 41 is given in the following table at the typical
 corner and 1.2 V, macros included. The workload's power is sign-off's
 (``build/signoff/demod/power``), and the idle power is that of the idle check,
 which runs the testbench with no user enabled (``build/checks/idle.rpt``). The
@@ -238,13 +238,30 @@ current is the power over the supply voltage, and each rail carries all of it.
 ===============  ==========  ============  ==================
 Condition        Power (mW)  Current (mA)  Per tap, mean (mA)
 ===============  ==========  ============  ==================
-workload              20.86         17.38                2.90
-1.25 x workload       26.07         21.73                3.62
-idle                   1.29          1.07                0.18
+workload              13.86         11.55                1.93
+1.25 x workload       17.33         14.44                2.41
+idle                   1.15          0.95                0.16
 ===============  ==========  ============  ==================
 
-The idle check compares the idle power with a workload power of its own, 17.20
-mW in run 33 from a full netlist simulation, and passed there.
+The idle check compares the idle power with a workload power of its own, 11.85
+mW in run 41 from a full netlist simulation, and passed there.
+
+The project's own power runs take the idle check's two simulations again at the
+slow and fast corners, each with its Liberty and sign-off's parasitics of that
+corner (``make power-corners``, ``build/checks/supply_currents.rpt``). Their
+figures for run 41, macros and leakage included, are given in the following
+table. Leakage at 125 C is part of the slow corner's figure.
+
+========  =======  ==========  ==========  ============
+Run       Corner   Supply (V)  Power (mW)  Current (mA)
+========  =======  ==========  ==========  ============
+workload  typical        1.20       11.85          9.87
+idle      typical        1.20        1.15          0.95
+workload  slow           1.08        9.95          9.21
+idle      slow           1.08        1.03          0.95
+workload  fast           1.32       14.36         10.88
+idle      fast           1.32        1.40          1.06
+========  =======  ==========  ==========  ============
 
 .. end generated table current
 
@@ -262,7 +279,7 @@ block leaves.
 
 .. begin generated table drop
 
-The block's own static drop in run 33 is given in the following table, from
+The block's own static drop in run 41 is given in the following table, from
 sign-off's analysis with ideal supplies at the six taps of each rail
 (``build/signoff/demod/ir``). The drop is linear in the current, so the 1.25 x
 column is scaled from the workload's. The last column is what remains of 2% of
@@ -271,12 +288,12 @@ column is scaled from the workload's. The last column is what remains of 2% of
 =======  =============  ===========  ==========  ======================
 Rail     Workload (mV)  1.25 x (mV)  1.25 x (%)  Left for the chip (mV)
 =======  =============  ===========  ==========  ======================
-``VDD``           3.54         4.43        0.37                    19.6
-``VSS``           3.09         3.86        0.32                    20.1
+``VDD``           1.83         2.28        0.19                    21.7
+``VSS``           2.25         2.82        0.23                    21.2
 =======  =============  ===========  ==========  ======================
 
-At 1.25 times the workload's current the busiest grid segment carries 25.1% of
-its DC electromigration limit, from the electromigration check of run 33
+At 1.25 times the workload's current the busiest grid segment carries 17.5% of
+its DC electromigration limit, from the electromigration check of run 41
 (``build/checks/em.rpt``), which passed.
 
 .. end generated table drop
@@ -354,9 +371,16 @@ clock edge at the block's registers.
 The timing models hold the block's clock tree, so the insertion delay of each
 clock stands in the model and the chip times its interfaces against it.
 
+Release 1.1 changes the interface. Its fine clock gates lengthen the core
+tree, so the core clock's insertion at the slow corner is 3.714 to 4.400 ns
+against 3.435 to 4.020 ns in release 1.0, 0.28 to 0.38 ns later. The
+ingress clock's is 1.544 to 1.572 ns against 1.604 to 1.662 ns. A chip that
+timed the ``dec_*`` interface from release 1.0's models must take the new
+ones.
+
 .. begin generated table insertion
 
-The clock insertion delay of run 33 is given in the following table, from the
+The clock insertion delay of run 41 is given in the following table, from the
 timing models ``views/demod_MODE_CORNER.lib`` at an input transition of 0.15 ns
 at the clock pin. Early and late are the rising edge's shortest and longest
 paths to a register of the clock, and the minimum period is the model's own.
@@ -364,14 +388,14 @@ paths to a register of the clock, and the minimum period is the model's own.
 =========  ===============  ============  ==========  =========  ===================
 Model      Corner           Clock         Early (ns)  Late (ns)  Minimum period (ns)
 =========  ===============  ============  ==========  =========  ===================
-``func``   slow_1p08V_125C  ``core_clk``       3.435      4.020                7.831
-``func``   slow_1p08V_125C  ``ing_clk``        1.604      1.662                4.423
-``func``   fast_1p32V_m40C  ``core_clk``       1.414      1.610                3.019
-``func``   fast_1p32V_m40C  ``ing_clk``        0.675      0.695                1.689
-``shift``  slow_1p08V_125C  ``core_clk``       3.435      4.020                8.227
-``shift``  slow_1p08V_125C  ``ing_clk``        1.604      1.662                4.423
-``shift``  fast_1p32V_m40C  ``core_clk``       1.414      1.610                3.075
-``shift``  fast_1p32V_m40C  ``ing_clk``        0.675      0.695                1.689
+``func``   slow_1p08V_125C  ``core_clk``       3.714      4.400                7.826
+``func``   slow_1p08V_125C  ``ing_clk``        1.544      1.572                4.115
+``func``   fast_1p32V_m40C  ``core_clk``       1.473      1.721                3.078
+``func``   fast_1p32V_m40C  ``ing_clk``        0.632      0.659                1.577
+``shift``  slow_1p08V_125C  ``core_clk``       3.714      4.400                8.556
+``shift``  slow_1p08V_125C  ``ing_clk``        1.544      1.572                4.115
+``shift``  fast_1p32V_m40C  ``core_clk``       1.473      1.721                3.293
+``shift``  fast_1p32V_m40C  ``ing_clk``        0.632      0.659                1.577
 =========  ===============  ============  ==========  =========  ===================
 
 .. end generated table insertion
@@ -391,7 +415,7 @@ The models are written from the final layout with the following properties:
 
 .. begin generated table unchecked
 
-The inputs of run 33 that carry no setup or hold check in a model are listed in
+The inputs of run 41 that carry no setup or hold check in a model are listed in
 the following table.
 
 ===================  ============  ==========================
@@ -412,18 +436,26 @@ of the current layout flat, or keep a hold margin of that size at them.
 
 .. begin generated table long_nets
 
-The inputs of run 33 whose pin capacitance in the ``func`` models reaches 0.1
+The inputs of run 41 whose pin capacitance in the ``func`` models reaches 0.1
 pF are listed in the following table.
 
-==============  =====  =========  =========
-Pin             Edge   Slow (pF)  Fast (pF)
-==============  =====  =========  =========
-``scan_in[0]``  south     0.1229     0.0976
-``scan_in[1]``  south     0.3256     0.2567
-``scan_in[3]``  south     0.2051     0.1621
-``scan_in[6]``  south     0.1241     0.0984
-``scan_in[7]``  south     0.3217     0.2536
-==============  =====  =========  =========
+================  =====  =========  =========
+Pin               Edge   Slow (pF)  Fast (pF)
+================  =====  =========  =========
+``ing_data[2]``   west      0.1389     0.1101
+``ing_data[4]``   west      0.1391     0.1102
+``ing_data[5]``   west      0.1133     0.0900
+``ing_data[6]``   west      0.1336     0.1059
+``ing_data[9]``   west      0.1247     0.0989
+``ing_data[20]``  west      0.1444     0.1144
+``ing_data[22]``  west      0.1391     0.1103
+``ing_data[24]``  west      0.1193     0.0947
+``scan_in[0]``    south     0.1055     0.0837
+``scan_in[1]``    south     0.2293     0.1811
+``scan_in[2]``    south     0.2792     0.2203
+``scan_in[3]``    south     0.2055     0.1622
+``scan_in[6]``    south     0.1768     0.1398
+================  =====  =========  =========
 
 .. end generated table long_nets
 
@@ -475,25 +507,25 @@ ingress registers sit in one chain between two lockup latches.
 
 .. begin generated table scan
 
-The scan chains of run 33 are given in the following table, from
+The scan chains of run 41 are given in the following table, from
 ``build/flow/reports/ihp-sg13g2/demod/base/3_scan_chains.rpt``. Chain ``n``
 runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 =====  =========  ==============  ==============
 Chain  Registers  On ``ing_clk``  Lockup latches
 =====  =========  ==============  ==============
-0          1,537             242               2
-1          1,537               0               0
-2          1,537               0               0
-3          1,537               0               0
-4          1,537               0               0
-5          1,537               0               0
-6          1,537               0               0
-7          1,536               0               0
+0          1,569             242               2
+1          1,569               0               0
+2          1,569               0               0
+3          1,569               0               0
+4          1,568               0               0
+5          1,568               0               0
+6          1,568               0               0
+7          1,568               0               0
 =====  =========  ==============  ==============
 
-A full load takes 1,537 shift cycles, 61.5 us at 25 MHz, and the chains hold
-12,295 registers in all.
+A full load takes 1,569 shift cycles, 62.8 us at 25 MHz, and the chains hold
+12,548 registers in all.
 
 .. end generated table scan
 
@@ -593,26 +625,27 @@ diffusion area has no diode inside the block.
 
 .. begin generated table antenna
 
-The antenna figures of the pins of run 33 are given in the following table,
+The antenna figures of the pins of run 41 are given in the following table,
 from ``views/demod.lef`` (model ``OXIDE1``). The gate area is that which the
 pin's net reaches inside the block, and the diffusion area is that of its
 driver or of a protection diode.
 
-================================================  =========  ======  ==========  ===============
-Pins                                              Direction  Layer   Gate (um2)  Diffusion (um2)
-================================================  =========  ======  ==========  ===============
-``core_clk``                                      input      Metal2      1.9344
-``core_rst_n``, ``scan_en``                       input      Metal2      0.7254
-``dec_ready``, ``ing_data[24:0]``, ``ing_valid``  input      Metal3      0.2132
-``ing_clk``                                       input      Metal3      0.9672
-``ing_rst_n``                                     input      Metal3      0.1807
-``scan_in[0]``                                    input      Metal2      0.2132           2.0154
-``scan_in[1]``, ``scan_in[3]``                    input      Metal2      0.1807           2.0154
-``scan_in[2]``, ``scan_in[7:6]``                  input      Metal2      0.2132
-``scan_in[5:4]``, ``test_mode``                   input      Metal2      0.1807
-``dec_data[43:0]``, ``dec_valid``                 output     Metal3                       0.7086
-``scan_out[7:0]``                                 output     Metal2                       0.7086
-================================================  =========  ======  ==========  ===============
+============================================================================================================================================  =========  ======  ==========  ===============
+Pins                                                                                                                                          Direction  Layer   Gate (um2)  Diffusion (um2)
+============================================================================================================================================  =========  ======  ==========  ===============
+``core_clk``, ``scan_en``                                                                                                                     input      Metal2      1.9344
+``core_rst_n``                                                                                                                                input      Metal2      0.7254
+``dec_ready``, ``ing_data[1:0]``, ``ing_data[3]``, ``ing_data[8:7]``, ``ing_data[19:10]``, ``ing_data[21]``, ``ing_data[23]``, ``ing_valid``  input      Metal3      0.2132
+``ing_clk``                                                                                                                                   input      Metal3      0.4836
+``ing_data[2]``, ``ing_data[6:4]``, ``ing_data[9]``, ``ing_data[20]``, ``ing_data[22]``, ``ing_data[24]``                                     input      Metal3      0.1807           2.0154
+``ing_rst_n``                                                                                                                                 input      Metal3      0.1807
+``scan_in[0]``, ``scan_in[5:3]``, ``scan_in[7]``, ``test_mode``                                                                               input      Metal2      0.1807
+``scan_in[1]``                                                                                                                                input      Metal2      0.2132
+``scan_in[2]``, ``scan_in[6]``                                                                                                                input      Metal2      0.1807           2.0154
+``dec_data[43:0]``, ``dec_valid``                                                                                                             output     Metal3                       0.7086
+``scan_out[5:0]``, ``scan_out[7]``                                                                                                            output     Metal2                       0.7086
+``scan_out[6]``                                                                                                                               output     Metal2                       0.7068
+============================================================================================================================================  =========  ======  ==========  ===============
 
 .. end generated table antenna
 
@@ -667,6 +700,6 @@ where ``N`` is the run's number.
    make views-update
    python3 scripts/integration_tables.py --run N doc/integration.rst
 
-The power figures need a whole sign-off run and ``make checks`` on the same
-layout. Until then ``--power-build`` names the build folder of the last such
+The power figures need a whole sign-off run, ``make checks`` and ``make
+power-corners`` on the same layout, as ``make signoff`` runs them. Until then ``--power-build`` names the build folder of the last such
 run and ``--power-run`` its number, and the power tables name that run.

@@ -546,12 +546,20 @@ the rows do not add up exactly to the frozen netlist's 74,202. A 15 x 8 bit mult
 no full-adder cell. ``POINTS_PER_CYCLE`` sets the size, but 24 users need
 W = 8 (users served are 3W), so a smaller width would cut function.
 
+Release 1.1 has 77,838 logic cells in sign-off's count (run 41), of which
+684 are spare cells and one the spare flip-flops' clock gate, so 77,153
+without them, and 12,548 registers, 76 of them spare. The scan chains hold
+four of 1,569 and four of 1,568 flops.
+
 11. Power
 =========
 
 Power is given for the sustained workload of the testbench at the typical
 corner, as sign-off's power check measures it from its own simulation of the
-final netlist with extracted parasitics.
+final netlist with extracted parasitics. The tables of this section are
+written by ``scripts/power_tables.py`` from sign-off's per-instance power
+(``power/instances.tsv``) and the idle check's report, between comments that
+mark them as generated, and are not edited by hand.
 
 11.1 Release 1.0
 ----------------
@@ -765,7 +773,7 @@ Release 1.1 draws 13.86 mW in the workload, against 20.86 mW, a cut of
 33.6%. Flip-flops fall from 10.45 to 5.63 mW and the clock tree from 5.82 to
 4.25 mW, although the tree has 6,254 buffers against 4,106, since most of
 them now stand behind gates that are mostly shut. The following table
-splits the power by kind of cell (run 40).
+splits the power by kind of cell (run 41).
 
 .. begin generated table power_kinds_1_1
 
@@ -835,13 +843,13 @@ not cut further (review P4).
 
 The fine gates add a level of gate and buffers to much of the tree. The
 mean clock arrival at the registers at the slow corner, from which the port
-budgets count, is 4.14 ns in run 40 against 3.78 ns in release 1.0 (and
+budgets count, is 4.14 ns in run 41 against 3.78 ns in release 1.0 (and
 4.21 ns in run 35, the relaid release 1.0). The port registers' insertion
 delay moves with it by more than 0.1 ns, which the timing models and the
 integration notes give as an interface change (review P5).
 
 .. begin generated table power_idle_1_1
 
-Run 40: the idle check's own workload figure for standard cells is 11.02 mW and its idle figure 1.139 mW, a ratio of 0.103 (limit 0.15). The ratio reaches the limit once the workload figure falls to 7.59 mW.
+Run 41: the idle check's own workload figure for standard cells is 11.02 mW and its idle figure 1.139 mW, a ratio of 0.103 (limit 0.15). The ratio reaches the limit once the workload figure falls to 7.59 mW.
 
 .. end generated table power_idle_1_1

@@ -54,9 +54,12 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 34     4fa2ca9   rtl check       0.239   0.00    0.074   170       0      56.0   ``r34_rtl_pairing``
 35     4fa2ca9   sign-off        0.166   0.00    0.054   226       0      56.5   ``r34_rtl_pairing``
 36     4fa2ca9   rtl check       0.166   0.00    0.054   226       0      56.5   ``r34_rtl_pairing``
+37     4fa2ca9   sign-off        0.166   0.00    0.054   226       0      56.5   ``r34_rtl_pairing``
 38     working   sign-off, part  -0.317  -2.09   0.025   --        0      --     ``r38_power_recovery``
 39     working   sign-off, part  0.263   0.00    0.076   --        0      58.0   ``r38_power_recovery``
-40     0f7c4af   sign-off, part  0.342   0.00    0.016   --        0      57.6   ``r38_power_recovery``
+40     0f7c4af   sign-off, part  0.342   0.00    0.016   150       0      57.6   ``r38_power_recovery``
+41     0f7c4af   sign-off        0.342   0.00    0.016   150       0      57.6   ``r41_release``
+42     4fa2ca9   rtl check       0.166   0.00    0.054   226       0      56.5   ``r41_release``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
@@ -103,4 +106,10 @@ Runs 38 to 40 are release 1.1's power recovery (``r38_power_recovery``),
 judged by sign-off's checks run on their own. Runs 38 and 39 were built
 from working copies: their RTL is that of commit 0f7c4af but for the
 FIFO entries, which run 40 packs, and run 38 has no spare cells.
+
+Run 37 is ``make signoff`` from a clean clone of commit 7bb6b97, release
+1.0's RTL with the renamed registers and the renewed record, and passed.
+Run 41 is release 1.1's release run from a clean clone of commit f4cc139,
+which failed only the mutant score of the all draw (``r41_release``), and
+run 42 the ``rtl`` check alone again on the build of run 37.
 
