@@ -86,3 +86,13 @@ an output folder of its own.
 
 Both runs compare the same 40,178 points and leave the same 540 to random
 cycles, and the check took a fifth of its former time.
+
+Runs 34 to 37 and 42 ran with sign-off 1.6d and Yosys 0.69+post, and the
+synthesis, layout, simulation and equivalence tools of the versions listed
+in ``tools/README.rst``, as the failing rebuild did. Run 37, ``make
+signoff`` from a clean clone of commit 7bb6b97 (run 35's layout with the
+renewed record), ended ``SIGNOFF PASS demod: 30 passed; not applicable:
+lock, frozen, levels, faults`` with the ``rtl`` check on the same 40,178
+points and 540 random ones, and run 42, the check alone on run 37's build
+with four jobs, passed on the same 40,178 points with 449 on random cycles,
+the proof having settled more points within its budget.
