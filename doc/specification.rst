@@ -675,7 +675,8 @@ until the tree is built. After the tree the real arrival is timed.
 
 The gates of the chip write unit are listed in the following table. The
 open fraction is the share of core cycles of the workload in which the gate
-passed an edge.
+passed an edge, counted in RTL simulation of the testbench's workload run
+(75,383 core cycles), as are the figures of the two tables after it.
 
 ============================ ===== ============================ ===== =================================== ==============
 Gate                         Count Registers                    Flops Enable (besides reset)              Open
