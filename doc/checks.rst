@@ -9,11 +9,11 @@ Tranent-DEMOD Project Checks
 1. Checks
 =========
 
-Seven targets of the specification and of its test section are not
+Eight targets of the specification and of its test section are not
 measured by the sign-off command. Each has its own check, which prints one
 line ``check NAME: pass``, ``check NAME: fail`` or ``check NAME: not
 applicable`` with its figure and writes a short report under
-``build/checks``. ``make checks`` runs all seven, fails if any of them
+``build/checks``. ``make checks`` runs all eight, fails if any of them
 fails, and names those that had nothing to judge. A check also fails when an input is missing, a line of it cannot be
 read, a tool stops or a result is undecided.
 
@@ -40,6 +40,10 @@ check-memory-     no hold cell ahead of the memories'    ``build/checks/memory_s
 select            test selection, and every observed
                   memory pin's net carries its parity
                   input
+check-spares      spare cells present, every spare       ``build/checks/spares.rpt``
+                  input tied, no functional net at a
+                  spare cell, every spare flop in a
+                  chain
 ================  =====================================  ==============================
 
 Beside these, ``make check-views`` holds the hand-off views to the layout
@@ -49,7 +53,10 @@ SPEF, each port's setup and hold slack within 10 ps at each corner), ``make
 bench-probes`` runs the test-mode probes on every clock gate and observation
 register, ``make bench-checks`` runs the bench with the bound checks of
 registers written before they are read and of the completion slots, and
-``make formal`` runs the completion slot proof.
+``make formal`` runs the completion slot proof. ``make power-corners`` takes
+the idle check's two simulations again at the slow and fast corners and
+writes the supply currents (``build/checks/supply_currents.rpt``) for the
+integration notes; it fails when a result is missing or unreadable.
 
 The checks read the final layout. ``CHECK_STAGE`` selects an earlier stage
 (``3_place``, ``4_cts`` or ``5_route``), and every input can be set as a make
@@ -150,7 +157,7 @@ repeats the whole pattern, and it must equal the reported length for every
 chain.
 
 The capture that follows traces the chains through the netlist and checks
-them against the stitching report. It loads 64 random patterns of seed 1,
+them against the stitching report. It loads 256 random patterns of seed 1,
 drops ``scan_en`` for one clock and unloads each pattern while loading the
 next. Each memory observation register must capture a known value, toggle
 across the patterns and, where all its group's pins exist as memory pins,
@@ -159,7 +166,8 @@ models' ports; the groups are read from the wrapper RTL. Every flop's
 response is then compared with the responses recorded from the clean final
 netlist (``capture_responses.tsv``), unknown recorded bits aside; a passing
 run on the clean netlist records them where no record of that netlist
-exists. The recorded responses are good-machine responses, as test
+exists, and the comparison then says that it is not applicable, since a
+record compares nothing. The recorded responses are good-machine responses, as test
 patterns carry them, and not an independent reference: the equivalence of
 the final netlist with the RTL is sign-off's. They show a stuck-at planted
 ahead of the selection, which the parity part cannot, since pins and
@@ -221,6 +229,8 @@ check-scan        final netlist with one input of a cell ahead of a   ``tests/pl
 check-memory-     netlist with a buffer ahead of an energy memory's   ``tests/insert_buffer.py``
 select            data selection, and one with a buffer in front of
                   a bank's observed write enable pin
+check-spares      final DEF with input A of a spare NAND moved onto   ``tests/break_spares.py``
+                  ``ing_valid``
 check-abstract    supply landings moved 40 um                         ``tests/break_abstract.py``
 check-timing-     a port's setup arc made 50 ps longer                ``tests/break_liberty.py``
 model
