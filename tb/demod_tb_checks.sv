@@ -157,6 +157,91 @@ module demod_chip_write_checks
 endmodule
 
 // ============================================================================
+// Synchronizer delay
+// ============================================================================
+
+// The output must follow the input exactly STAGES edges later, and be 0
+// while the reset is low. The delayed input below is cleared with the
+// synchronizer, so the edges after a reset expect 0. An instance with its
+// reset tied high is compared once its delayed input is known.
+module demod_sync_bit_checks
+    import demod_tb_checks_pkg::*;
+#(
+    parameter int STAGES = 2
+) (
+    input logic clk,
+    input logic rst_n,
+    input logic d,
+    input logic q
+);
+
+    logic [STAGES-1:0] delayed_input = 'x;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delayed_input <= '0;
+        end else begin
+            delayed_input <= {delayed_input[STAGES-2:0], d};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!$isunknown(delayed_input[STAGES-1]) && q !== delayed_input[STAGES-1]) begin
+            if (rst_n === 1'b0)
+                check_failed($sformatf("%m: synchronizer output is %b in reset", q));
+            else
+                check_failed($sformatf("%m: synchronizer output is %b, its input %0d edges before was %b", q,
+                                       STAGES, delayed_input[STAGES-1]));
+        end
+    end
+
+endmodule
+
+// ============================================================================
+// Bank queue entries
+// ============================================================================
+
+// An entry between head and tail must keep its value until it is popped.
+// The entry gates open on push_possible at the tail, so a queue that is full
+// clocks its head entry without a push.
+module demod_bank_queue_checks
+    import demod_tb_checks_pkg::*;
+#(
+    parameter int WIDTH = 27
+) (
+    input logic             clk,
+    input logic             rst_n,
+    input logic [1:0]       head,
+    input logic [2:0]       occupancy,
+    input logic [WIDTH-1:0] entry [4]
+);
+
+    logic [WIDTH-1:0] kept [4];
+    logic [3:0]       kept_valid = '0;
+
+    // An entry that was occupied at the edge before and still is was neither
+    // pushed nor popped in between, because a push goes to the tail, which
+    // is free unless the queue is full.
+    always @(posedge clk) begin
+        logic [3:0] occupied;
+        occupied = '0;
+        if (rst_n === 1'b1)
+            for (int offset = 0; offset < 4; offset++)
+                if (offset < occupancy)
+                    occupied[2'(head + offset)] = 1'b1;
+
+        for (int index = 0; index < 4; index++) begin
+            if (occupied[index] && kept_valid[index] && entry[index] !== kept[index])
+                check_failed($sformatf("%m: occupied entry %0d changed from %h to %h before its pop", index,
+                                       kept[index], entry[index]));
+            kept[index] = entry[index];
+        end
+        kept_valid = occupied;
+    end
+
+endmodule
+
+// ============================================================================
 // Bindings
 // ============================================================================
 
@@ -184,4 +269,23 @@ bind demod_chip_write demod_chip_write_checks u_tb_checks (
     .write_valid (write_valid),
     .write_grant (write_grant),
     .slot_busy   (slot_busy)
+);
+
+bind demod_sync_bit demod_sync_bit_checks #(
+    .STAGES (STAGES)
+) u_tb_checks (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (d),
+    .q     (q)
+);
+
+bind demod_bank_queue demod_bank_queue_checks #(
+    .WIDTH (WIDTH)
+) u_tb_checks (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .head      (head),
+    .occupancy (occupancy),
+    .entry     (entry)
 );

@@ -5,23 +5,32 @@
 // Compiled after demod_tb.sv, whose package bench_probe collects the counts
 // and the failures, for runs with +probes.
 
-// Counts the edges at the clock and the output of one clock gate cell.
+// Counts the rising edges at the clock of one clock gate and the rising
+// edges of its output that come with them. An output edge counts only where
+// the clock rose in the same time step and is still high, so that a cell
+// clocked on the wrong edge, or a gate that glitches while the clock is
+// high, shows fewer output edges than clock edges.
 module clock_gate_probe (
     input logic clk,
     input logic gated_clk
 );
 
-    int index = 0;
+    int      index = 0;
+    realtime clock_rise = -1.0;
 
     initial
         index = bench_probe::add_gate($sformatf("%m"));
 
-    always @(posedge clk)
+    always @(posedge clk) begin
+        clock_rise = $realtime;
         if (bench_probe::gate_window)
             bench_probe::gate_clock_edges[index]++;
+    end
 
+    // The cell output follows its clock through the cell's gates, so the
+    // clock edge above has already been noted when this one runs.
     always @(posedge gated_clk)
-        if (bench_probe::gate_window)
+        if (bench_probe::gate_window && clk === 1'b1 && clock_rise == $realtime)
             bench_probe::gate_output_edges[index]++;
 
 endmodule
@@ -85,9 +94,11 @@ module observation_probe #(
 
 endmodule
 
-bind sg13g2_slgcp_1 clock_gate_probe u_probe (
-    .clk       (CLK),
-    .gated_clk (GCLK)
+// The gate probe takes the clock at the wrapper, not at the cell pin, to
+// see a clock that is inverted on its way into the cell.
+bind demod_clock_gate clock_gate_probe u_probe (
+    .clk       (clk),
+    .gated_clk (gated_clk)
 );
 
 // The groups follow the wrappers' observation registers, lowest first. An
