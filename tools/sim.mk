@@ -125,10 +125,12 @@ bench-probes: $(BENCH_DIR)/sources.f
 # Bound checks
 # -----------------------------------------------------------------------------
 
-# tb/demod_tb_checks.sv binds checks into three units: registers without a
+# tb/demod_tb_checks.sv binds checks into five units: registers without a
 # reset hold their reset value until their first write and are never read
-# before it, no bank write waits more than 6 cycles, and the four completion
-# slots of the chip write are never all busy. Sign-off's bench may not look
+# before it, no bank write waits more than 6 cycles, the four completion
+# slots of the chip write are never all busy, every synchronizer output is
+# its input delayed by its stage count and 0 in reset, and an occupied bank
+# queue entry keeps its value until its pop. Sign-off's bench may not look
 # inside the design, so they run here, in three runs of the bench.
 CHECKS_DIR  := $(BENCH_DIR)/bound
 CHECKS_RUNS := workload resets backpressure
