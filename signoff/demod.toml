@@ -128,3 +128,20 @@ reason = "scan flops are swapped in at the floorplan and stitched after global p
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between core_clk and ing_clk"
+
+# -----------------------------------------------------------------------------
+# Further benches
+# -----------------------------------------------------------------------------
+
+# Fills the bank 3 write queue past the ingress contract, which the main bench never does.
+[[extra_bench]]
+top       = "demod_queue_tb"
+files     = [
+    "tb/models/memory_model_activity.sv",
+    "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv",
+    "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
+    "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
+    "tests/demod_queue_tb.sv",
+]
+plusargs  = ["+seed=1"]
+timescale = "1ns/1ps"
