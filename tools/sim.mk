@@ -176,3 +176,49 @@ formal:
 	    echo "formal broken: not proved, as it must be"; \
 	else echo "formal broken: ended without a verdict, see $(FORMAL_DIR)/broken.log"; failed=1; fi; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Bank queue bench
+# -----------------------------------------------------------------------------
+
+# A second bench of the block, also run by sign-off, which breaks the ingress
+# contract to fill the bank 3 write queue and compares the well-behaved
+# users' results with those of the same traffic alone.
+QUEUE_DIR   := $(BENCH_DIR)/queue
+QUEUE_TOP   := demod_queue_tb
+QUEUE_FILES := tb/models/memory_model_activity.sv \
+               tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
+               tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
+               tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+               tests/demod_queue_tb.sv
+
+$(QUEUE_DIR)/sources.f: $(DESIGN_JSON) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(QUEUE_FILES) $(BENCH_RTL) > $@.new
+	@printf -- '-v %s\n' $(CELL_MODELS) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: bench-queue
+ifeq ($(SIM),verilator)
+$(QUEUE_DIR)/verilator/bench: $(QUEUE_DIR)/sources.f $(QUEUE_FILES) $(BENCH_RTL)
+	rm -rf $(QUEUE_DIR)/verilator
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique \
+	    --top-module $(QUEUE_TOP) -Mdir $(QUEUE_DIR)/verilator -o bench -f $(QUEUE_DIR)/sources.f \
+	    > $(QUEUE_DIR)/verilator.log 2>&1 || { tail -40 $(QUEUE_DIR)/verilator.log; exit 1; }
+
+bench-queue: $(QUEUE_DIR)/verilator/bench
+	@status=0; /usr/bin/time -f '%e s' -o $(QUEUE_DIR)/queue.verilator.time \
+	    $(QUEUE_DIR)/verilator/bench +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+	    +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
+	    > $(QUEUE_DIR)/queue.verilator.log 2>&1 || status=$$?; \
+	$(call bench_verdict,$(QUEUE_DIR)/queue.verilator.log,queue)
+else
+bench-queue: $(QUEUE_DIR)/sources.f
+	@mkdir -p $(QUEUE_DIR)/poppy
+	@status=0; /usr/bin/time -f '%e s' -o $(QUEUE_DIR)/queue.poppy.time \
+	    poppy sim -f $(QUEUE_DIR)/sources.f --top $(QUEUE_TOP) --timescale 1ns/1ps \
+	    --build-threads 2 --cache $(QUEUE_DIR)/poppy --seed $(BENCH_SEED) \
+	    +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(QUEUE_DIR)/queue.poppy.log 2>&1 || status=$$?; \
+	$(call bench_verdict,$(QUEUE_DIR)/queue.poppy.log,queue)
+endif
