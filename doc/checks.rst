@@ -52,8 +52,12 @@ and the sign-off taps; the timing models to flat timing of the netlist and
 SPEF, each port's setup and hold slack within 10 ps at each corner), ``make
 bench-probes`` runs the test-mode probes on every clock gate and observation
 register, ``make bench-checks`` runs the bench with the bound checks of
-registers written before they are read and of the completion slots, and
-``make formal`` runs the completion slot proof. ``make power-corners`` takes
+registers written before they are read, of the completion slots, of every
+synchronizer's delay and of occupied bank queue entries, ``make
+bench-queue`` runs the second testbench, which fills bank 3's write queue
+past the ingress contract, and ``make formal`` runs the completion slot
+proof. A gate probe counts an output edge only with a rising edge of the
+gate's clock, so a gate clocked on the falling edge fails it. ``make power-corners`` takes
 the idle check's two simulations again at the slow and fast corners and
 writes the supply currents (``build/checks/supply_currents.rpt``) for the
 integration notes; it fails when a result is missing or unreadable.
@@ -237,7 +241,12 @@ model
 ================  ==================================================  ===========================
 
 The test-mode probes failed on a copy of the RTL with one observation
-group widened by a pin and on one with a unit clock gate's test enable tied
-low; the bound checks failed on copies with the resets of the two registers
-removed; the completion slot proof ends unproved when its bound is
-tightened to no busy slot (``make formal``). These copies are not kept.
+group widened by a pin, on one with a unit clock gate's test enable tied
+low and on one with the dual-max gate's cell clocked on the falling edge;
+the bound checks failed on copies with the resets of the two registers
+removed, with the first stage of a synchronizer stuck at 1 and with a held
+bank queue entry's bit cleared (in a short scratch test that fills the
+queue); the bank queue testbench failed on a copy in which bank 3's entry 3
+loses bit 17 when clocked without a push; the completion slot proof ends
+unproved when its bound is tightened to no busy slot (``make formal``).
+These copies are not kept.

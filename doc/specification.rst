@@ -155,7 +155,10 @@ to a new pair of banks every cycle and comes back to a bank after four cycles,
 so with both passes reading a bank is mostly free one cycle in two. A
 noncoherent pass that waits on a conflict holds its banks longer, and the
 bench's backpressure run sees a write wait up to six cycles. Four entries
-cover that.
+cover that. Traffic that breaks the contract can fill a queue, and a word
+whose own queue is full is refused and reported. A second testbench (``make
+bench-queue``) fills bank 3's queue that way and checks that the queued
+words of well-behaved users reach the bank unchanged.
 
 A group's words are written through four completion slots of the chip write
 unit, each held until the group's last word has left its bank queues. A
