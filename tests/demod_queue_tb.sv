@@ -23,6 +23,7 @@ module demod_queue_tb;
     localparam int TARGET_BANK = 3;
     localparam int W_CHIP      = 3;
     localparam int RESULTS     = 4;
+    localparam int ENTRIES     = 4;
 
     // User W sends the well-behaved group whose bank 3 word waits at the
     // head of the queue. Each filler sends one word to bank 3 from ring
@@ -32,6 +33,10 @@ module demod_queue_tb;
     localparam int FILLER [4] = '{9, 10, 11, 12};
     localparam int STRAY_USER = 31;
 
+    // Each early user sends one word to bank 3 and is disabled at once, so
+    // that W's word moves on by one queue entry for each.
+    localparam int EARLY_USER [3] = '{13, 14, 15};
+
     // In each case the noncoherent pass reads B's second symbol, whose
     // words wrap around the ring, while remodulation reads A's first
     // symbol, and bank 3 is then read in up to six cycles in a row. The gap
@@ -39,11 +44,14 @@ module demod_queue_tb;
     // found in simulation, that brings W's bank 3 word just ahead of such a
     // run, so that the five words behind it arrive before the bank is free.
     // The gaps hold for the specified clock periods only. A case that misses
-    // the full queue fails the run.
-    localparam int CASES = 2;
-    localparam int CASE_A   [CASES] = '{7, 2};
-    localparam int CASE_B   [CASES] = '{0, 7};
-    localparam int CASE_GAP [CASES] = '{75, 83};
+    // the full queue fails the run. The early words put W's word, and so
+    // the tail of the full queue, on each of the four entries.
+    localparam int CASES = 6;
+    localparam int CASE_A     [CASES] = '{7, 2, 7, 6, 7, 7};
+    localparam int CASE_B     [CASES] = '{0, 7, 0, 7, 0, 0};
+    localparam int CASE_GAP   [CASES] = '{75, 83, 75, 82, 75, 75};
+    localparam int CASE_EARLY [CASES] = '{0, 0, 1, 1, 2, 3};
+    localparam int CASE_ENTRY [CASES] = '{3, 3, 0, 0, 1, 2};
 
     // ========================================================================
     // Clocks and the block
@@ -56,8 +64,8 @@ module demod_queue_tb;
 
     logic        core_clk   = 1'b0;
     logic        ing_clk    = 1'b0;
-    logic        core_rst_n = 1'b0;
-    logic        ing_rst_n  = 1'b0;
+    logic        core_rst_n = 1'b1;
+    logic        ing_rst_n  = 1'b1;
     logic        ing_valid  = 1'b0;
     logic [24:0] ing_data   = '0;
     logic        dec_ready  = 1'b1;
@@ -313,7 +321,10 @@ module demod_queue_tb;
     // Runs
     // ========================================================================
 
+    // The resets start high and fall 1 ns later, so that the block's
+    // asynchronous resets see an edge at power-up too.
     task automatic reset_block();
+        #(1.0);
         ing_valid  = 1'b0;
         ing_rst_n  = 1'b0;
         core_rst_n = 1'b0;
@@ -337,12 +348,19 @@ module demod_queue_tb;
     // its word found the queue full. W's group is closed before the first
     // filler arrives and the queue drains before W's next group, so the
     // results of A, B and W must not change.
-    task automatic play(int user_a, int user_b, int gap, bit filled, output int w_word_number);
+    task automatic play(int user_a, int user_b, int gap, int early, bit filled, output int w_word_number);
         foreach (FILLER[index])
             write_register(REG_USER_CONTROL, 32 | FILLER[index]);
         write_register(REG_USER_CONTROL, 32 | user_a);
         write_register(REG_USER_CONTROL, 32 | user_b);
         write_register(REG_USER_CONTROL, 32 | USER_W);
+
+        // Early words
+        for (int index = 0; index < early; index++) begin
+            write_register(REG_USER_CONTROL, 32 | EARLY_USER[index]);
+            send_filler(EARLY_USER[index]);
+            write_register(REG_USER_CONTROL, EARLY_USER[index]);
+        end
 
         // W up to its chip 2, then B's first symbol
         for (int chip = 0; chip < W_CHIP; chip++)
@@ -466,6 +484,7 @@ module demod_queue_tb;
         int    user_a;
         int    user_b;
         int    w_word_number;
+        int    entry;
         bit    full;
         string name;
         user_a = CASE_A[index];
@@ -474,7 +493,7 @@ module demod_queue_tb;
         // Well-behaved traffic alone
         name = $sformatf("case %0d alone", index);
         reset_block();
-        play(user_a, user_b, CASE_GAP[index], 1'b0, w_word_number);
+        play(user_a, user_b, CASE_GAP[index], CASE_EARLY[index], 1'b0, w_word_number);
         wait_results();
         check_registers(name, user_a, user_b, 1'b0, full);
         reference = results;
@@ -482,18 +501,19 @@ module demod_queue_tb;
         // The same traffic with the burst
         name = $sformatf("case %0d filled", index);
         reset_block();
-        play(user_a, user_b, CASE_GAP[index], 1'b1, w_word_number);
+        play(user_a, user_b, CASE_GAP[index], CASE_EARLY[index], 1'b1, w_word_number);
         wait_results();
         check_registers(name, user_a, user_b, 1'b1, full);
         compare_results(name);
 
-        if (w_word_number % 4 != 0)
-            fail($sformatf("%s: W's chip %0d is bank 3 word %0d, which does not take entry 3", name, W_CHIP,
-                           w_word_number));
+        entry = (w_word_number - 1) % ENTRIES;
+        if (entry != CASE_ENTRY[index])
+            fail($sformatf("%s: W's chip %0d is bank 3 word %0d, which takes entry %0d, not %0d", name, W_CHIP,
+                           w_word_number, entry, CASE_ENTRY[index]));
         if (full) begin
             full_cases++;
-            $display("%s: bank 3 write queue full with W's chip %0d at the head and the tail at entry 3 (bank 3 words %0d to %0d), and a stray word passed before user %0d was refused",
-                     name, W_CHIP, w_word_number, w_word_number + 3, FILLER[3]);
+            $display("%s: bank 3 write queue full with W's chip %0d at the head and the tail at entry %0d (bank 3 words %0d to %0d), and a stray word passed before user %0d was refused",
+                     name, W_CHIP, entry, w_word_number, w_word_number + 3, FILLER[3]);
         end else begin
             fail($sformatf("%s: user %0d was not refused, so the bank 3 queue was not full", name, FILLER[3]));
         end
