@@ -113,3 +113,11 @@ Run 41 is release 1.1's release run from a clean clone of commit f4cc139,
 which failed only the mutant score of the all draw (``r41_release``), and
 run 42 the ``rtl`` check alone again on the build of run 37.
 
+Runs 44 and 45 judge release 1.1's surviving mutants
+(``r44_surviving_mutants``). Run 44 is ``make signoff`` without
+``--release`` of commit 1d891a8 on run 41's layout, and ended open only on
+the mutant score, now a tool item. Run 45 is the mutant check alone from a
+clean clone of commit 8318f6b, with the bank queue testbench's cases on
+every entry. A run 43 of the mutant check was stopped unfinished, to give
+its cores to run 44.
+
