@@ -236,3 +236,6 @@ clean:
 # =============================================================================
 
 -include tools/sim.mk tools/checks.mk tools/views.mk
+
+# Release 1.2, a metal-only change on the release 1.1 base
+include eco/eco.mk
