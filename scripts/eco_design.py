@@ -29,6 +29,9 @@ bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
 design["model"] = moved(design["model"])
 
+# Case folder of the testbench, as a string literal
+bench["defines"] = dict(bench.get("defines") or {}, DEMOD_CASE_FOLDER=f'"{moved("tests/cases")}/"')
+
 with open(arguments.out, "w") as out_file:
     json.dump(design, out_file, indent=2)
     out_file.write("\n")
