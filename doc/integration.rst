@@ -703,3 +703,28 @@ where ``N`` is the run's number.
 The power figures need a whole sign-off run, ``make checks`` and ``make
 power-corners`` on the same layout, as ``make signoff`` runs them. Until then ``--power-build`` names the build folder of the last such
 run and ``--power-run`` its number, and the power tables name that run.
+
+11. Interface Changes of Release 1.2
+====================================
+
+Release 1.2 is a metal-only change on release 1.1's base layers. It changes
+two values at the ports, both given in the Tranent-DEMOD Interface
+Specification, sections 4 and 5.6. The changes are listed in the following
+table.
+
+========== ================ ===================== ======================= ==========================================
+Side       Item             Releases 1.0 and 1.1  Release 1.2             Action at the chip
+========== ================ ===================== ======================= ==========================================
+Decoder    soft-bit range   -32 to +31            -31 to +31              take -31 as the strongest value for bit
+                                                                          value 1, since -32 is never sent
+Host       ``ID`` (0x00)    0x0D3001              0x0D3002                software that compares the whole value
+                                                                          accepts 0x0D3002, or compares bits 23:4
+                                                                          with 0x0D300 and reads the revision
+                                                                          from bits 3:0
+========== ================ ===================== ======================= ==========================================
+
+The soft bits keep their format, six 6-bit two's complement values in bits
+35:0 of a result word. A saturated soft bit now has a magnitude of 31 for
+either bit value, so the decoder's metrics no longer favour bit value 1 at
+saturation. A decoder table entry for -32 is no longer reached. The reply
+word and every other register are unchanged.

@@ -129,7 +129,9 @@ Bits    Field        Meaning
 ======= ============ =================================================
 
 Soft bit ``i`` (0 to 5) occupies bits ``6i+5:6i`` and belongs to bit ``i`` of
-the Walsh index. A positive value favours bit value 0.
+the Walsh index. A positive value favours bit value 0. A soft bit lies in
+-31 to +31, and -32 (``6'h20``) is never sent. Releases 1.0 and 1.1 send
+-32 to +31, and ``ID`` tells the releases apart (section 5.6).
 
 A reply word (kind 1) answers one register read.
 
@@ -176,32 +178,33 @@ a write to one is ignored. Both set ``STATUS.config_error``, as does an
 unknown opcode. Counters are 16 bits wide and stop at 65,535. The registers
 are listed in the following table.
 
-======= ===================== ====== ======= ==================================
-Address Name                  Access Reset   Contents
-======= ===================== ====== ======= ==================================
-0x00    ``ID``                R      0x0D3001 block identifier
-0x01    ``GAIN_SHIFT``        RW     3       bits 2:0, filter exponent ``a``
-0x02    ``SOFT_SHIFT``        RW     8       bits 3:0, soft-bit shift
-0x03    ``USER_CONTROL``      RW     0       write: bit 5 enable, bits 4:0
-                                             user. Read: enabled users, bit
-                                             ``u`` for user ``u``
-0x04    ``VIOLATION``         R/C    0       bit ``u`` is set by a contract
-                                             violation of user ``u``
-0x05    ``STATUS``            R/C    0       sticky flags (section 5.3)
-0x06    ``BIST_CONTROL``      RW     0       write bit 0 = 1 starts BIST.
-                                             Read: bits 12:0 fail flags
-0x07    ``VIOLATION_COUNT``   R/C    0       contract violations
-0x08    ``RESULT_DROP_COUNT`` R/C    0       results dropped at a full queue
-0x09    ``READ_REFUSED_COUNT``R/C    0       reads refused
-0x0A    ``OVERRUN_COUNT``     R/C    0       symbols removed by the margin
-                                             guard (section 5.4)
-0x0B    ``READ_STALL_COUNT``  R/C    0       cycles in which remodulation or
-                                             the coherent pass waited for a
-                                             bank
-0x0C    ``QUEUE_PEAK``        R/C    0       bits 2:0, highest occupancy of
-                                             any bank write queue
-0x0D    ``CONFIG_ERROR_COUNT``R/C    0       configuration errors
-======= ===================== ====== ======= ==================================
+======= ====================== ====== ======== ==================================
+Address Name                   Access Reset    Contents
+======= ====================== ====== ======== ==================================
+0x00    ``ID``                 R      0x0D3002 block number and revision
+                                               (section 5.6)
+0x01    ``GAIN_SHIFT``         RW     3        bits 2:0, filter exponent ``a``
+0x02    ``SOFT_SHIFT``         RW     8        bits 3:0, soft-bit shift
+0x03    ``USER_CONTROL``       RW     0        write: bit 5 enable, bits 4:0
+                                               user. Read: enabled users, bit
+                                               ``u`` for user ``u``
+0x04    ``VIOLATION``          R/C    0        bit ``u`` is set by a contract
+                                               violation of user ``u``
+0x05    ``STATUS``             R/C    0        sticky flags (section 5.3)
+0x06    ``BIST_CONTROL``       RW     0        write bit 0 = 1 starts BIST.
+                                               Read: bits 12:0 fail flags
+0x07    ``VIOLATION_COUNT``    R/C    0        contract violations
+0x08    ``RESULT_DROP_COUNT``  R/C    0        results dropped at a full queue
+0x09    ``READ_REFUSED_COUNT`` R/C    0        reads refused
+0x0A    ``OVERRUN_COUNT``      R/C    0        symbols removed by the margin
+                                               guard (section 5.4)
+0x0B    ``READ_STALL_COUNT``   R/C    0        cycles in which remodulation or
+                                               the coherent pass waited for a
+                                               bank
+0x0C    ``QUEUE_PEAK``         R/C    0        bits 2:0, highest occupancy of
+                                               any bank write queue
+0x0D    ``CONFIG_ERROR_COUNT`` R/C    0        configuration errors
+======= ====================== ====== ======== ==================================
 
 Access R/C means that any write clears the register.
 
@@ -257,6 +260,29 @@ user stays enabled, ``OVERRUN_COUNT`` advances and ``STATUS.overrun`` is set.
 ``GAIN_SHIFT`` is sampled when a symbol's remodulation starts and
 ``SOFT_SHIFT`` when its coherent pass starts. A write takes effect for the
 passes that start after it.
+
+5.6 Identifier
+--------------
+
+``ID`` holds the block number and the revision in the fields of the
+following table. A write to it is ignored and sets no flag.
+
+===== ============ ==========================================
+Bits  Field        Value
+===== ============ ==========================================
+23:4  block number 0x0D300
+3:0   revision     1 in releases 1.0 and 1.1, 2 in release 1.2
+===== ============ ==========================================
+
+The value that each release reads is given in the following table.
+
+======= ========== ==============
+Release ``ID``     Soft-bit range
+======= ========== ==============
+1.0     0x0D3001   -32 to +31
+1.1     0x0D3001   -32 to +31
+1.2     0x0D3002   -31 to +31
+======= ========== ==============
 
 6. Resets
 =========

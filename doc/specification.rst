@@ -106,7 +106,8 @@ fits in 16 bits. The second transform gives ``Y[k] = sum_n y[n] H[k][n]``
 
 For each index bit ``i`` (0 to 5) the dual-max value is
 ``v_i = max{Y[k] : bit i of k is 0} - max{Y[k] : bit i of k is 1}`` (23 bits),
-and the soft bit is ``v_i >>> SOFT_SHIFT`` saturated to -32 to 31.
+and the soft bit is ``v_i >>> SOFT_SHIFT`` saturated to -31 to +31, so a soft
+bit is never -32. Releases 1.0 and 1.1 saturate to -32 to +31 (section 12.1).
 
 4. Schedule
 ===========
@@ -297,8 +298,10 @@ workload's power went to flip-flops clocked in every cycle while their
 contents do not change, so register groups got fine clock gates, the bank
 data and mask inputs are held between writes, the transposes are written
 by address, and 76 spare cell clusters were added. Function, ports,
-clocks, modes, memories, cycle timing and the outline are unchanged. The
-figures of the freeze are given in the following table.
+clocks, modes, memories, cycle timing and the outline are unchanged.
+Release 1.2 changes the soft-bit range and the identifier in the metal
+layers alone, on release 1.1's base layers (section 12). The figures of the
+freeze are given in the following table.
 
 =========================================== ======================
 Item                                        Value
@@ -857,3 +860,99 @@ integration notes give as an interface change (review P5).
 Run 41: the idle check's own workload figure for standard cells is 11.02 mW and its idle figure 1.139 mW, a ratio of 0.103 (limit 0.15). The ratio reaches the limit once the workload figure falls to 7.59 mW.
 
 .. end generated table power_idle_1_1
+
+12. Release 1.2
+===============
+
+Release 1.2 makes the soft bits symmetric and adds a revision to the
+identifier. Ports, clocks, modes, memories, the outline, cycle timing, BIST
+and the test structures are those of release 1.1, and so is every register
+other than ``ID``.
+
+12.1 Soft-bit range
+-------------------
+
+A soft bit is ``v_i >>> SOFT_SHIFT`` saturated to -31 to +31. With the range
+of -32 to +31 that releases 1.0 and 1.1 use, a strong decision for bit value
+1 reaches a magnitude of 32 and one for bit value 0 only 31, so the decoder's
+metrics favour bit value 1 at saturation. The soft bit for each shifted value
+is given in the following table.
+
+======================= ==================== ===========
+Shifted value           Releases 1.0 and 1.1 Release 1.2
+======================= ==================== ===========
+above +31               +31                  +31
+-31 to +31              the value            the value
+-32                     -32                  -31
+below -32               -32                  -31
+======================= ==================== ===========
+
+One saturator in the dual-max unit serves all six soft bits, one per cycle.
+In release 1.1's netlist the change is that saturator's output with
+``6'h20`` turned into ``6'h21``, a detection of ``6'h20`` and an OR into
+bit 0, so it needs a few gates in one place.
+
+12.2 Identifier
+---------------
+
+The ``ID`` register (address 0x00, read only) holds the block number and the
+revision in the fields of the following table.
+
+===== ============ =======================================
+Bits  Field        Value
+===== ============ =======================================
+23:4  block number 0x0D300
+3:0   revision     1 in releases 1.0 and 1.1, 2 in release 1.2
+===== ============ =======================================
+
+The value read in each release is given in the following table. Releases 1.0
+and 1.1 have the same function at the ports and read the same value.
+
+======= ========== ==============
+Release ``ID``     Soft-bit range
+======= ========== ==============
+1.0     0x0D3001   -32 to +31
+1.1     0x0D3001   -32 to +31
+1.2     0x0D3002   -31 to +31
+======= ========== ==============
+
+12.3 Metal-only change
+----------------------
+
+The base masks of release 1.1 exist, so release 1.2 reuses them and changes
+only metal and via layers. The new gates are taken from the spare clusters
+of section 9, and the change is made as an ECO on release 1.1's own layout.
+A fresh layout of the same files would not do, because the new metal masks
+must fit base masks that are already made.
+
+Release 1.1's RTL, model, testbench, case files and scripts stay in the
+tree unchanged, so ``make`` rebuilds the base database from them and the
+testbench stays locked. The rebuilt base layers are compared with a
+committed digest taken from release 1.1's layout, which holds every
+instance's master, place and orientation with fillers, taps and spares
+included, and the ECO stops before any change if the digest or the tool
+versions differ. The metal change is then a script on that database.
+
+The RTL, model, testbench and case changes form one patch,
+``eco/demod_eco.patch``. ``make eco-source`` copies ``rtl``, ``tb``,
+``tests``, ``model`` and ``design.json`` to ``build/eco/src``, applies the
+patch there and writes ``build/eco/design.json`` with the copy's paths. That
+design file sets the testbench define ``DEMOD_CASE_FOLDER`` to the copy's
+case folder, since the testbench reads ``tests/cases`` from the project
+root otherwise. The case files in the patch come from the patched model's
+own generator. They differ from release 1.1's only where an expected soft
+bit of -32 becomes -31, and in two case descriptions.
+
+The patched testbench expects ``ID`` to read 0x0D3002 and fails on a soft
+bit of -32 in any result word. The dual-max values of the ``full_scale``,
+``weak`` and ``margins`` cases pass both ends of the range, and in the
+``full_scale`` run each of these cases must give soft bits of both -31 and
++31.
+
+The soft-bit register is clocked behind a gate whose enable covers more
+cycles than its load, so synthesis feeds it through a hold multiplexer. The
+``6'h20`` detection must therefore sit on the saturator's output ahead of
+that multiplexer, or be qualified by the load enable, and the identifier's
+new terms must be qualified by the accepted read in the same way. A term
+placed after the multiplexer would change a held value, which operation
+never shows but an equivalence proof finds.
