@@ -1,0 +1,104 @@
+# =============================================================================
+# eco_checks.mk   Base, tool and spare cell checks of the ECO
+# =============================================================================
+
+BUILD            ?= build
+ECO_CHECK_PYTHON := python3
+ECO_CHECK_MAKE   := $(MAKE) --no-print-directory
+ECO_CHECK_LEFS   := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+ECO_CHECK_OUT    := $(BUILD)/checks/eco
+
+.PHONY: check-base check-base-digest check-tool-versions base-digest check-spares-eco eco-bad-inputs
+
+# -----------------------------------------------------------------------------
+# Base layers and tool versions
+# -----------------------------------------------------------------------------
+
+# Both checks run, so that one run shows every reason to stop before the
+# patch.
+BASE_DEF      ?= $(BUILD)/views/6_final.def
+BASE_DIGEST   ?= eco/base_digest.txt
+VERSION_TABLE ?= tools/README.rst
+
+check-base:
+	@status=0; \
+	$(ECO_CHECK_MAKE) check-base-digest || status=1; \
+	$(ECO_CHECK_MAKE) check-tool-versions || status=1; \
+	exit $$status
+
+check-base-digest:
+	@$(ECO_CHECK_PYTHON) scripts/base_digest.py --def $(BASE_DEF) $(addprefix --lef ,$(ECO_CHECK_LEFS)) \
+	    --check $(BASE_DIGEST)
+
+check-tool-versions:
+	@$(ECO_CHECK_PYTHON) tools/check_versions.py --table $(VERSION_TABLE)
+
+# The committed digest is written only from the frozen release's own
+# layout, never from a rebuild, so BASE_SOURCE must name that layout.
+base-digest:
+	@test -n "$(BASE_SOURCE)" || { echo "base-digest: BASE_SOURCE must name the layout in BASE_DEF"; exit 1; }
+	$(ECO_CHECK_PYTHON) scripts/base_digest.py --def $(BASE_DEF) $(addprefix --lef ,$(ECO_CHECK_LEFS)) \
+	    --source "$(BASE_SOURCE)" --write $(BASE_DIGEST)
+
+# -----------------------------------------------------------------------------
+# Spare cells after the patch
+# -----------------------------------------------------------------------------
+
+# checks.mk gives SPARES_DEF the base layout, so the ECO's layout is set as
+# the default of these two targets alone. A value on the command line wins.
+ECO_CHECK_DEF := $(BUILD)/views/eco/6_final.def
+SPARES_PATCH  ?= flow/eco_patch.tcl
+
+check-spares-eco eco-bad-inputs: SPARES_DEF = $(ECO_CHECK_DEF)
+
+check-spares-eco:
+	@$(ECO_CHECK_PYTHON) scripts/check_spares.py --def $(SPARES_DEF) $(addprefix --lef ,$(ECO_CHECK_LEFS)) \
+	    --used-from $(SPARES_PATCH) --label "$(SPARES_DEF), used from $(SPARES_PATCH)" \
+	    --report $(ECO_CHECK_OUT)/spares.rpt
+
+# -----------------------------------------------------------------------------
+# Checks on bad inputs
+# -----------------------------------------------------------------------------
+
+# Each check must first pass on its clean input and then fail on the broken
+# copy with its own verdict, not for want of an input. The broken spare
+# must be one that the patch leaves unused.
+ECO_CHECK_BAD     := $(BUILD)/checks/eco_bad_inputs
+BAD_BASE_CELL     ?= u_config\.reply_data\[0\]\$$.*
+BAD_ECO_SPARE     ?= u_spare_cells\.cluster\[75\]\.u_nand_1
+BAD_ECO_SPARE_NET ?= ing_valid
+
+eco-bad-inputs:
+	@rm -rf $(ECO_CHECK_BAD) && mkdir -p $(ECO_CHECK_BAD)
+	@$(ECO_CHECK_PYTHON) tests/break_base.py --instance '$(BAD_BASE_CELL)' --sites 1 \
+	    $(BASE_DEF) $(ECO_CHECK_BAD)/base_moved.def
+	@sed -E '0,/^(gatesyn +gatesyn )[0-9]+/s//\199/' $(VERSION_TABLE) > $(ECO_CHECK_BAD)/version_changed.rst
+	@! cmp -s $(VERSION_TABLE) $(ECO_CHECK_BAD)/version_changed.rst \
+	    || { echo "eco-bad-inputs: no gatesyn version to change in $(VERSION_TABLE)"; exit 1; }
+	@! grep -qF '{$(subst \,,$(BAD_ECO_SPARE))}' $(SPARES_PATCH) \
+	    || { echo "eco-bad-inputs: $(SPARES_PATCH) uses $(BAD_ECO_SPARE), so set BAD_ECO_SPARE to an unused one"; exit 1; }
+	@$(ECO_CHECK_PYTHON) tests/break_spares.py --instance '$(BAD_ECO_SPARE)' --pin A --net $(BAD_ECO_SPARE_NET) \
+	    $(SPARES_DEF) $(ECO_CHECK_BAD)/spare_input.def
+	@passed=""; unjudged=""; clean_failed=""; \
+	expect_pass() { name=$$1; shift; \
+	    if ! "$$@" > $(ECO_CHECK_BAD)/$$name.log 2>&1; then clean_failed="$$clean_failed $$name"; fi; \
+	    grep "^check " $(ECO_CHECK_BAD)/$$name.log | tail -1 || tail -3 $(ECO_CHECK_BAD)/$$name.log; }; \
+	expect_fail() { name=$$1; check=$$2; shift 2; \
+	    if "$$@" > $(ECO_CHECK_BAD)/$$name.log 2>&1; then passed="$$passed $$name"; \
+	    elif ! grep "^check $$check: fail" $(ECO_CHECK_BAD)/$$name.log | grep -vq "cannot run"; then \
+	        unjudged="$$unjudged $$name"; fi; \
+	    grep "^check " $(ECO_CHECK_BAD)/$$name.log | tail -1 || tail -3 $(ECO_CHECK_BAD)/$$name.log; }; \
+	expect_pass base_clean $(ECO_CHECK_MAKE) check-base-digest; \
+	expect_fail base_moved base-digest $(ECO_CHECK_MAKE) check-base-digest BASE_DEF=$(ECO_CHECK_BAD)/base_moved.def; \
+	expect_pass version_clean $(ECO_CHECK_MAKE) check-tool-versions; \
+	expect_fail version_changed tool-versions $(ECO_CHECK_MAKE) check-tool-versions \
+	    VERSION_TABLE=$(ECO_CHECK_BAD)/version_changed.rst; \
+	expect_pass spare_clean $(ECO_CHECK_MAKE) check-spares-eco SPARES_DEF=$(SPARES_DEF) \
+	    ECO_CHECK_OUT=$(ECO_CHECK_BAD)/spare_clean; \
+	expect_fail spare_input spares $(ECO_CHECK_MAKE) check-spares-eco SPARES_DEF=$(ECO_CHECK_BAD)/spare_input.def \
+	    ECO_CHECK_OUT=$(ECO_CHECK_BAD)/spare_input; \
+	if [ -n "$$clean_failed" ]; then echo "eco-bad-inputs: failed on the clean input:$$clean_failed"; exit 1; fi; \
+	if [ -n "$$passed" ]; then echo "eco-bad-inputs: passed on bad inputs:$$passed"; exit 1; fi; \
+	if [ -n "$$unjudged" ]; then echo "eco-bad-inputs: failed before judging:$$unjudged"; exit 1; fi; \
+	echo "eco-bad-inputs: every check failed on its bad input"
