@@ -26,6 +26,8 @@ KINDS = [
     ("flop", re.compile(r"^sg13g2_df")),
 ]
 FLOP_PINS = {"D": "tie", "CLK": "spare clock", "RESET_B": "reset", "SCE": "scan enable", "SCD": "scan chain"}
+RECONNECT = re.compile(r"^\s*reconnect\s+\{([^{}\s]+)\}\s+(\w+)\s+\{([^{}\s]+)\}\s*(;\s*#.*)?$")
+USED_SPARE = re.compile(r"^u_spare\w*\.")
 SAMPLE_UM = 20.0
 
 
@@ -133,6 +135,30 @@ def read_def(path, directions):
     if not rows:
         raise Unreadable(f"{path} has no ROW lines")
     return components, nets, output_ports, blockages, rows
+
+
+def read_patch(path):
+    """The spare pins that a patch script reconnects, with the net of each."""
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    used = {}
+    lines = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.split()[:1] != ["reconnect"]:
+            continue
+        found = RECONNECT.match(line)
+        if not found:
+            raise Unreadable(f"{path}:{number}: unparsed reconnect line: {line.strip()[:80]}")
+        lines += 1
+        instance, pin, net = (part.replace("\\", "") for part in found.groups()[:3])
+        if not USED_SPARE.match(instance):
+            continue
+        if used.get((instance, pin), net) != net:
+            raise Unreadable(f"{path}:{number}: {instance} pin {pin} is put on two nets")
+        used[(instance, pin)] = net
+    if lines == 0:
+        raise Unreadable(f"{path} has no reconnect lines")
+    return used
 
 
 # -----------------------------------------------------------------------------
@@ -277,6 +303,7 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cells of a layout, their places and connections")
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
     parser.add_argument("--lef", type=Path, action="append", required=True)
+    parser.add_argument("--used-from", type=Path, help="patch script naming the used spare pins")
     parser.add_argument("--label", default="")
     parser.add_argument("--report", type=Path, required=True)
     options = parser.parse_args()
@@ -287,6 +314,7 @@ def main():
             raise Unreadable(f"{options.def_file} is missing")
         directions, sizes = read_lef(options.lef)
         components, nets, output_ports, blockages, rows = read_def(options.def_file, directions)
+        used = read_patch(options.used_from) if options.used_from else {}
     except Unreadable as reason:
         return finish(options.report, lines, [], f"fail, cannot run: {reason}")
 
@@ -304,8 +332,24 @@ def main():
     if spare_count == 0:
         faults.append("no spare cells found (instances named u_spare*.cluster[N].*)")
 
-    # Connections of every spare cell. A gate's inputs are tied and its
-    # outputs open; a flop has only the tie, its clock, the reset and scan.
+    # Pins that the patch uses, each on the net that it names
+    plain = {name.replace("\\", ""): name for name in components}
+    used_rows = []
+    for (instance, pin), net in sorted(used.items()):
+        name = plain.get(instance)
+        if name is None:
+            faults.append(f"{instance}, used by the patch, is not in the layout")
+            continue
+        found = netlist.net_of.get((name, pin))
+        found_plain = found.replace("\\", "") if found else None
+        if pin not in directions[components[name]["master"]]:
+            faults.append(f"{instance} ({components[name]['master']}) has no pin {pin}")
+        elif found_plain != net:
+            faults.append(f"{instance} pin {pin} is on {found_plain or 'no net'}, not on {net} as the patch says")
+        used_rows.append((instance, pin, net, "on it" if found_plain == net else "not on it"))
+
+    # Connections of every other spare cell pin. A gate's inputs are tied and
+    # its outputs open; a flop has only the tie, its clock, the reset and scan.
     for name in sorted(spares):
         master = spares[name]["master"]
         if master.startswith("sg13g2_tie"):
@@ -313,8 +357,9 @@ def main():
         if spares[name]["origin"] is None:
             faults.append(f"{name} ({master}) is not placed")
         sequential = "CLK" in directions[master]
+        plain_name = name.replace("\\", "")
         for pin, direction in sorted(directions[master].items()):
-            if direction not in ("INPUT", "OUTPUT") or pin in ("VDD", "VSS"):
+            if direction not in ("INPUT", "OUTPUT") or pin in ("VDD", "VSS") or (plain_name, pin) in used:
                 continue
             net = netlist.net_of.get((name, pin))
             if direction == "OUTPUT":
@@ -374,6 +419,16 @@ def main():
     for index, box in sorted(boxes.items()):
         places.append(f"  {index:7d} {len(clusters[index]):6d} {box[0]:9.2f} {box[1]:9.2f} "
                       f"{box[2] - box[0]:9.2f} {box[3] - box[1]:10.2f}")
+    if options.used_from:
+        used_cells = {instance for instance, _ in used}
+        used_clusters = sorted({int(found.group(1)) for found in map(SPARE.match, used_cells) if found})
+        lines.append(f"used by {options.used_from}: {len(used)} pins of {len(used_cells)} spare cells "
+                     f"in clusters {used_clusters}, listed in {options.report}")
+        width = max([len(row[0]) for row in used_rows] + [len("used spare")])
+        net_width = max([len(row[2]) for row in used_rows] + [len("net of the patch")])
+        places = [f"  {'used spare':{width}s}  {'pin':4s} {'net of the patch':{net_width}s}  layout"] + \
+                 [f"  {instance:{width}s}  {pin:4s} {net:{net_width}s}  {state}"
+                  for instance, pin, net, state in used_rows] + places
     lines.append(f"cluster places: {len(boxes)}, listed in {options.report}")
     for fault in faults[:20]:
         lines.append(f"  {fault}")
@@ -382,6 +437,8 @@ def main():
 
     summary = (f"{spare_count} spare cells in {len(clusters)} clusters, {chained} of {len(spare_flops)} "
                f"spare flops in scan chains, {len(faults)} faults")
+    if options.used_from:
+        summary += f", {len(used)} spare pins used by the patch"
     return finish(options.report, lines, faults, ("fail, " if faults else "pass, ") + summary, places)
 
 
