@@ -239,3 +239,4 @@ clean:
 
 # Release 1.2, a metal-only change on the release 1.1 base
 include eco/eco.mk
+include tools/eco_checks.mk
