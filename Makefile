@@ -147,8 +147,13 @@ $(VIEWS)/demod_layout.png: $(VIEWS)/6_final.def flow/layout_image.tcl
 # Fragments of the verification targets add their own prerequisites to ci.
 ci: ci-signoff ci-flow
 
-ci-signoff: model-test bench-probes bench-checks bench-queue formal
-	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
+ci-signoff: model-test bench-probes bench-checks bench-queue formal eco-model-test
+	status=0; \
+	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS) \
+	    || status=1; \
+	signoff run signoff/demod_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco -j $(THREADS) \
+	    || status=1; \
+	exit $$status
 
 .PHONY: model-test
 model-test:
@@ -209,12 +214,17 @@ SIGNOFF_FLAGS ?=
 
 # The hand-off views are built first, since sign-off holds the committed
 # ones equal to them, and checked after it with the project's checks.
+# Release 1.1's base is judged first, then release 1.2's ECO on it, each
+# whatever the other gave.
 .PHONY: signoff
-signoff: gds views
-	status=0; signoff run signoff/demod.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=$$?; \
+signoff: gds views eco-synth eco-layout eco-views
+	status=0; signoff run signoff/demod.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory power-corners || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	signoff run signoff/demod_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -28,6 +28,11 @@ $(ECO_DESIGN): $(STAMPS)/eco_source.hash
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
 	python3 scripts/eco_design.py --design $(ECO_SOURCE)/design.json --prefix $(ECO_SOURCE) --out $@
 
+# The patched model's own tests, in the copy
+.PHONY: eco-model-test
+eco-model-test: $(ECO_DESIGN)
+	cd $(ECO_SOURCE) && python3 model/test_model.py
+
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # -----------------------------------------------------------------------------
@@ -144,3 +149,25 @@ eco-slack:
 	for table in $(SLACK_OUT)/*.tsv; do test -s $$table || failed=1; done; \
 	test $$failed = 0 || { echo "eco-slack: a timing session failed, see $(SLACK_OUT)"; exit 1; }; \
 	cat $(SLACK_OUT)/*_setup.tsv $(SLACK_OUT)/*_hold.tsv
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the ECO
+# -----------------------------------------------------------------------------
+
+# The views are written as for the base, from the ECO's layout. Its abstract
+# must equal release 1.1's, and its timing models are committed apart.
+ECO_VIEWS_OUT := $(BUILD)/handoff/$(ECO_VARIANT)
+ECO_VIEWS      = $(MAKE) --no-print-directory VIEWS_OUT=$(ECO_VIEWS_OUT) VIEWS_DB=$(ECO_RESULTS)/6_final.odb \
+                 VIEWS_GDS=$(ECO_RESULTS)/6_final.gds VIEWS_DEF=$(ECO_DEF) VIEWS_AFTER=eco-layout \
+                 SIGNOFF_CONFIG=signoff/demod_eco.toml
+
+.PHONY: eco-views eco-views-update eco-check-views
+eco-views:
+	$(ECO_VIEWS) views
+
+eco-views-update: eco-views
+	@mkdir -p views/$(ECO_VARIANT)
+	cp $(ECO_VIEWS_OUT)/*.lib views/$(ECO_VARIANT)/
+
+eco-check-views:
+	$(ECO_VIEWS) check-views
