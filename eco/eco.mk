@@ -171,3 +171,18 @@ eco-views-update: eco-views
 
 eco-check-views:
 	$(ECO_VIEWS) check-views
+
+# -----------------------------------------------------------------------------
+# Picture of the patch
+# -----------------------------------------------------------------------------
+
+# The patch nets around cluster 69, the soft-bit patch, with the wire that
+# reaches bit 35's register 650 um to the east
+.PHONY: eco-picture
+eco-picture: $(VIEWS)/$(ECO_VARIANT)/demod_eco_patch.png
+
+$(VIEWS)/$(ECO_VARIANT)/demod_eco_patch.png: $(ECO_DEF) flow/eco_image.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEMOD_DEF=$< DEMOD_NETS=$(ECO_WORK)/nets.txt DEMOD_IMAGE=$@ \
+	    DEMOD_IMAGE_AREA="1060 1640 1200 1760" DEMOD_IMAGE_WIDTH=800 \
+	    DEMOD_MACRO_LEFS="$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/eco_image.tcl
