@@ -16,8 +16,9 @@ clock architecture, a fourth (D) against the functional-input test of BIST,
 which changed the test architecture, a fifth (E) against the scan
 observation of the memory inputs and the ``BIST_EN`` change across a core
 reset, a sixth (A and P) against the plan of release 1.1's power recovery,
-and a seventh (F) against its RTL change, by a reviewer given only the
-specification and the change. Each finding is listed in the following table with its failing case,
+a seventh (F) against its RTL change, by a reviewer given only the
+specification and the change, and an eighth (M) against the plan of release
+1.2's metal-only change on release 1.1's base. Each finding is listed in the following table with its failing case,
 severity, the fix taken and the test or run that covers it. The status
 column gives the state at the commit that last changed this file.
 
@@ -484,6 +485,60 @@ column gives the state at the commit that last changed this file.
      - minor
      - Section 9.1 reworded: a chip bit reaches one pin of each lane.
      - memory selection check, scan capture
+     - closed
+   * - M1
+     - A base rebuilt with other tools or a changed legalization moves
+       cells, and ``[frozen]`` then compares the patch with that drifted
+       rebuild while the new metal masks no longer fit the existing base
+       masks.
+     - breaks every die
+     - A committed digest of release 1.1's base layers (every component's
+       master, place, orientation and status, fillers and spares included,
+       run 41), and the ECO stage runs ``make check-base`` on the rebuilt
+       base and the tool versions before it patches.
+     - ``make check-base``, seen failing on a base with one cell moved one
+       site and on a changed tool version (``make eco-bad-inputs``)
+     - closed
+   * - M2
+     - An OR of the detection on the hold multiplexer's output turns a held
+       ``6'h20`` into ``6'h21``, which the register-by-register proofs and
+       scan find although operation never holds that value.
+     - blocks sign-off
+     - The detection reads the D nets of bits 31 to 35, is qualified by
+       ``difference_valid`` (the load), and feeds bit 30's D pin. The
+       identifier's terms are qualified by the accepted read.
+     - sign-off's ``equiv`` and ``rtl`` checks of the ECO configuration
+     - open until the run that closes them is recorded
+   * - M3
+     - The detailed router run on the patched database also moves
+       neighbouring nets and clock trunks, which breaks ``[frozen]`` and
+       shifts clock arrivals where fast-corner hold has 16 ps.
+     - blocks ``[frozen]``, costs hold
+     - Only the patch nets are routed, in a scratch session that holds
+       every other net as special wiring, and their wiring is spliced into
+       the patched DEF. The patch layers are Metal1 to Metal4 with Via1 to
+       Via3. ``[frozen]`` holds Via4 to TopMetal2.
+     - sign-off's ``frozen`` check (13 of 13 items in run 46), slack in
+       every mode at both corners
+     - closed
+   * - M4
+     - RTL changed in place would leave CI and the early checks judging a
+       fresh layout of the new RTL, and an export of the tree could not
+       build the base.
+     - blocks a requirement
+     - Release 1.1's RTL, scripts, testbench and cases stay in the tree.
+       The ECO's RTL, model, bench and case changes are one patch that make
+       applies to a copy, with a sign-off configuration of its own.
+     - ``make signoff`` judges both configurations, ``signoff lock`` passes
+     - closed
+   * - M5
+     - The register that takes the soft bits next never sees bit 5 of the
+       last soft bit, so one detection there misses saturated values.
+     - blocks the fallback
+     - The slack at all six soft-bit register inputs was read on the base
+       before the patch was written (at least 3.9 ns at the slow corner),
+       so the fallback was not needed.
+     - slack table of the ECO record (``runs/r46_eco.rst``)
      - closed
 
 The review of the block gate also simulated the 12 bench runs in lockstep

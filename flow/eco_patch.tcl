@@ -89,9 +89,16 @@ reconnect {u_datapath.u_coherent.u_dual_max.result_soft[30]$_DFFE_PN0P_} D  {eco
 # Identifier: revision 1 becomes 2
 # -----------------------------------------------------------------------------
 
-# The reply register loads read_data through a hold multiplexer. u_config._0350_
-# is the inverted accepted read, so an accepted read of ID (decode_select[0])
-# clears bit 0 and sets bit 1 of the loaded value, and a held reply stays.
+# ID's bit 0 enters the reply's bit-0 OR tree as decode_select[0] on B1 of
+# u_config._0800_, a term of its own. That pin moves onto cluster 51's free
+# tie-low net, which removes ID's bit 0 exactly as the RTL does. Clearing the
+# bit at the register's D pin instead differs from the RTL where another
+# select is set with decode_select[0] (run 47, equiv).
+reconnect {u_config._0800_} B1 {u_spare_cells._0008_}
+
+# The reply register loads read_data through a hold multiplexer, and
+# u_config._0350_ is the inverted accepted read. An accepted read of ID
+# (decode_select[0]) sets bit 1 of the loaded value, and a held reply stays.
 reconnect {u_spare_cells.cluster[51].u_inv_0} A  {u_config._0350_}
 reconnect {u_spare_cells.cluster[51].u_inv_0} Y  {eco_read_accepted}
 reconnect {u_spare_cells.cluster[51].u_nand_0} A  {eco_read_accepted}
@@ -105,12 +112,6 @@ reconnect {u_spare_cells.cluster[51].u_nand_1} A  {eco_reply_bit_1_n}
 reconnect {u_spare_cells.cluster[51].u_nand_1} B  {eco_identifier_read_n}
 reconnect {u_spare_cells.cluster[51].u_nand_1} Y  {eco_reply_bit_1}
 reconnect {u_config.reply_data[1]$_DFFE_PN0P_} D  {eco_reply_bit_1}
-
-# Bit 0 cleared, with the OR input left on its tie cell
-reconnect {u_spare_cells.cluster[51].u_and_or} A1 {u_config._0550_}
-reconnect {u_spare_cells.cluster[51].u_and_or} A2 {eco_identifier_read_n}
-reconnect {u_spare_cells.cluster[51].u_and_or} X  {eco_reply_bit_0}
-reconnect {u_config.reply_data[0]$_DFFE_PN0P_} D  {eco_reply_bit_0}
 
 # -----------------------------------------------------------------------------
 # Nets over spare pins
