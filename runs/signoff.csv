@@ -21,3 +21,25 @@ demod,setup_slack_ns,0.34219
 demod,synth_cells,81756
 demod,timed_endpoints,117503
 demod,wire_length_um,6.93746e+06
+demod_eco,bench_bist_cycles,23627
+demod_eco,bench_clear_cycles,3247
+demod_eco,bench_idle_end_ns,52979
+demod_eco,bench_idle_memory_clock_cycles,0
+demod_eco,bench_idle_start_ns,885
+demod_eco,bench_latency_cycles,257
+demod_eco,bench_queue_peak,1
+demod_eco,bench_workload_end_ns,629122
+demod_eco,bench_workload_start_ns,885
+demod_eco,cell_area_um2,1.63984e+06
+demod_eco,core_area_um2,5.6835e+06
+demod_eco,die_area_um2,5.7866e+06
+demod_eco,excepted_endpoints,25336
+demod_eco,exceptions,12
+demod_eco,hold_slack_ns,0.017595
+demod_eco,max_delays_ns,8.333
+demod_eco,period_ns,8.333
+demod_eco,power_mw,13.8619
+demod_eco,setup_slack_ns,0.34219
+demod_eco,synth_cells,82065
+demod_eco,timed_endpoints,117503
+demod_eco,wire_length_um,6.9391e+06
