@@ -508,7 +508,9 @@ column gives the state at the commit that last changed this file.
        ``difference_valid`` (the load), and feeds bit 30's D pin. The
        identifier's terms are qualified by the accepted read.
      - sign-off's ``equiv`` and ``rtl`` checks of the ECO configuration
-     - open until the run that closes them is recorded
+       (run 48; run 47 failed ``equiv`` on a first patch that cleared ID's
+       bit 0 at the reply register)
+     - closed (run 48)
    * - M3
      - The detailed router run on the patched database also moves
        neighbouring nets and clock trunks, which breaks ``[frozen]`` and
@@ -518,9 +520,9 @@ column gives the state at the commit that last changed this file.
        every other net as special wiring, and their wiring is spliced into
        the patched DEF. The patch layers are Metal1 to Metal4 with Via1 to
        Via3. ``[frozen]`` holds Via4 to TopMetal2.
-     - sign-off's ``frozen`` check (13 of 13 items in run 46), slack in
-       every mode at both corners
-     - closed
+     - sign-off's ``frozen`` check (13 of 13 items in runs 46 and 48),
+       slack in every mode at both corners
+     - closed (run 48)
    * - M4
      - RTL changed in place would leave CI and the early checks judging a
        fresh layout of the new RTL, and an export of the tree could not

@@ -60,6 +60,11 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 40     0f7c4af   sign-off, part  0.342   0.00    0.016   150       0      57.6   ``r38_power_recovery``
 41     0f7c4af   sign-off        0.342   0.00    0.016   150       0      57.6   ``r41_release``
 42     4fa2ca9   rtl check       0.166   0.00    0.054   226       0      56.5   ``r41_release``
+44     0f7c4af   sign-off        0.342   0.00    0.016   150       0      57.6   ``r44_surviving_mutants``
+45     0f7c4af   mutant check    --      --      --      --        --     --     ``r44_surviving_mutants``
+46     87352a0   ECO, part       0.342   0.00    0.016   0         0      57.6   ``r46_eco``
+47     87352a0   ECO sign-off    0.342   0.00    0.016   0         0      57.6   ``r46_eco``
+48     87352a0   ECO, part       0.342   0.00    0.018   0         0      57.6   ``r46_eco``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
@@ -112,6 +117,16 @@ Run 37 is ``make signoff`` from a clean clone of commit 7bb6b97, release
 Run 41 is release 1.1's release run from a clean clone of commit f4cc139,
 which failed only the mutant score of the all draw (``r41_release``), and
 run 42 the ``rtl`` check alone again on the build of run 37.
+
+Runs 46 to 48 are release 1.2's metal-only ECO on release 1.1's base
+(``r46_eco``). Their RTL is the patched copy of commit 87352a0, their
+layout release 1.1's with the patch of ``flow/eco_patch.tcl``, and their
+overflow that of the global route of the patch nets alone. Run 46 is the
+ECO's layout with the checks of its frozen base, timing, routing and
+antennas, run 47 the ECO's whole sign-off on the same layout, which failed
+``equiv`` and ``rtl`` on the first identifier patch, and run 48 the revised
+patch, on a base that make rebuilt from synthesis in a second build
+folder, with ``equiv``, ``rtl``, ``frozen`` and the recording checks.
 
 Runs 44 and 45 judge release 1.1's surviving mutants
 (``r44_surviving_mutants``). Run 44 is ``make signoff`` without
