@@ -10,13 +10,15 @@ REPORTS      ?= $(BUILD)/flow/reports/ihp-sg13g2/demod/base
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Every check reads the final layout unless CHECK_STAGE names an earlier one
-# (3_place, 4_cts, 5_route). Sign-off's outputs are read from SIGNOFF_OUT.
-CHECK_STAGE  ?= 6_final
-CHECK_DB     ?= $(RESULTS)/$(CHECK_STAGE).odb
-SIGNOFF_OUT  ?= $(BUILD)/signoff/demod
-CHECKS       := $(BUILD)/checks
-CHECK_OUT    ?= $(CHECKS)
-CHECK_LABEL   = $(CHECK_STAGE)
+# (3_place, 4_cts, 5_route), of the base unless CHECK_RESULTS names another
+# variant. Sign-off's outputs are read from SIGNOFF_OUT.
+CHECK_STAGE   ?= 6_final
+CHECK_RESULTS ?= $(RESULTS)
+CHECK_DB      ?= $(CHECK_RESULTS)/$(CHECK_STAGE).odb
+SIGNOFF_OUT   ?= $(BUILD)/signoff/demod
+CHECKS        ?= $(BUILD)/checks
+CHECK_OUT     ?= $(CHECKS)
+CHECK_LABEL    = $(CHECK_STAGE)
 
 # -----------------------------------------------------------------------------
 # Tools and libraries
@@ -54,6 +56,10 @@ CHECK_BENCH_TOP   := $(call check_json,design["bench"]["top"])
 CHECK_BENCH_FILES := $(call check_json," ".join(design["bench"]["files"]))
 CHECK_PERIOD      := $(call check_json,design["clocks"][0]["period_ns"])
 
+# The bench's own defines, such as the case folder of a patched source copy
+CHECK_BENCH_DEFINES := $(call check_json," ".join(__import__("shlex").quote(f"+define+{item[0]}={item[1]}") \
+                       for item in (design["bench"].get("defines") or {}).items()))
+
 # Modes and their constraints, from the sign-off configuration
 SIGNOFF_CONFIG ?= signoff/demod.toml
 check_modes     = $(shell $(CHECK_PYTHON) -c 'import tomllib; \
@@ -66,7 +72,7 @@ check_modes     = $(shell $(CHECK_PYTHON) -c 'import tomllib; \
 # Netlist of a layout stage
 # -----------------------------------------------------------------------------
 
-$(CHECKS)/netlist/%.v: $(RESULTS)/%.odb scripts/write_netlist.tcl
+$(CHECKS)/netlist/%.v: $(CHECK_RESULTS)/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_FILE=$@ $(LAYOUT_TOOL) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
 	    || { tail -5 $(@:.v=.log); rm -f $@; exit 1; }
@@ -77,10 +83,12 @@ $(CHECKS)/netlist/%.v: $(RESULTS)/%.odb scripts/write_netlist.tcl
 
 # Every check runs, whatever the others give, and the target fails if any did.
 # A check with nothing to judge says so and counts as not applicable.
+CHECK_LIST ?= check-em check-idle check-reset-x check-scan check-tm2 check-clock-slew check-memory-select \
+              check-spares
+
 checks:
 	@mkdir -p $(CHECKS); failed=""; passed=0; inapplicable=""; \
-	for check in check-em check-idle check-reset-x check-scan check-tm2 check-clock-slew check-memory-select \
-	    check-spares; do \
+	for check in $(CHECK_LIST); do \
 	    if $(CHECK_MAKE) $$check > $(CHECKS)/$$check.log 2>&1; then \
 	        if grep -q "^check $${check#check-}: not applicable" $(CHECKS)/$$check.log; then \
 	            inapplicable="$$inapplicable $$check"; else passed=$$((passed + 1)); fi; \
@@ -144,7 +152,7 @@ POWER_DIR     := $(CHECKS)/power/$(CHECK_STAGE)
 # Simulation and power of one run: name, extra power settings
 define power_run
 	rm -f $(POWER_DIR)/$(1).vcd $(POWER_DIR)/$(1).setup.tcl $(POWER_DIR)/$(1).power.* $(POWER_DIR)/$(1).instances.tsv
-	$(NETLIST_SIM) --top $(CHECK_BENCH_TOP) --cache $(POWER_DIR)/poppy \
+	$(NETLIST_SIM) --top $(CHECK_BENCH_TOP) --cache $(POWER_DIR)/poppy $(CHECK_BENCH_DEFINES) \
 	    $(CHECK_BENCH_FILES) $(POWER_NETLIST) $(addprefix -v ,$(CHECK_CELLS)) \
 	    $(call run_plusargs,$(1)) +period_ns=$(CHECK_PERIOD) -vcd $(POWER_DIR)/$(1).vcd \
 	    > $(POWER_DIR)/$(1).sim.log 2>&1 || true
@@ -240,6 +248,12 @@ SCAN_RECORD       ?= $(SCAN_DIR)/capture_responses.tsv
 SCAN_WRAPPERS     := rtl/demod_sram_512x64.sv rtl/demod_sram_2p256x32.sv rtl/demod_sram_256x32.sv
 CAPTURE_DIR       := $(SCAN_DIR)/capture
 
+# A patched netlist is compared with the record of the netlist it was patched
+# from. The registers in SCAN_PATCHED may differ there, and a passing run is
+# recorded again in SCAN_PATCHED_RECORD, which later runs must also equal.
+SCAN_PATCHED        ?=
+SCAN_PATCHED_RECORD ?= $(SCAN_DIR)/capture_responses.tsv
+
 .PHONY: check-scan-capture
 check-scan-capture: $(SCAN_NETLIST)
 	@rm -rf $(CAPTURE_DIR) && mkdir -p $(CAPTURE_DIR)
@@ -257,6 +271,7 @@ check-scan-capture: $(SCAN_NETLIST)
 	$(CHECK_PYTHON) scripts/scan_capture.py responses --netlist $(SCAN_NETLIST) \
 	    --good-netlist $(SCAN_GOOD_NETLIST) --order $(CAPTURE_DIR)/order.tsv --unload $(CAPTURE_DIR)/unload.mem \
 	    --patterns $(SCAN_PATTERNS) --seed $(SCAN_SEED) --record $(SCAN_RECORD) $$([ $$failed = 1 ] || echo --may-record) \
+	    $(if $(SCAN_PATCHED),--patched $(SCAN_PATCHED) --patched-record $(SCAN_PATCHED_RECORD)) \
 	    --label $(SCAN_NETLIST) --report-file $(CHECK_OUT)/scan_responses.rpt || failed=1; \
 	exit $$failed
 
@@ -266,7 +281,7 @@ check-scan-capture: $(SCAN_NETLIST)
 
 # A DEF is read with the technology, cell and macro LEFs and the flow's layer
 # map, for a look at a layout before its GDS exists.
-TM2_LAYOUT ?= $(RESULTS)/6_final.gds
+TM2_LAYOUT ?= $(CHECK_RESULTS)/6_final.gds
 TM2_TOP    ?= demod
 
 check-tm2:
