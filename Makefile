@@ -224,6 +224,7 @@ signoff: gds views eco-synth eco-layout eco-views
 	$(MAKE) --no-print-directory check-views || status=1; \
 	signoff run signoff/demod_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-power-corners || status=1; \
 	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	exit $$status
 

@@ -71,6 +71,7 @@ selected stage and ``OUT`` for sign-off's output folder
 ===================  ==================================================
 Variable             Default
 ===================  ==================================================
+``CHECK_RESULTS``    ``build/flow/results/ihp-sg13g2/demod/base``
 ``CHECK_DB``         ``build/flow/results/.../STAGE.odb``
 ``EM_CURRENTS``      ``OUT/ir`` (``VDD.current.csv``, ``VSS.current.csv``)
 ``EM_LAYOUT``        ``OUT/layout/final.def``
@@ -250,3 +251,31 @@ queue); the bank queue testbench failed on a copy in which bank 3's entry 3
 loses bit 17 when clocked without a push; the completion slot proof ends
 unproved when its bound is tightened to no busy slot (``make formal``).
 These copies are not kept.
+
+9. Release 1.2 ECO
+==================
+
+``make eco-checks`` runs the same checks on the ECO's layout
+(``CHECK_RESULTS`` at ``build/flow/results/ihp-sg13g2/demod/eco``) and
+writes their logs and reports to ``build/checks/eco``. They read the ECO's
+database, netlist and GDS, its sign-off output (``build/signoff/demod_eco``)
+and its sign-off configuration (``signoff/demod_eco.toml``). The idle check
+simulates the patched testbench copy, which reads the patched cases through
+the bench define of ``build/eco/design.json``. The reset check runs on the
+resynthesized patched RTL (``build/eco/synth/demod.v``). In ``CHECK_LIST``,
+``check-spares-eco`` takes the place of ``check-spares``, so the spare pins
+that the patch script uses must be on its nets and every other spare is
+checked as before. ``make eco-power-corners`` writes the ECO's supply
+currents after ``eco-checks``.
+
+The patch leaves the scan chains as they are, so the ECO's capture uses the
+base's stitching report and is compared with the record of the base's final
+netlist. The base's checks must therefore run first. Every recorded bit
+must be equal, except in the registers listed in
+``eco/patched_registers.txt``, whose D pins the patch feeds. Their changed
+bits are counted per register in the verdict. A passing run is recorded
+again in ``build/checks/eco/scan/capture_responses.tsv``, under the ECO
+netlist's digest and with the list's reason, and a later run of the same
+netlist must also equal that record. In ``make eco-bad-inputs`` the
+responses of the last run are judged again with the list emptied, and the
+check must fail there.

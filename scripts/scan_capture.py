@@ -278,6 +278,8 @@ def read_record(path):
         raise CaptureError(f"{path}:1: expected 'netlist SHA256 seed N patterns N'")
     record = {}
     for number, line in enumerate(lines[1:], 2):
+        if line.startswith("#"):
+            continue
         flop, _, values = line.partition("\t")
         if not flop or not re.fullmatch(r"[01x]{%s}" % words[5], values):
             raise CaptureError(f"{path}:{number}: unparsed line: {line}")
@@ -293,6 +295,11 @@ def responses(options):
     total = len(found) * options.patterns
 
     header, record = read_record(options.record) if options.record.is_file() else (None, None)
+    if options.patched:
+        if header != key:
+            raise CaptureError(f"{options.record} holds no responses of {options.good_netlist} "
+                               f"(seed {options.seed}, {options.patterns} patterns); run the check on it first")
+        return patched_responses(options, record, found, f"{unknown} of {total} bits unknown")
     if header != key:
         if options.netlist.resolve() != options.good_netlist.resolve():
             raise CaptureError(f"{options.record} holds no responses of {options.good_netlist} "
@@ -328,6 +335,104 @@ def responses(options):
 
 
 # -----------------------------------------------------------------------------
+# Responses of a patched netlist
+# -----------------------------------------------------------------------------
+
+# Registers that a patch feeds, one per line, and a comment line
+# "# Reason: ..." that gives the reason for their changed responses.
+def read_patched(path):
+    registers = []
+    reason = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        stripped = line.strip()
+        match = re.fullmatch(r"#\s*Reason:\s*(\S.*)", stripped, re.IGNORECASE)
+        if match:
+            if reason is not None:
+                raise CaptureError(f"{path}:{number}: a second reason line")
+            reason = match.group(1)
+        elif stripped and not stripped.startswith("#"):
+            if not re.fullmatch(r"\S+", stripped):
+                raise CaptureError(f"{path}:{number}: unparsed line: {line}")
+            registers.append(stripped)
+    if reason is None:
+        raise CaptureError(f"{path} gives no '# Reason:' line")
+    if len(set(registers)) != len(registers):
+        raise CaptureError(f"{path} lists a register twice")
+    return registers, reason
+
+
+# The patched netlist's responses are held to the record of the netlist that
+# it was patched from, bit by bit, except in the listed registers, whose
+# changed bits are counted. A passing run is recorded again in a file of its
+# own, which later runs of the same netlist must also equal.
+def patched_responses(options, record, found, unknown_text):
+    registers, reason = read_patched(options.patched)
+    absent = [name for name in registers if name not in record or name not in found]
+    if absent:
+        raise CaptureError(f"{options.patched} lists {', '.join(absent)}, which is no scan flop of "
+                           f"{options.record} and this netlist")
+    if options.patched_record.resolve() == options.record.resolve():
+        raise CaptureError("the patched netlist's responses need a record of their own, not "
+                           f"{options.record}")
+
+    lines = []
+    compared = 0
+    differing = 0
+    changed = dict.fromkeys(registers, 0)
+    missing = sorted(set(record) ^ set(found))
+    for flop in missing[:SHOWN]:
+        lines.append(f"{flop}: in {'the record' if flop in record else 'this netlist'} only")
+    for flop in sorted(set(record) & set(found)):
+        for pattern, (expected, value) in enumerate(zip(record[flop], found[flop])):
+            if expected == "x":
+                continue
+            if flop in changed:
+                changed[flop] += value != expected
+                continue
+            compared += 1
+            if value != expected:
+                differing += 1
+                if differing <= SHOWN:
+                    lines.append(f"pattern {pattern} {flop}: captured {value}, recorded {expected}")
+    listed = ", ".join(f"{flop} {count} bit{'' if count == 1 else 's'}"
+                       for flop, count in changed.items()) or "none listed"
+    text = (f"{differing} of {compared} known bits of unlisted flops differ from the record of "
+            f"{options.good_netlist}, changed in the listed registers: {listed}, "
+            f"{len(missing)} flops unmatched, {unknown_text}")
+    verdict = "pass" if differing == 0 and not missing else "fail"
+
+    own = digest(options.netlist)
+    own_key = {"netlist": own, "seed": str(options.seed), "patterns": str(options.patterns)}
+    own_header, own_record = (read_record(options.patched_record) if options.patched_record.is_file()
+                              else (None, None))
+    if own_header == own_key:
+        own_differing = sum(value != expected
+                            for flop in set(own_record) | set(found)
+                            for expected, value in zip(own_record.get(flop, ""), found.get(flop, ""))
+                            if expected != "x")
+        own_missing = len(set(own_record) ^ set(found))
+        text += (f", and against its own record {options.patched_record} {own_differing} bits differ and "
+                 f"{own_missing} flops are unmatched")
+        if own_differing or own_missing:
+            verdict = "fail"
+    elif verdict == "pass" and not options.may_record:
+        verdict = "fail"
+        text += ", not recorded since the simulation failed"
+    elif verdict == "pass":
+        options.patched_record.parent.mkdir(parents=True, exist_ok=True)
+        notes = [f"# netlist {options.netlist}",
+                 f"# patched from netlist {options.good_netlist} ({digest(options.good_netlist)})",
+                 f"# reason: {reason}",
+                 f"# changed: {listed}"]
+        options.patched_record.write_text(
+            f"netlist {own} seed {options.seed} patterns {options.patterns}\n" + "\n".join(notes) + "\n" +
+            "".join(f"{flop}\t{values}\n" for flop, values in sorted(found.items())))
+        replaced = f", in place of the record of netlist {own_header['netlist']}" if own_header else ""
+        lines.append(f"Recorded again in {options.patched_record} (reason: {reason}){replaced}")
+    return verdict, text, lines
+
+
+# -----------------------------------------------------------------------------
 # Command line
 # -----------------------------------------------------------------------------
 
@@ -353,6 +458,8 @@ def main():
     judge.add_argument("--seed", type=int, required=True)
     judge.add_argument("--record", type=Path, required=True)
     judge.add_argument("--may-record", action="store_true", help="the simulation passed")
+    judge.add_argument("--patched", type=Path, help="registers that a patch feeds, with the reason")
+    judge.add_argument("--patched-record", type=Path, help="record of the patched netlist's own responses")
 
     for command in (setup, judge):
         command.add_argument("--label", default="")
@@ -370,6 +477,10 @@ def main():
 
     inputs = [options.netlist] + ([options.report] if options.command == "prepare" else
                                   [options.good_netlist, options.order, options.unload])
+    if options.command == "responses" and options.patched:
+        if options.patched_record is None:
+            return finish("fail", "cannot run, --patched needs --patched-record", [])
+        inputs.append(options.patched)
     missing = [str(path) for path in inputs if not path.is_file()]
     if missing:
         return finish("fail", f"cannot run, {', '.join(missing)} missing", [])
