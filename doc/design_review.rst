@@ -531,8 +531,9 @@ column gives the state at the commit that last changed this file.
      - Release 1.1's RTL, scripts, testbench and cases stay in the tree.
        The ECO's RTL, model, bench and case changes are one patch that make
        applies to a copy, with a sign-off configuration of its own.
-     - ``make signoff`` judges both configurations, ``signoff lock`` passes
-     - closed
+     - ``make signoff`` judges both configurations (run 49), ``signoff
+       lock`` passes
+     - closed (run 49)
    * - M5
      - The register that takes the soft bits next never sees bit 5 of the
        last soft bit, so one detection there misses saturated values.

@@ -65,6 +65,8 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 46     87352a0   ECO, part       0.342   0.00    0.016   0         0      57.6   ``r46_eco``
 47     87352a0   ECO sign-off    0.342   0.00    0.016   0         0      57.6   ``r46_eco``
 48     87352a0   ECO, part       0.342   0.00    0.018   0         0      57.6   ``r46_eco``
+49     0f7c4af   sign-off        0.342   0.00    0.016   150       0      57.6   ``r46_eco``
+49     87352a0   ECO sign-off    0.342   0.00    0.018   0         0      57.6   ``r46_eco``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
@@ -127,6 +129,10 @@ antennas, run 47 the ECO's whole sign-off on the same layout, which failed
 ``equiv`` and ``rtl`` on the first identifier patch, and run 48 the revised
 patch, on a base that make rebuilt from synthesis in a second build
 folder, with ``equiv``, ``rtl``, ``frozen`` and the recording checks.
+Run 49 is release 1.2's release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean clone of commit 9f4b73e. It judges release 1.1's base (first
+row) and the ECO (second row), whose patched bench is that of commit
+0399cad.
 
 Runs 44 and 45 judge release 1.1's surviving mutants
 (``r44_surviving_mutants``). Run 44 is ``make signoff`` without

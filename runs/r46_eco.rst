@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r46_eco.rst   Release 1.2 metal-only ECO, runs 46 to 48
+.. r46_eco.rst   Release 1.2 metal-only ECO, runs 46 to 49
 .. ===========================================================================
 
 ==============================================
-Runs 46 to 48: Release 1.2 Metal-Only ECO
+Runs 46 to 49: Release 1.2 Metal-Only ECO
 ==============================================
 
 1. Base
@@ -172,3 +172,50 @@ shift    setup, slow: ``core_rst_n`` to ``u_chip_buffer.capture[105]``         +
          (recovery)
 all      hold, fast: ``scan_in[7]`` to ``u_noncoherent.magnitude_q[55]/SCD``   +0.016
 =======  ===================================================================  ==========
+
+6. Release Run
+==============
+
+Run 49 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 9f4b73e with an empty build folder. Make rebuilt release 1.1's base
+from synthesis, and its DEF equals run 41's byte for byte. ``make
+check-base`` passed, and the patched DEF equals run 48's. Before it, the
+patched bench's ``violation`` run gained the six full bank 3 queue cases of
+the bank queue testbench, which catch mutant 15 with the design's own
+bench (commit 0399cad). The two sign-off runs ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF FAIL demod (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, levels, faults
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  frozen       13 of 13 items passed, 678 s
+   PASS  equiv        6 of 6 items passed, 389 s
+   PASS  rtl          7 of 7 items passed, 1432 s
+   PASS  gatesim      24 of 24 items passed, 1153 s
+   PASS  mutants      2 of 2 items passed, 2398 s
+   PASS  drc          3 of 3 items passed, 3114 s
+   PASS  lvs          12 of 12 items passed, 2233 s
+   SIGNOFF PASS demod_eco: 31 passed; not applicable: lock, levels, faults
+
+Release 1.1's base fails the mutant bar as in run 41, so that release stays
+not signed off. The ECO passed every check under the release bars:
+``frozen`` with no cell added, removed, resized or moved and 28 nets
+rerouted, the all draw 26 of 30 (86.7%) and the control draw 18 of 20 by
+the patched bench alone (survivors 5, 14, 23 and 26, which change no port,
+and 99 and 110), setup +0.342 ns and hold +0.018 ns, workload power 13.86
+mW, static drop 0.15% on VDD and 0.19% on VSS. ``lock`` is not applicable in
+a clone without the locked files beside it.
+
+The project's checks passed on both layouts (7 pass each, clock slew not
+applicable). On the ECO, electromigration is at most 17.5% of the DC limit,
+the idle ratio 0.103, and the scan capture differs from the base's record
+only in the registers that the patch feeds: 57 bits of ``result_soft[30]``,
+1 of ``reply_data[0]`` and 2 of ``reply_data[1]`` over 256 patterns, with
+0 of 3,006,720 other known bits changed. The spare check passed with 30
+spare pins used and every other spare tied. The views' checks and the
+supply currents passed: the workload draws 9.22 mA at the slow corner and
+10.88 mA at the fast corner, idle 0.95 and 1.06 mA, as in release 1.1. The
+ECO's abstract equals release 1.1's, and its timing models equal the
+committed ones in ``views/eco`` (``rebuilt``, 5 of 5). The abstract and
+timing-model checks of both sets of views passed. The whole run took 161
+minutes.
