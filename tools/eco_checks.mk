@@ -92,12 +92,17 @@ eco-power-corners:
 # -----------------------------------------------------------------------------
 
 # Each check must first pass on its clean input and then fail on the broken
-# copy with its own verdict, not for want of an input. The broken spare
+# copy with its own verdict, not for want of an input. The strap and wire
+# copies move one Metal5 segment by one track and leave every component in
+# place, which a digest of the components alone would pass. The broken spare
 # must be one that the patch leaves unused. The capture case judges the
 # responses of the last eco-checks run again with the register list emptied,
 # so eco-checks must have run first.
 ECO_CHECK_BAD     := $(BUILD)/checks/eco_bad_inputs
 BAD_BASE_CELL     ?= u_config\.reply_data\[0\]\$$.*
+BAD_BASE_STRAP    ?= VDD
+BAD_BASE_WIRE     ?= dec_valid
+BAD_BASE_LAYER    ?= Metal5
 BAD_ECO_SPARE     ?= u_spare_cells\.cluster\[75\]\.u_nand_1
 BAD_ECO_SPARE_NET ?= ing_valid
 ECO_CAPTURE        = $(ECO_CHECK_PYTHON) scripts/scan_capture.py responses --netlist $(ECO_CHECK_OUT)/netlist/6_final.v \
@@ -109,6 +114,10 @@ eco-bad-inputs:
 	@rm -rf $(ECO_CHECK_BAD) && mkdir -p $(ECO_CHECK_BAD)
 	@$(ECO_CHECK_PYTHON) tests/break_base.py --instance '$(BAD_BASE_CELL)' --sites 1 \
 	    $(BASE_DEF) $(ECO_CHECK_BAD)/base_moved.def
+	@$(ECO_CHECK_PYTHON) tests/break_base.py --strap $(BAD_BASE_STRAP) --layer $(BAD_BASE_LAYER) --tracks 1 \
+	    $(BASE_DEF) $(ECO_CHECK_BAD)/base_strap_moved.def
+	@$(ECO_CHECK_PYTHON) tests/break_base.py --wire '$(BAD_BASE_WIRE)' --layer $(BAD_BASE_LAYER) --tracks 1 \
+	    $(BASE_DEF) $(ECO_CHECK_BAD)/base_wire_moved.def
 	@sed -E '0,/^(gatesyn +gatesyn )[0-9]+/s//\199/' $(VERSION_TABLE) > $(ECO_CHECK_BAD)/version_changed.rst
 	@! cmp -s $(VERSION_TABLE) $(ECO_CHECK_BAD)/version_changed.rst \
 	    || { echo "eco-bad-inputs: no gatesyn version to change in $(VERSION_TABLE)"; exit 1; }
@@ -130,6 +139,10 @@ eco-bad-inputs:
 	    grep "^check " $(ECO_CHECK_BAD)/$$name.log | tail -1 || tail -3 $(ECO_CHECK_BAD)/$$name.log; }; \
 	expect_pass base_clean $(ECO_CHECK_MAKE) check-base-digest; \
 	expect_fail base_moved base-digest $(ECO_CHECK_MAKE) check-base-digest BASE_DEF=$(ECO_CHECK_BAD)/base_moved.def; \
+	expect_fail base_strap_moved base-digest $(ECO_CHECK_MAKE) check-base-digest \
+	    BASE_DEF=$(ECO_CHECK_BAD)/base_strap_moved.def; \
+	expect_fail base_wire_moved base-digest $(ECO_CHECK_MAKE) check-base-digest \
+	    BASE_DEF=$(ECO_CHECK_BAD)/base_wire_moved.def; \
 	expect_pass version_clean $(ECO_CHECK_MAKE) check-tool-versions; \
 	expect_fail version_changed tool-versions $(ECO_CHECK_MAKE) check-tool-versions \
 	    VERSION_TABLE=$(ECO_CHECK_BAD)/version_changed.rst; \
