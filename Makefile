@@ -160,7 +160,9 @@ model-test:
 	python3 model/test_model.py
 	python3 model/function_test_faults.py
 
-ci-flow: check-placed check-floorplan equivalence signoff-early
+# The flow stage runs on the derivative, the level under work. The base's
+# layout is held by its digest in make signoff.
+ci-flow: compact-check-placed compact-check-floorplan compact-equivalence compact-signoff-early
 
 check-placed: $(CHECK_DIR)/demod.def
 
@@ -214,10 +216,10 @@ SIGNOFF_FLAGS ?=
 
 # The hand-off views are built first, since sign-off holds the committed
 # ones equal to them, and checked after it with the project's checks.
-# Release 1.1's base is judged first, then release 1.2's ECO on it, each
-# whatever the other gave.
+# Release 1.1's base is judged first, then release 1.2's ECO on it, then
+# release 2.0's derivative, each whatever the others gave.
 .PHONY: signoff
-signoff: gds views eco-synth eco-layout eco-views
+signoff: gds views eco-synth eco-layout eco-views compact-gds compact-views
 	status=0; signoff run signoff/demod.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory power-corners || status=1; \
@@ -226,6 +228,11 @@ signoff: gds views eco-synth eco-layout eco-views
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-power-corners || status=1; \
 	$(MAKE) --no-print-directory eco-check-views || status=1; \
+	signoff run signoff/demod_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory compact-power-corners || status=1; \
+	$(MAKE) --no-print-directory compact-check-views || status=1; \
+	$(MAKE) --no-print-directory compact-check-layout || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -251,3 +258,8 @@ clean:
 # Release 1.2, a metal-only change on the release 1.1 base
 include eco/eco.mk
 include tools/eco_checks.mk
+
+# Release 2.0, the derivative demod_compact on a smaller outline
+include tools/compact_flow.mk
+include compact/compact.mk
+include compact/checks.mk

@@ -91,7 +91,7 @@ foreach index {0 1 2} x $row_x {
 # the pair on either side of it.
 set band_lly [expr {$core_lly + $bank_height}]
 set band_ury [expr {$core_ury - $bank_height}]
-set edge_gap [expr {ceil($channel / $site_width) * $site_width}]
+set edge_gap [expr {[info exists ::env(DEMOD_EDGE_GAP)] ? $::env(DEMOD_EDGE_GAP) : ceil($channel / $site_width) * $site_width}]
 set pair_x [expr {$core_llx + $edge_gap}]
 set pair_height [expr {2 * $bank_height + $channel}]
 set b7_y [snap [expr {($band_lly + $band_ury - $pair_height) / 2}] $row_height $core_lly]
@@ -138,7 +138,7 @@ place_memory [lindex $gain 0] $gain_x $gain_y R0
 # Soft blockages keep global placement out of the narrow channels that no
 # macro pin faces, so their routing tracks stay free. Legalization may still
 # use them. Wider channels between banks are left to the logic.
-set narrow [expr {2.5 * $channel}]
+set narrow [expr {[info exists ::env(DEMOD_BLOCKED_CHANNEL)] ? $::env(DEMOD_BLOCKED_CHANNEL) : 2.5 * $channel}]
 
 proc soft_blockage {x1 y1 x2 y2} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -161,5 +161,20 @@ soft_blockage $energy_x [expr {$e2_y + $energy_height}] [expr {$energy_x + $ener
 
 # The edge channels beside the pair and the energy column carry the port nets
 # past them.
-soft_blockage $core_llx $b7_y $pair_x [expr {$b6_y + $bank_height}]
-soft_blockage [expr {$energy_x + $energy_width}] $e3_y $core_urx [expr {$e0_y + $energy_height}]
+if {$edge_gap > 0} {
+    soft_blockage $core_llx $b7_y $pair_x [expr {$b6_y + $bank_height}]
+    soft_blockage [expr {$energy_x + $energy_width}] $e3_y $core_urx [expr {$e0_y + $energy_height}]
+} else {
+    # With the pair and the column flush with the core edge, global routing
+    # took the die margin beside them as a channel and overflowed it. The
+    # margin there is closed to signal wiring, so those nets pass the macros
+    # on the side of the middle band.
+    set die [$block getDieArea]
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        odb::dbObstruction_create $block $tech_layer [$die xMin] [expr {round($b7_y * $dbu)}] \
+            [expr {round($core_llx * $dbu)}] [expr {round(($b6_y + $bank_height) * $dbu)}]
+        odb::dbObstruction_create $block $tech_layer [expr {round($core_urx * $dbu)}] [expr {round($e3_y * $dbu)}] \
+            [$die xMax] [expr {round(($e0_y + $energy_height) * $dbu)}]
+    }
+}

@@ -4,18 +4,38 @@
 # =============================================================================
 
 import argparse
+import os
 import re
 import sys
 import tomllib
 
-UTILIZATION = 0.53
-UTILIZATION_TOLERANCE = 0.015
 # Standard-cell area after scan of the netlist at RTL freeze, from which the
 # outline was fixed (block specification, section 6). The starting
 # utilization is judged on it; the placed design's is reported, since RTL
 # changes after freeze fill the fixed outline further.
 FROZEN_CELL_AREA = 1376937.0
-ASPECT_RANGE = (1.3, 1.5)
+UTILIZATION_TOLERANCE = 0.015
+
+# Outline targets by level. The base keeps the requirements' outline, which
+# bounds the core only. The derivative has its own (block specification,
+# section 13), which also bounds the die.
+LEVELS = {
+    "demod": {
+        "utilization":        0.53,
+        "aspect":             (1.3, 1.5),
+        "die_area":           None,
+        "die_aspect":         False,
+        "open_bank_channels": False,
+    },
+    "demod_compact": {
+        "utilization":        0.664,
+        "aspect":             (1.35, 1.45),
+        "die_area":           4629279.0,
+        "die_aspect":         True,
+        "open_bank_channels": True,
+    },
+}
+
 CHANNEL = 40.0
 NARROW_CHANNEL = 100.0
 BANK = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -139,13 +159,29 @@ def parse_stripes(statements, units):
     return stripes
 
 
-def read_config(path):
+def read_config(paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        read_config_file(path, paths[0], settings)
     return settings
+
+
+def read_config_file(path, design_config, settings):
+    text = re.sub(r"\\\n", " ", open(path).read())
+    for line in text.splitlines():
+        line = line.split("#")[0]
+        include = re.match(r"\s*(-?)include\s+(.+?)\s*$", line)
+        if include:
+            target = include.group(2).replace("$(DESIGN_CONFIG)", design_config)
+            target = re.sub(r"\$\(dir ([^)]+)\)", lambda match: (os.path.dirname(match.group(1)) or ".") + "/", target)
+            if "$" in target:
+                raise SystemExit(f"check_floorplan: cannot follow '{line.strip()}' in {path}")
+            if include.group(1) != "-" or os.path.exists(target):
+                read_config_file(target, design_config, settings)
+            continue
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*([:?]?)=\s*(.*)", line)
+        if match and not (match.group(2) == "?" and match.group(1) in settings):
+            settings[match.group(1)] = " ".join(match.group(3).split())
 
 
 # -----------------------------------------------------------------------------
@@ -189,6 +225,7 @@ def check(arguments):
     nets = parse_nets(section("NETS"))
     blockages = parse_blockages(section("BLOCKAGES"), units)
     settings = read_config(arguments.config)
+    level = LEVELS[arguments.level]
     stripes = parse_stripes(section("SPECIALNETS"), units)
 
     core = (min(r[1] for r in rows), min(r[2] for r in rows),
@@ -198,23 +235,33 @@ def check(arguments):
     boxes = {name: box_of(c, masters) for name, c in macros.items()}
 
     # Utilization and outline
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
     cell_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                     for c in components.values() if not masters[c["master"]]["block"])
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes.values())
     placed_utilization = (cell_area + macro_area) / (core_width * core_height)
     utilization = (FROZEN_CELL_AREA + macro_area) / (core_width * core_height)
     aspect = core_width / core_height
+    die_aspect = die_width / die_height
     bank_width = masters[BANK]["size"][0]
     row_need = 3 * bank_width + 2 * CHANNEL
+    print(f"level {arguments.level}: die {die_width:.2f} x {die_height:.2f} um, {die_width * die_height:.0f} um2, "
+          f"aspect {die_aspect:.3f}")
     print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}, "
           f"starting utilization {100 * utilization:.2f}% (frozen cells {FROZEN_CELL_AREA:.0f} um2, "
           f"macros {macro_area:.0f} um2), placed utilization {100 * placed_utilization:.2f}% "
           f"(cells {cell_area:.0f} um2)")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"starting utilization {100 * utilization:.2f}% is not {100 * UTILIZATION:.0f}% "
+    target = level["utilization"]
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        faults.append(f"starting utilization {100 * utilization:.2f}% is not {100 * target:.1f}% "
                       f"within {100 * UTILIZATION_TOLERANCE:.1f} points")
-    if not ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1]:
-        faults.append(f"aspect ratio {aspect:.3f} is outside {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]}")
+    lowest, highest = level["aspect"]
+    if not lowest <= aspect <= highest:
+        faults.append(f"aspect ratio {aspect:.3f} is outside {lowest} to {highest}")
+    if level["die_aspect"] and not lowest <= die_aspect <= highest:
+        faults.append(f"die aspect ratio {die_aspect:.3f} is outside {lowest} to {highest}")
+    if level["die_area"] and die_width * die_height > level["die_area"]:
+        faults.append(f"die area {die_width * die_height:.0f} um2 is above {level['die_area']:.0f} um2")
     if core_width < row_need - 0.01:
         faults.append(f"core width {core_width:.2f} um is below the {row_need:.2f} um of a bank row")
 
@@ -233,6 +280,15 @@ def check(arguments):
         if box[1] <= core[1] + 0.01 and component["orient"] != "FS":
             faults.append(f"macro {name} on the south edge does not face its pins north")
 
+    # The derivative's flow may let cells into the channels between the banks
+    # of a row (DEMOD_BLOCKED_CHANNEL, the widest channel that it blocks).
+    bank_blocked = NARROW_CHANNEL
+    if level["open_bank_channels"] and "DEMOD_BLOCKED_CHANNEL" in settings:
+        try:
+            bank_blocked = float(settings["DEMOD_BLOCKED_CHANNEL"])
+        except ValueError:
+            faults.append(f"DEMOD_BLOCKED_CHANNEL is {settings['DEMOD_BLOCKED_CHANNEL']}, not a width in um")
+
     names = sorted(macros)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
@@ -249,6 +305,8 @@ def check(arguments):
                 low, high = (a, b) if a[0] < b[0] else (b, a)
                 region = (low[2], max(a[1], b[1]), high[0], min(a[3], b[3]))
                 facing = False
+                if macros[first]["master"] == BANK == macros[second]["master"] and spacing > bank_blocked:
+                    continue
             else:
                 low_name, high_name = (first, second) if a[1] < b[1] else (second, first)
                 low, high = boxes[low_name], boxes[high_name]
@@ -380,7 +438,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings, read in order with their includes")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="demod")
     parser.add_argument("--signoff", required=True)
     faults = check(parser.parse_args())
     for fault in faults:
