@@ -690,10 +690,10 @@ The tables between the comments ``begin generated table NAME`` and
 written by ``scripts/integration_tables.py`` and are not edited by hand. The
 generator reads ``views/``, the constraints, ``signoff/demod.toml``, the scan
 stitching report of the flow, sign-off's power and IR results and the
-project's idle and electromigration reports. It stops without writing when an
-input is missing or a line of it cannot be read. After the final run the
-tables are renewed from the top of the checkout with the following command,
-where ``N`` is the run's number.
+project's idle and electromigration reports. It names every table whose input
+is missing or has a line that cannot be read, and then stops without writing.
+After the final run the tables are renewed from the top of the checkout with
+the following command, where ``N`` is the run's number.
 
 .. code-block:: text
 
@@ -703,6 +703,26 @@ where ``N`` is the run's number.
 The power figures need a whole sign-off run, ``make checks`` and ``make
 power-corners`` on the same layout, as ``make signoff`` runs them. Until then ``--power-build`` names the build folder of the last such
 run and ``--power-run`` its number, and the power tables name that run.
+
+The tables of release 2.0 (section 12) are named ``compact_NAME`` and are
+renewed by a run of their own with ``--level compact``, which leaves every
+other table as it stands. It reads the derivative's views in
+``views/compact``, ``signoff/demod_compact.toml``, the flow reports of the
+``compact`` variant, ``build/signoff/demod_compact`` and
+``build/checks/compact``. Release 1.2's figures beside them are taken from
+``views/demod.lef``, ``views/eco``, ``signoff/demod_eco.toml`` and
+``build/signoff/demod_eco``.
+
+.. code-block:: text
+
+   make compact-views-update
+   python3 scripts/integration_tables.py --level compact --run N doc/integration.rst
+
+The derivative's power figures need its sign-off run, ``make
+compact-checks`` and ``make compact-power-corners`` on the same layout.
+``--signoff-out`` names another sign-off output folder, and ``--partial``
+writes the tables that can be filled, leaves the others as they stand and
+still ends with an error that names them.
 
 11. Interface Changes of Release 1.2
 ====================================
@@ -728,3 +748,338 @@ The soft bits keep their format, six 6-bit two's complement values in bits
 either bit value, so the decoder's metrics no longer favour bit value 1 at
 saturation. A decoder table entry for -32 is no longer reached. The reply
 word and every other register are unchanged.
+
+12. Interface Changes of Release 2.0
+====================================
+
+Release 2.0 is ``demod_compact``, release 1.2's block on a smaller outline
+for the chip's next revision. Release 1.2's standard cells fill only about
+40% of the area that its macros leave, and the die is the block's share of
+the chip's cost, so the derivative's die is held to at most 80% of release
+1.2's at an aspect of 1.35 to 1.45. The floorplan keeps its arrangement,
+with the banks in rows of three along the north and south edges. Three banks
+in a row take 2,353.44 um, which bounds the core width, so the outline
+shrinks in the channels between the banks and in the middle band between the
+two rows.
+
+The RTL, the registers, the identifier (0x0D3002), the modes, the soft-bit
+range and the cycle timing are those of release 1.2, so software and the
+decoder see no change. Resets, test mode and BIST (sections 5 to 7) work as
+in release 1.2, and the chip provides what section 9 lists. The chip takes
+the new abstract, the new tap places and the new insertion delays as
+interface changes.
+
+The derivative's views are written from its final layout by ``make
+compact-views`` into ``build/handoff/compact``, with the names of section 1,
+and ``make compact-views-update`` copies its abstract and timing models into
+``views/compact``.
+
+12.1 Outline and pins
+---------------------
+
+.. begin generated table compact_outline
+
+The outline of run 51 is given in the following table against release 1.2's,
+from ``build/handoff/compact/demod.lef`` and ``views/demod.lef``.
+
+===========  ===========  ===========
+Outline      Release 2.0  Release 1.2
+===========  ===========  ===========
+Width (um)      2,545.92     2,840.16
+Height (um)     1,818.18     2,037.42
+Area (um2)     4,628,941    5,786,599
+Aspect             1.400        1.394
+===========  ===========  ===========
+
+The die is 79.99% of release 1.2's.
+
+.. end generated table compact_outline
+
+The pins move with the outline, and the chip's wires must reach them at
+their new places.
+
+.. begin generated table compact_edges
+
+The signal pins of run 51 are grouped by edge in the following table, from
+``build/handoff/compact/demod.lef``, beside those of release 1.2
+(``views/demod.lef``). A position is the pin's centre along its edge, from the
+lower left corner of the outline.
+
+=====  ====  ======  ====================  ====================
+Edge   Pins  Layer   Positions (um)        Release 1.2 (um)
+=====  ====  ======  ====================  ====================
+west     28  Metal3  1,152.06 to 1,359.54  1,303.26 to 1,510.74
+east     46  Metal3  1,307.88 to 1,575.00  1,527.54 to 1,794.66
+south    20  Metal2  794.40 to 1,666.56    794.40 to 1,813.92
+=====  ====  ======  ====================  ====================
+
+Every pin stands on the edge and layer that it has in release 1.2, in the same
+order along the edge, so the chip's buses keep their wiring order.
+
+.. end generated table compact_edges
+
+.. begin generated table compact_pins
+
+Every signal pin of run 51 is listed in the following table with its place in
+``build/handoff/compact/demod.lef`` and its place in release 1.2.
+
+================  =====  ======  =============  ================
+Pin               Edge   Layer   Position (um)  Release 1.2 (um)
+================  =====  ======  =============  ================
+``ing_valid``     west   Metal3       1,152.06          1,303.26
+``ing_clk``       west   Metal3       1,241.94          1,393.14
+``ing_data[16]``  west   Metal3       1,276.38          1,427.58
+``ing_data[17]``  west   Metal3       1,277.22          1,428.42
+``ing_data[1]``   west   Metal3       1,281.42          1,432.62
+``ing_data[0]``   west   Metal3       1,282.26          1,433.46
+``ing_data[14]``  west   Metal3       1,283.10          1,434.30
+``ing_data[12]``  west   Metal3       1,283.94          1,435.14
+``ing_data[13]``  west   Metal3       1,284.78          1,435.98
+``ing_data[10]``  west   Metal3       1,285.62          1,436.82
+``ing_data[11]``  west   Metal3       1,286.46          1,437.66
+``ing_data[18]``  west   Metal3       1,287.30          1,438.50
+``ing_data[19]``  west   Metal3       1,288.14          1,439.34
+``ing_data[15]``  west   Metal3       1,288.98          1,440.18
+``ing_data[21]``  west   Metal3       1,289.82          1,441.02
+``ing_data[3]``   west   Metal3       1,290.66          1,441.86
+``ing_data[8]``   west   Metal3       1,291.50          1,442.70
+``ing_data[23]``  west   Metal3       1,292.34          1,443.54
+``ing_data[7]``   west   Metal3       1,293.18          1,444.38
+``ing_data[24]``  west   Metal3       1,294.02          1,445.22
+``ing_data[9]``   west   Metal3       1,294.86          1,446.06
+``ing_data[22]``  west   Metal3       1,295.70          1,446.90
+``ing_data[2]``   west   Metal3       1,298.22          1,449.42
+``ing_data[20]``  west   Metal3       1,299.06          1,450.26
+``ing_data[5]``   west   Metal3       1,299.90          1,451.10
+``ing_data[4]``   west   Metal3       1,306.62          1,457.82
+``ing_data[6]``   west   Metal3       1,307.46          1,458.66
+``ing_rst_n``     west   Metal3       1,359.54          1,510.74
+``dec_valid``     east   Metal3       1,307.88          1,527.54
+``dec_ready``     east   Metal3       1,315.44          1,535.10
+``dec_data[43]``  east   Metal3       1,329.72          1,549.38
+``dec_data[36]``  east   Metal3       1,539.72          1,759.38
+``dec_data[10]``  east   Metal3       1,540.56          1,760.22
+``dec_data[14]``  east   Metal3       1,541.40          1,761.06
+``dec_data[21]``  east   Metal3       1,542.24          1,761.90
+``dec_data[4]``   east   Metal3       1,543.08          1,762.74
+``dec_data[24]``  east   Metal3       1,543.92          1,763.58
+``dec_data[18]``  east   Metal3       1,544.76          1,764.42
+``dec_data[5]``   east   Metal3       1,545.60          1,765.26
+``dec_data[11]``  east   Metal3       1,546.44          1,766.10
+``dec_data[32]``  east   Metal3       1,547.28          1,766.94
+``dec_data[1]``   east   Metal3       1,548.12          1,767.78
+``dec_data[28]``  east   Metal3       1,548.96          1,768.62
+``dec_data[6]``   east   Metal3       1,549.80          1,769.46
+``dec_data[12]``  east   Metal3       1,550.64          1,770.30
+``dec_data[39]``  east   Metal3       1,551.48          1,771.14
+``dec_data[38]``  east   Metal3       1,552.32          1,771.98
+``dec_data[13]``  east   Metal3       1,553.16          1,772.82
+``dec_data[15]``  east   Metal3       1,554.00          1,773.66
+``dec_data[27]``  east   Metal3       1,554.84          1,774.50
+``dec_data[0]``   east   Metal3       1,555.68          1,775.34
+``dec_data[33]``  east   Metal3       1,556.52          1,776.18
+``dec_data[29]``  east   Metal3       1,557.36          1,777.02
+``dec_data[22]``  east   Metal3       1,558.20          1,777.86
+``dec_data[34]``  east   Metal3       1,559.04          1,778.70
+``dec_data[30]``  east   Metal3       1,559.88          1,779.54
+``dec_data[8]``   east   Metal3       1,560.72          1,780.38
+``dec_data[41]``  east   Metal3       1,561.56          1,781.22
+``dec_data[7]``   east   Metal3       1,562.40          1,782.06
+``dec_data[9]``   east   Metal3       1,563.24          1,782.90
+``dec_data[17]``  east   Metal3       1,564.08          1,783.74
+``dec_data[42]``  east   Metal3       1,564.92          1,784.58
+``dec_data[31]``  east   Metal3       1,565.76          1,785.42
+``dec_data[23]``  east   Metal3       1,566.60          1,786.26
+``dec_data[37]``  east   Metal3       1,567.44          1,787.10
+``dec_data[19]``  east   Metal3       1,568.28          1,787.94
+``dec_data[3]``   east   Metal3       1,569.12          1,788.78
+``dec_data[20]``  east   Metal3       1,569.96          1,789.62
+``dec_data[26]``  east   Metal3       1,570.80          1,790.46
+``dec_data[2]``   east   Metal3       1,571.64          1,791.30
+``dec_data[25]``  east   Metal3       1,572.48          1,792.14
+``dec_data[16]``  east   Metal3       1,573.32          1,792.98
+``dec_data[40]``  east   Metal3       1,574.16          1,793.82
+``dec_data[35]``  east   Metal3       1,575.00          1,794.66
+``scan_in[0]``    south  Metal2         794.40            794.40
+``scan_in[1]``    south  Metal2         795.36            795.36
+``scan_out[0]``   south  Metal2         796.32            796.32
+``scan_en``       south  Metal2         811.20            846.24
+``scan_out[1]``   south  Metal2         814.56            855.84
+``scan_in[2]``    south  Metal2         820.32            873.12
+``test_mode``     south  Metal2         867.36          1,016.16
+``scan_out[7]``   south  Metal2         868.32          1,017.12
+``scan_out[6]``   south  Metal2         869.28          1,018.08
+``scan_out[5]``   south  Metal2         870.24          1,019.04
+``scan_out[4]``   south  Metal2         871.20          1,020.00
+``scan_out[3]``   south  Metal2         872.16          1,020.96
+``scan_out[2]``   south  Metal2         873.12          1,021.92
+``scan_in[7]``    south  Metal2         874.08          1,022.88
+``scan_in[6]``    south  Metal2         875.04          1,023.84
+``scan_in[5]``    south  Metal2         876.00          1,024.80
+``scan_in[4]``    south  Metal2         876.96          1,025.76
+``scan_in[3]``    south  Metal2         877.92          1,026.72
+``core_rst_n``    south  Metal2       1,665.60          1,812.96
+``core_clk``      south  Metal2       1,666.56          1,813.92
+================  =====  ======  =============  ================
+
+.. end generated table compact_pins
+
+The antenna figures come from the derivative's own nets, so they differ from
+release 1.2's as well. The chip's router must take them from the new
+abstract.
+
+.. begin generated table compact_antenna
+
+The antenna figures of the pins of run 51 are given in the following table,
+from ``build/handoff/compact/demod.lef`` (model ``OXIDE1``). The gate area is
+that which the pin's net reaches inside the block, and the diffusion area is
+that of its driver or of a protection diode.
+
+======================================================================================================================================================================================================================================================  =========  ======  ==========  ===============
+Pins                                                                                                                                                                                                                                                    Direction  Layer   Gate (um2)  Diffusion (um2)
+======================================================================================================================================================================================================================================================  =========  ======  ==========  ===============
+``core_clk``                                                                                                                                                                                                                                            input      Metal2      3.8688
+``core_rst_n``, ``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]``, ``scan_in[6]``                                                                                                                                                                          input      Metal2      0.1807
+``dec_ready``, ``ing_data[9]``, ``ing_data[17]``, ``ing_data[20]``, ``ing_data[23]``, ``ing_rst_n``                                                                                                                                                     input      Metal3      0.2132
+``ing_clk``                                                                                                                                                                                                                                             input      Metal3      0.4836
+``ing_data[4:0]``, ``ing_data[8:6]``, ``ing_data[16:10]``, ``ing_data[19:18]``, ``ing_data[22:21]``, ``ing_data[24]``, ``ing_valid``                                                                                                                    input      Metal3      0.2132           2.0154
+``ing_data[5]``                                                                                                                                                                                                                                         input      Metal3      0.1807
+``scan_en``                                                                                                                                                                                                                                             input      Metal2      1.9344
+``scan_in[1]``, ``scan_in[7]``, ``test_mode``                                                                                                                                                                                                           input      Metal2      0.2132
+``scan_in[3]``, ``scan_in[5]``                                                                                                                                                                                                                          input      Metal2      0.1807           2.0154
+``dec_data[0]``, ``dec_data[2]``, ``dec_data[8:7]``, ``dec_data[16:10]``, ``dec_data[19:18]``, ``dec_data[21]``, ``dec_data[23]``, ``dec_data[30:25]``, ``dec_data[33:32]``, ``dec_data[35]``, ``dec_data[37]``, ``dec_data[39]``, ``dec_data[42:41]``  output     Metal3                       0.7086
+``dec_data[1]``, ``dec_data[6:3]``, ``dec_data[9]``, ``dec_data[17]``, ``dec_data[20]``, ``dec_data[22]``, ``dec_data[24]``, ``dec_data[31]``, ``dec_data[34]``, ``dec_data[36]``, ``dec_data[38]``, ``dec_data[40]``, ``dec_data[43]``                 output     Metal3                       0.7068
+``dec_valid``                                                                                                                                                                                                                                           output     Metal3                       1.4136
+``scan_out[6:0]``                                                                                                                                                                                                                                       output     Metal2                       0.7086
+``scan_out[7]``                                                                                                                                                                                                                                         output     Metal2                       0.7068
+======================================================================================================================================================================================================================================================  =========  ======  ==========  ===============
+
+.. end generated table compact_antenna
+
+12.2 Supply taps and static drop
+--------------------------------
+
+The grid keeps the structure of section 3.1. Its six TopMetal1 trunks stand
+on the odd twelfths of the core width, which is 2,526.72 um in the
+derivative, so the chip's TopMetal2 landings move with the outline. The
+chip's TopMetal2 over the block must keep rule TM2.bR as in section 3.1.
+
+.. begin generated table compact_taps
+
+The supply taps of run 51 are given in the following table, from the power
+sources of ``signoff/demod_compact.toml`` and the supply pins of
+``build/handoff/compact/demod.lef``, beside release 1.2's from
+``signoff/demod_eco.toml`` and ``views/demod.lef``. Each landing is the end of
+one TopMetal1 trunk.
+
+=======  =====  ====================  ====================  ====================  ====================
+Net      Edge   x (um)                y (um)                Release 1.2 x (um)    Release 1.2 y (um)
+=======  =====  ====================  ====================  ====================  ====================
+``VDD``  south  205.16 to 235.16      0.00 to 11.34         229.68 to 259.68      0.00 to 11.34
+``VDD``  south  1,047.40 to 1,077.40  0.00 to 11.34         1,170.00 to 1,200.00  0.00 to 11.34
+``VDD``  south  1,889.64 to 1,919.64  0.00 to 11.34         2,110.32 to 2,140.32  0.00 to 11.34
+``VDD``  north  205.16 to 235.16      1,806.84 to 1,818.18  229.68 to 259.68      2,018.52 to 2,037.42
+``VDD``  north  1,047.40 to 1,077.40  1,806.84 to 1,818.18  1,170.00 to 1,200.00  2,018.52 to 2,037.42
+``VDD``  north  1,889.64 to 1,919.64  1,806.84 to 1,818.18  2,110.32 to 2,140.32  2,018.52 to 2,037.42
+``VSS``  south  626.28 to 656.28      0.00 to 11.34         699.84 to 729.84      0.00 to 11.34
+``VSS``  south  1,468.52 to 1,498.52  0.00 to 11.34         1,640.16 to 1,670.16  0.00 to 11.34
+``VSS``  south  2,310.76 to 2,340.76  0.00 to 11.34         2,580.48 to 2,610.48  0.00 to 11.34
+``VSS``  north  626.28 to 656.28      1,806.84 to 1,818.18  699.84 to 729.84      2,018.52 to 2,037.42
+``VSS``  north  1,468.52 to 1,498.52  1,806.84 to 1,818.18  1,640.16 to 1,670.16  2,018.52 to 2,037.42
+``VSS``  north  2,310.76 to 2,340.76  1,806.84 to 1,818.18  2,580.48 to 2,610.48  2,018.52 to 2,037.42
+=======  =====  ====================  ====================  ====================  ====================
+
+.. end generated table compact_taps
+
+The block's drop and that of the chip's grid above the taps add as in
+section 3.3.
+
+.. begin generated table compact_drop
+
+The block's own static drop in run 51 is given in the following table beside
+release 1.2's, from sign-off's analysis with ideal supplies at the six taps of
+each rail (``build/signoff/c_t1/ir`` and ``build/signoff/demod_eco/ir``). The
+drop is linear in the current, so the 1.25 x columns are scaled from the
+workload's. The column left for the chip is what remains of 2% of 1.2 V for the
+chip's grid above the taps.
+
+=======  =============  ===========  ==========  ======================  ========================
+Rail     Workload (mV)  1.25 x (mV)  1.25 x (%)  Left for the chip (mV)  Release 1.2, 1.25 x (mV)
+=======  =============  ===========  ==========  ======================  ========================
+``VDD``           2.64         3.29        0.27                    20.7                      2.28
+``VSS``           2.97         3.71        0.31                    20.3                      2.82
+=======  =============  ===========  ==========  ======================  ========================
+
+.. end generated table compact_drop
+
+12.3 Supply current
+-------------------
+
+.. begin generated table compact_current
+
+The derivative's supply currents come from its sign-off power, its idle and
+electromigration checks and its power runs at the slow and fast corners.
+These have not run on its layout yet, so no figures are given.
+
+.. end generated table compact_current
+
+12.4 Clocks and scan
+--------------------
+
+The clocks and port budgets of sections 4.1 and 4.2 are unchanged, and the
+derivative's timing models are written as section 4.3 describes. The clock
+tree keeps its gating and is built again for the new placement, so its
+insertion delay changes. The chip must time its interfaces with the
+derivative's models, which also give the new pin capacitances.
+
+.. begin generated table compact_insertion
+
+The clock insertion delay of run 51 is given in the following table beside
+release 1.2's, from the timing models
+``build/handoff/compact/demod_MODE_CORNER.lib`` and
+``views/eco/demod_MODE_CORNER.lib`` at an input transition of 0.15 ns at the
+clock pin. Early and late are the rising edge's shortest and longest paths to a
+register of the clock.
+
+===================  ===============  ============  ==========  =========  ======================  =====================
+Model                Corner           Clock         Early (ns)  Late (ns)  Release 1.2 early (ns)  Release 1.2 late (ns)
+===================  ===============  ============  ==========  =========  ======================  =====================
+``func``, ``shift``  slow_1p08V_125C  ``core_clk``       4.568      5.351                   3.714                  4.400
+``func``, ``shift``  slow_1p08V_125C  ``ing_clk``        2.228      2.248                   1.544                  1.572
+``func``, ``shift``  fast_1p32V_m40C  ``core_clk``       1.701      1.972                   1.473                  1.721
+``func``, ``shift``  fast_1p32V_m40C  ``ing_clk``        0.928      0.960                   0.632                  0.659
+===================  ===============  ============  ==========  =========  ======================  =====================
+
+At the slow corner the insertion delay of ``core_clk`` changes by +0.854 ns
+(early) and +0.951 ns (late) from release 1.2, and that of ``ing_clk`` by
++0.684 and +0.676 ns.
+
+.. end generated table compact_insertion
+
+The scan chains are stitched again from the derivative's placement, so their
+registers differ from those of release 1.2. Test patterns of release 1.2 do
+not apply to the derivative.
+
+.. begin generated table compact_scan
+
+The scan chains of run 51 are given in the following table, from
+``build/flow/reports/ihp-sg13g2/demod/compact/3_scan_chains.rpt``. Chain ``n``
+runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+=====  =========  ==============  ==============
+Chain  Registers  On ``ing_clk``  Lockup latches
+=====  =========  ==============  ==============
+0          1,569             242               2
+1          1,569               0               0
+2          1,569               0               0
+3          1,569               0               0
+4          1,568               0               0
+5          1,568               0               0
+6          1,568               0               0
+7          1,568               0               0
+=====  =========  ==============  ==============
+
+A full load takes 1,569 shift cycles, 62.8 us at 25 MHz, and the chains hold
+12,548 registers in all.
+
+.. end generated table compact_scan

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import functools
 import re
 import sys
 import textwrap
@@ -20,6 +21,21 @@ SUPPLY_VOLTS = 1.2
 LOAD_SCALE = 1.25
 DROP_LIMIT_PCT = 2.0
 TAPS_PER_RAIL = 6
+
+# Block levels with tables in the document, and their inputs
+LEVELS = {
+    "demod":   {"prefix": "", "views": "views", "config": "signoff/demod.toml", "variant": "base",
+                "signoff": "signoff/demod", "checks": "checks", "corners_target": "power-corners"},
+    "compact": {"prefix": "compact_", "views": "views/compact", "config": "signoff/demod_compact.toml",
+                "variant": "compact", "signoff": "signoff/demod_compact", "checks": "checks/compact",
+                "corners_target": "compact-power-corners"},
+}
+
+# Release 1.2, which the derivative is compared with
+RELEASE_LEF = "views/demod.lef"
+RELEASE_MODELS = "views/eco"
+RELEASE_CONFIG = "signoff/demod_eco.toml"
+RELEASE_SIGNOFF = "signoff/demod_eco"
 
 BEGIN = re.compile(r"^\.\. begin generated table (\w+)\s*$")
 END = re.compile(r"^\.\. end generated table (\w+)\s*$")
@@ -503,6 +519,14 @@ def read_worst_drop(path, supply):
     return worst
 
 
+def read_drops(signoff):
+    supply = read_supply_volts(signoff / "ir/VDD.log")
+    if abs(supply - SUPPLY_VOLTS) > 1e-6:
+        raise Unreadable(f"{signoff / 'ir/VDD.log'} analyses VDD at {supply} V, not {SUPPLY_VOLTS} V")
+    return {"VDD": read_worst_drop(signoff / "ir/VDD.voltage.csv", supply),
+            "VSS": read_worst_drop(signoff / "ir/VSS.voltage.csv", 0.0)}
+
+
 def read_idle(path):
     text = existing(path).read_text()
     match = re.search(r"^Total\s+([\d.]+)\s+([\d.]+)\s*$", text, re.MULTILINE)
@@ -588,12 +612,10 @@ def pins_table(places, model, run, lef_label, model_label):
     return lines
 
 
-def taps_table(block, taps, run, lef_label, config_label):
-    width, height = block["size"]
-    lines = paragraph(f"The supply taps of run {run} are given in the following table, from the power "
-                      f"sources of ``{config_label}`` and the supply pins of ``{lef_label}``. Each "
-                      f"landing is the end of one TopMetal1 trunk.") + [""]
-    rows = []
+def tap_landings(block, taps, lef_label, config_label):
+    """(net, edge, layer, landing box) of each tap, by net, then south to north, then x."""
+    height = block["size"][1]
+    landings = []
     for net, layer, x, y in sorted(taps, key=lambda tap: (tap[0], tap[3], tap[2])):
         pin = block["pins"].get(net)
         if pin is None:
@@ -603,24 +625,35 @@ def taps_table(block, taps, run, lef_label, config_label):
         if len(landing) != 1:
             raise Unreadable(f"{lef_label}: the {net} tap at ({x / 1000}, {y / 1000}) lies on "
                               f"{len(landing)} {layer} shapes of its pin")
-        x0, y0, x1, y1 = landing[0]
-        edge = "south" if y < height / 2 else "north"
-        rows.append([f"``{net}``", edge, layer, f"{fixed(x0 / 1000, 2)} to {fixed(x1 / 1000, 2)}",
-                     f"{fixed(y0 / 1000, 2)} to {fixed(y1 / 1000, 2)}"])
+        landings.append((net, "south" if y < height / 2 else "north", layer, landing[0]))
     for net in ("VDD", "VSS"):
-        count = sum(1 for row in rows if row[0] == f"``{net}``")
+        count = sum(1 for landing in landings if landing[0] == net)
         if count != TAPS_PER_RAIL:
             raise Unreadable(f"{config_label} gives {count} taps on {net}, not {TAPS_PER_RAIL}")
+    return landings
+
+
+def span(low, high):
+    return f"{fixed(low / 1000, 2)} to {fixed(high / 1000, 2)}"
+
+
+def taps_table(block, taps, run, lef_label, config_label):
+    lines = paragraph(f"The supply taps of run {run} are given in the following table, from the power "
+                      f"sources of ``{config_label}`` and the supply pins of ``{lef_label}``. Each "
+                      f"landing is the end of one TopMetal1 trunk.") + [""]
+    rows = [[f"``{net}``", edge, layer, span(box[0], box[2]), span(box[1], box[3])]
+            for net, edge, layer, box in tap_landings(block, taps, lef_label, config_label)]
     lines += table(["Net", "Edge", "Layer", "x (um)", "y (um)"], rows)
     return lines
 
 
-def power_table(workload_watts, idle, corners, run):
+def power_table(workload_watts, idle, corners, run, signoff_label="build/signoff/demod",
+                checks_label="build/checks", corners_target="power-corners"):
     lines = paragraph(f"The supply current of run {run} is given in the following table at the "
                       f"typical corner and {SUPPLY_VOLTS} V, macros included. The workload's power is "
-                      f"sign-off's (``build/signoff/demod/power``), and the idle power is that of the "
+                      f"sign-off's (``{signoff_label}/power``), and the idle power is that of the "
                       f"idle check, which runs the testbench with no user enabled "
-                      f"(``build/checks/idle.rpt``). The current is the power over the supply voltage, "
+                      f"(``{checks_label}/idle.rpt``). The current is the power over the supply voltage, "
                       f"and each rail carries all of it.") + [""]
     rows = []
     for condition, watts in (("workload", workload_watts),
@@ -636,8 +669,8 @@ def power_table(workload_watts, idle, corners, run):
                               f"simulation, and {outcome} there.")
     lines += [""] + paragraph(f"The project's own power runs take the idle check's two simulations again "
                               f"at the slow and fast corners, each with its Liberty and sign-off's "
-                              f"parasitics of that corner (``make power-corners``, "
-                              f"``build/checks/supply_currents.rpt``). Their figures for run {run}, "
+                              f"parasitics of that corner (``make {corners_target}``, "
+                              f"``{checks_label}/supply_currents.rpt``). Their figures for run {run}, "
                               f"macros and leakage included, are given in the following table. Leakage "
                               f"at 125 C is part of the slow corner's figure.") + [""]
     rows = [[row["run"], row["corner"], fixed(row["volts"], 2), fixed(row["power"], 2), fixed(row["current"], 2)]
@@ -646,11 +679,19 @@ def power_table(workload_watts, idle, corners, run):
     return lines
 
 
-def drop_table(drops, em, run):
+def em_sentence(em, run, checks_label):
+    verdict, share = em
+    outcome = "passed" if verdict == "pass" else "failed"
+    return paragraph(f"At {LOAD_SCALE} times the workload's current the busiest grid segment carries "
+                     f"{share:.1f}% of its DC electromigration limit, from the electromigration "
+                     f"check of run {run} (``{checks_label}/em.rpt``), which {outcome}.")
+
+
+def drop_table(drops, em, run, signoff_label="build/signoff/demod", checks_label="build/checks"):
     limit_volts = DROP_LIMIT_PCT / 100 * SUPPLY_VOLTS
     lines = paragraph(f"The block's own static drop in run {run} is given in the following table, from "
                       f"sign-off's analysis with ideal supplies at the six taps of each rail "
-                      f"(``build/signoff/demod/ir``). The drop is linear in the current, so the "
+                      f"(``{signoff_label}/ir``). The drop is linear in the current, so the "
                       f"{LOAD_SCALE} x column is scaled from the workload's. The last column is what "
                       f"remains of {DROP_LIMIT_PCT:g}% of {SUPPLY_VOLTS} V for the chip's grid above "
                       f"the taps.") + [""]
@@ -662,11 +703,7 @@ def drop_table(drops, em, run):
                      fixed(100 * scaled / SUPPLY_VOLTS, 2), fixed((limit_volts - scaled) * 1000, 1)])
     lines += table(["Rail", "Workload (mV)", f"{LOAD_SCALE} x (mV)", f"{LOAD_SCALE} x (%)", "Left for the chip (mV)"],
                    rows, right={1, 2, 3, 4})
-    verdict, share = em
-    outcome = "passed" if verdict == "pass" else "failed"
-    lines += [""] + paragraph(f"At {LOAD_SCALE} times the workload's current the busiest grid segment carries "
-                              f"{share:.1f}% of its DC electromigration limit, from the electromigration "
-                              f"check of run {run} (``build/checks/em.rpt``), which {outcome}.")
+    lines += [""] + em_sentence(em, run, checks_label)
     return lines
 
 
@@ -774,10 +811,10 @@ def long_nets_table(models, places, threshold, run):
     return lines
 
 
-def scan_table(chains, shift, run):
+def scan_table(chains, shift, run, report_label):
     period = shift.clocks["core_clk"]["period"]
     lines = paragraph(f"The scan chains of run {run} are given in the following table, from "
-                      f"``build/flow/reports/ihp-sg13g2/demod/base/3_scan_chains.rpt``. Chain ``n`` runs "
+                      f"``{report_label}``. Chain ``n`` runs "
                       f"from ``scan_in[n]`` to ``scan_out[n]``.") + [""]
     rows = [[str(chain), fixed(length, 0), str(ingress), str(lockups)] for chain, length, ingress, lockups in chains]
     lines += table(["Chain", "Registers", "On ``ing_clk``", "Lockup latches"], rows, right={1, 2, 3})
@@ -809,11 +846,159 @@ def antenna_table(block, run, lef_label):
 
 
 # -----------------------------------------------------------------------------
+# Tables of the derivative against release 1.2
+# -----------------------------------------------------------------------------
+
+def outline_table(block, reference, run, lef_label, reference_label):
+    width, height = (value / 1000 for value in block["size"])
+    old_width, old_height = (value / 1000 for value in reference["size"])
+    lines = paragraph(f"The outline of run {run} is given in the following table against release 1.2's, "
+                      f"from ``{lef_label}`` and ``{reference_label}``.") + [""]
+    rows = [["Width (um)", fixed(width, 2), fixed(old_width, 2)],
+            ["Height (um)", fixed(height, 2), fixed(old_height, 2)],
+            ["Area (um2)", fixed(width * height, 0), fixed(old_width * old_height, 0)],
+            ["Aspect", fixed(width / height, 3), fixed(old_width / old_height, 3)]]
+    lines += table(["Outline", "Release 2.0", "Release 1.2"], rows, right={1, 2})
+    share = 100 * width * height / (old_width * old_height)
+    lines += [""] + paragraph(f"The die is {share:.2f}% of release 1.2's.")
+    return lines
+
+
+def compare_places(places, reference_places, lef_label):
+    """Each pin's place with release 1.2's, which must have its edge, layer and order."""
+    old = {place[0]: place for place in reference_places}
+    differing = set(old) ^ {place[0] for place in places}
+    if differing:
+        raise Unreadable(f"{lef_label}: the signal pins differ from release 1.2's in "
+                         f"{', '.join(sorted(differing, key=natural))}")
+    for name, _, edge, layer, _ in places:
+        if (edge, layer) != old[name][2:4]:
+            raise Unreadable(f"{lef_label}: pin {name} is on {edge} {layer}, and release 1.2 has it "
+                             f"on {old[name][2]} {old[name][3]}")
+    for edge in EDGES:
+        order = [place[0] for place in places if place[2] == edge]
+        old_order = [place[0] for place in reference_places if place[2] == edge]
+        for position, (name, old_name) in enumerate(zip(order, old_order), 1):
+            if name != old_name:
+                raise Unreadable(f"{lef_label}: pin {position} of the {edge} edge is {name}, and "
+                                 f"release 1.2 has {old_name} there")
+    return [(place, old[place[0]][4]) for place in places]
+
+
+def compare_edges_table(pairs, run, lef_label, reference_label):
+    lines = paragraph(f"The signal pins of run {run} are grouped by edge in the following table, from "
+                      f"``{lef_label}``, beside those of release 1.2 (``{reference_label}``). A position "
+                      f"is the pin's centre along its edge, from the lower left corner of the "
+                      f"outline.") + [""]
+    rows = []
+    for edge in EDGES:
+        on_edge = [(place, old) for place, old in pairs if place[2] == edge]
+        if not on_edge:
+            continue
+        old_places = sorted(old for _, old in on_edge)
+        rows.append([edge, str(len(on_edge)), ", ".join(sorted({place[3] for place, _ in on_edge})),
+                     f"{fixed(on_edge[0][0][4], 2)} to {fixed(on_edge[-1][0][4], 2)}",
+                     f"{fixed(old_places[0], 2)} to {fixed(old_places[-1], 2)}"])
+    lines += table(["Edge", "Pins", "Layer", "Positions (um)", "Release 1.2 (um)"], rows, right={1})
+    lines += [""] + paragraph("Every pin stands on the edge and layer that it has in release 1.2, in the "
+                              "same order along the edge, so the chip's buses keep their wiring order.")
+    return lines
+
+
+def moved_pins_table(pairs, run, lef_label):
+    lines = paragraph(f"Every signal pin of run {run} is listed in the following table with its place in "
+                      f"``{lef_label}`` and its place in release 1.2.") + [""]
+    rows = [[f"``{name}``", edge, layer, fixed(along, 2), fixed(old, 2)]
+            for (name, _, edge, layer, along), old in pairs]
+    lines += table(["Pin", "Edge", "Layer", "Position (um)", "Release 1.2 (um)"], rows, right={3, 4})
+    return lines
+
+
+def moved_taps_table(new, old, run, labels):
+    lef_label, config_label, reference_label, reference_config_label = labels
+    lines = paragraph(f"The supply taps of run {run} are given in the following table, from the power "
+                      f"sources of ``{config_label}`` and the supply pins of ``{lef_label}``, beside "
+                      f"release 1.2's from ``{reference_config_label}`` and ``{reference_label}``. Each "
+                      f"landing is the end of one TopMetal1 trunk.") + [""]
+    rows = []
+    for (net, edge, layer, box), (old_net, old_edge, old_layer, old_box) in zip(new, old):
+        if (net, edge) != (old_net, old_edge):
+            raise Unreadable(f"{config_label}: a {net} tap on the {edge} edge stands where release 1.2 "
+                             f"has a {old_net} tap on the {old_edge} edge")
+        if {layer, old_layer} != {"TopMetal1"}:
+            raise Unreadable(f"{config_label}: a {net} tap lands on {layer}, not TopMetal1")
+        rows.append([f"``{net}``", edge, span(box[0], box[2]), span(box[1], box[3]),
+                     span(old_box[0], old_box[2]), span(old_box[1], old_box[3])])
+    lines += table(["Net", "Edge", "x (um)", "y (um)", "Release 1.2 x (um)", "Release 1.2 y (um)"], rows)
+    return lines
+
+
+def compare_insertion_table(models, reference_models, transition, run, folder_label, reference_label):
+    lines = paragraph(f"The clock insertion delay of run {run} is given in the following table beside "
+                      f"release 1.2's, from the timing models ``{folder_label}/demod_MODE_CORNER.lib`` "
+                      f"and ``{reference_label}/demod_MODE_CORNER.lib`` at an input transition of "
+                      f"{transition:g} ns at the clock pin. Early and late are the rising edge's shortest "
+                      f"and longest paths to a register of the clock.") + [""]
+    by_mode = {}
+    change = {}
+    for mode in MODEL_MODES:
+        rows = []
+        for corner in CORNERS:
+            for clock in CLOCKS:
+                delays = [clock_tree(release_models[(mode, corner)], clock, kind, transition)
+                          for release_models in (models, reference_models)
+                          for kind in ("min_clock_tree_path", "max_clock_tree_path")]
+                rows.append([corner, f"``{clock}``"] + [fixed(delay, 3) for delay in delays])
+                change[(mode, corner, clock)] = (delays[0] - delays[2], delays[1] - delays[3])
+        by_mode[mode] = rows
+    rows = [[label] + row for label, group in merged(by_mode) for row in group]
+    lines += table(["Model", "Corner", "Clock", "Early (ns)", "Late (ns)", "Release 1.2 early (ns)",
+                    "Release 1.2 late (ns)"], rows, right={3, 4, 5, 6})
+    core = change[("func", CORNERS[0], "core_clk")]
+    ingress = change[("func", CORNERS[0], "ing_clk")]
+    lines += [""] + paragraph(f"At the slow corner the insertion delay of ``core_clk`` changes by "
+                              f"{core[0]:+.3f} ns (early) and {core[1]:+.3f} ns (late) from release 1.2, "
+                              f"and that of ``ing_clk`` by {ingress[0]:+.3f} and {ingress[1]:+.3f} ns.")
+    return lines
+
+
+def compare_drop_table(drops, reference_drops, run, signoff_label, reference_label):
+    limit_volts = DROP_LIMIT_PCT / 100 * SUPPLY_VOLTS
+    lines = paragraph(f"The block's own static drop in run {run} is given in the following table beside "
+                      f"release 1.2's, from sign-off's analysis with ideal supplies at the six taps of "
+                      f"each rail (``{signoff_label}/ir`` and ``{reference_label}/ir``). The drop is "
+                      f"linear in the current, so the {LOAD_SCALE} x columns are scaled from the "
+                      f"workload's. The column left for the chip is what remains of "
+                      f"{DROP_LIMIT_PCT:g}% of {SUPPLY_VOLTS} V for the chip's grid above the "
+                      f"taps.") + [""]
+    rows = []
+    for net in ("VDD", "VSS"):
+        scaled = LOAD_SCALE * drops[net]
+        rows.append([f"``{net}``", fixed(drops[net] * 1000, 2), fixed(scaled * 1000, 2),
+                     fixed(100 * scaled / SUPPLY_VOLTS, 2), fixed((limit_volts - scaled) * 1000, 1),
+                     fixed(LOAD_SCALE * reference_drops[net] * 1000, 2)])
+    lines += table(["Rail", "Workload (mV)", f"{LOAD_SCALE} x (mV)", f"{LOAD_SCALE} x (%)",
+                    "Left for the chip (mV)", f"Release 1.2, {LOAD_SCALE} x (mV)"], rows, right={1, 2, 3, 4, 5})
+    return lines
+
+
+# -----------------------------------------------------------------------------
 # Document
 # -----------------------------------------------------------------------------
 
-def replace_tables(text, generated, path):
-    """Text with every generated table renewed between its marker comments."""
+def level_of(name):
+    """Level whose tables carry the name's prefix, the base for no prefix."""
+    for level, settings in LEVELS.items():
+        if settings["prefix"] and name.startswith(settings["prefix"]):
+            return level
+    return "demod"
+
+
+def replace_tables(text, generated, path, level="demod", kept=()):
+    """Text with the level's generated tables renewed between their marker comments.
+
+    Tables of other levels, and those named in kept, stand as they are.
+    """
     out = []
     lines = text.splitlines()
     found = set()
@@ -827,7 +1012,8 @@ def replace_tables(text, generated, path):
             index += 1
             continue
         name = begin.group(1)
-        if name not in generated:
+        ours = level_of(name) == level
+        if ours and name not in generated and name not in kept:
             raise Unreadable(f"{path}:{index + 1}: no generator for table {name}")
         if name in found:
             raise Unreadable(f"{path}:{index + 1}: table {name} stands twice")
@@ -835,9 +1021,12 @@ def replace_tables(text, generated, path):
         if end is None or END.match(lines[end]).group(1) != name:
             raise Unreadable(f"{path}:{index + 1}: table {name} has no end marker of its own")
         found.add(name)
-        out += [lines[index], ""] + generated[name] + ["", lines[end]]
+        if ours and name in generated:
+            out += [lines[index], ""] + generated[name] + ["", lines[end]]
+        else:
+            out += lines[index:end + 1]
         index = end + 1
-    missing = sorted(set(generated) - found)
+    missing = sorted((set(generated) | set(kept)) - found)
     if missing:
         raise Unreadable(f"{path} has no markers for {', '.join(missing)}")
     return "\n".join(out) + "\n"
@@ -857,72 +1046,186 @@ def label(path, root, build, shown):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", type=Path, default=Path("."), help="checkout, which the other paths count from")
-    parser.add_argument("--views", type=Path, default=Path("views"), help="abstract and timing models")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="demod",
+                        help="block whose tables are filled (compact: the tables named compact_NAME)")
+    parser.add_argument("--views", type=Path, help="abstract and timing models (default the level's)")
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
-    parser.add_argument("--signoff-config", type=Path, default=Path("signoff/demod.toml"))
+    parser.add_argument("--signoff-config", type=Path, help="sign-off configuration (default the level's)")
     parser.add_argument("--build", type=Path, default=Path("build"), help="build folder of the layout run")
     parser.add_argument("--power-build", type=Path, help="build folder of the sign-off run (default --build)")
+    parser.add_argument("--signoff-out", type=Path,
+                        help="sign-off output of the level (default the level's folder in --power-build)")
     parser.add_argument("--run", required=True, help="number of the layout run")
     parser.add_argument("--power-run", help="number of the sign-off run (default --run)")
     parser.add_argument("--transition", type=float, default=0.15, help="clock pin transition in ns")
     parser.add_argument("--long-net", type=float, default=0.1, help="input capacitance in pF that counts as long")
+    parser.add_argument("--partial", action="store_true",
+                        help="write the tables that can be filled, leave the others as they stand and still fail")
     parser.add_argument("document", type=Path)
     options = parser.parse_args()
 
+    settings = LEVELS[options.level]
     root = options.root
     build = root / options.build
     power_build = root / (options.power_build or options.build)
     power_run = options.power_run or options.run
-    try:
-        lef = existing(root / options.views / "demod.lef")
-        lef_label = label(lef, root, build, "build/")
-        views_label = label(root / options.views, root, build, "build/")
-        block = read_abstract(lef)
-        places = pin_places(block, lef_label)
-        models = {(mode, corner): read_model(root / options.views / f"demod_{mode}_{corner}.lib")
-                  for mode in MODEL_MODES for corner in CORNERS}
-        modes = read_modes(root, options.constraints)
-        constraints_label = label(root / options.constraints, root, build, "build/")
-        config = existing(root / options.signoff_config)
-        taps = read_taps(config)
+    views = root / (options.views or settings["views"])
+    config_name = options.signoff_config or Path(settings["config"])
+    signoff = root / options.signoff_out if options.signoff_out else power_build / settings["signoff"]
+    checks = power_build / settings["checks"]
+    flow_reports = build / "flow/reports/ihp-sg13g2/demod" / settings["variant"]
+    scan_label = f"build/flow/reports/ihp-sg13g2/demod/{settings['variant']}/3_scan_chains.rpt"
 
-        flow_reports = build / "flow/reports/ihp-sg13g2/demod/base"
-        chains = read_chains(flow_reports / "3_scan_chains.rpt")
+    def shown(path):
+        if path.is_relative_to(power_build):
+            return "build/" + path.relative_to(power_build).as_posix()
+        return label(path, root, power_build, "build/")
 
-        signoff = power_build / "signoff/demod"
-        workload = read_instance_power(signoff / "power/instances.tsv")
-        supply = read_supply_volts(signoff / "ir/VDD.log")
-        if abs(supply - SUPPLY_VOLTS) > 1e-6:
-            raise Unreadable(f"{signoff / 'ir/VDD.log'} analyses VDD at {supply} V, not {SUPPLY_VOLTS} V")
-        drops = {"VDD": read_worst_drop(signoff / "ir/VDD.voltage.csv", supply),
-                 "VSS": read_worst_drop(signoff / "ir/VSS.voltage.csv", 0.0)}
-        idle = read_idle(power_build / "checks/idle.rpt")
-        em = read_em(power_build / "checks/em.rpt")
-        corners = read_supply_currents(power_build / "checks/supply_currents.rpt")
+    # Inputs, each read once by the first table that needs it
+    @functools.cache
+    def lef():
+        return existing(views / "demod.lef")
 
-        generated = {
-            "edges": edges_table(block, places, options.run, lef_label),
-            "pins": pins_table(places, models[("func", CORNERS[0])], options.run, lef_label,
-                               f"{views_label}/demod_func_{CORNERS[0]}.lib"),
-            "taps": taps_table(block, taps, options.run, lef_label, options.signoff_config.as_posix()),
-            "current": power_table(workload, idle, corners, power_run),
-            "drop": drop_table(drops, em, power_run),
-            "clocks": clocks_table(modes, constraints_label),
-            "budgets": budgets_table(modes, constraints_label),
-            "insertion": insertion_table(models, options.transition, options.run, views_label),
-            "unchecked": unchecked_table(models, options.run),
-            "long_nets": long_nets_table(models, places, options.long_net, options.run),
-            "scan": scan_table(chains, modes["shift"], options.run),
-            "antenna": antenna_table(block, options.run, lef_label),
+    @functools.cache
+    def block():
+        return read_abstract(lef())
+
+    @functools.cache
+    def places():
+        return pin_places(block(), label(lef(), root, build, "build/"))
+
+    @functools.cache
+    def models():
+        return {(mode, corner): read_model(views / f"demod_{mode}_{corner}.lib")
+                for mode in MODEL_MODES for corner in CORNERS}
+
+    @functools.cache
+    def modes():
+        return read_modes(root, options.constraints)
+
+    @functools.cache
+    def taps():
+        return read_taps(existing(root / config_name))
+
+    @functools.cache
+    def chains():
+        return read_chains(flow_reports / "3_scan_chains.rpt")
+
+    @functools.cache
+    def workload():
+        return read_instance_power(signoff / "power/instances.tsv")
+
+    @functools.cache
+    def drops():
+        return read_drops(signoff)
+
+    @functools.cache
+    def idle():
+        return read_idle(checks / "idle.rpt")
+
+    @functools.cache
+    def em():
+        return read_em(checks / "em.rpt")
+
+    @functools.cache
+    def corners():
+        return read_supply_currents(checks / "supply_currents.rpt")
+
+    def lef_label():
+        return label(lef(), root, build, "build/")
+
+    def views_label():
+        return label(views, root, build, "build/")
+
+    config_label = config_name.as_posix()
+    run = options.run
+
+    if options.level == "demod":
+        makers = {
+            "edges": lambda: edges_table(block(), places(), run, lef_label()),
+            "pins": lambda: pins_table(places(), models()[("func", CORNERS[0])], run, lef_label(),
+                                       f"{views_label()}/demod_func_{CORNERS[0]}.lib"),
+            "taps": lambda: taps_table(block(), taps(), run, lef_label(), config_label),
+            "current": lambda: power_table(workload(), idle(), corners(), power_run),
+            "drop": lambda: drop_table(drops(), em(), power_run),
+            "clocks": lambda: clocks_table(modes(), label(root / options.constraints, root, build, "build/")),
+            "budgets": lambda: budgets_table(modes(), label(root / options.constraints, root, build, "build/")),
+            "insertion": lambda: insertion_table(models(), options.transition, run, views_label()),
+            "unchecked": lambda: unchecked_table(models(), run),
+            "long_nets": lambda: long_nets_table(models(), places(), options.long_net, run),
+            "scan": lambda: scan_table(chains(), modes()["shift"], run, scan_label),
+            "antenna": lambda: antenna_table(block(), run, lef_label()),
         }
+    else:
+        # Release 1.2's abstract is release 1.1's, and its timing models are its own.
+        reference_lef = root / RELEASE_LEF
+        reference_models = root / RELEASE_MODELS
+        reference_signoff = power_build / RELEASE_SIGNOFF
+
+        @functools.cache
+        def reference_block():
+            return read_abstract(existing(reference_lef))
+
+        @functools.cache
+        def pairs():
+            reference_places = pin_places(reference_block(), RELEASE_LEF)
+            return compare_places(places(), reference_places, lef_label())
+
+        @functools.cache
+        def landings():
+            new = tap_landings(block(), taps(), lef_label(), config_label)
+            old = tap_landings(reference_block(), read_taps(existing(root / RELEASE_CONFIG)),
+                               RELEASE_LEF, RELEASE_CONFIG)
+            return new, old
+
+        def reference_model_set():
+            return {(mode, corner): read_model(reference_models / f"demod_{mode}_{corner}.lib")
+                    for mode in MODEL_MODES for corner in CORNERS}
+
+        def current():
+            return (power_table(workload(), idle(), corners(), power_run, shown(signoff), shown(checks),
+                                settings["corners_target"])
+                    + [""] + em_sentence(em(), power_run, shown(checks)))
+
+        makers = {
+            "outline": lambda: outline_table(block(), reference_block(), run, lef_label(), RELEASE_LEF),
+            "edges": lambda: compare_edges_table(pairs(), run, lef_label(), RELEASE_LEF),
+            "pins": lambda: moved_pins_table(pairs(), run, lef_label()),
+            "taps": lambda: moved_taps_table(*landings(), run,
+                                             (lef_label(), config_label, RELEASE_LEF, RELEASE_CONFIG)),
+            "insertion": lambda: compare_insertion_table(models(), reference_model_set(), options.transition,
+                                                         run, views_label(), RELEASE_MODELS),
+            "scan": lambda: scan_table(chains(), modes()["shift"], run, scan_label),
+            "antenna": lambda: antenna_table(block(), run, lef_label()),
+            "drop": lambda: compare_drop_table(drops(), read_drops(reference_signoff), power_run,
+                                               shown(signoff), shown(reference_signoff)),
+            "current": current,
+        }
+
+    generated, failed = {}, {}
+    for name, make in makers.items():
+        try:
+            generated[settings["prefix"] + name] = make()
+        except (Unreadable, ValueError, KeyError, OSError) as reason:
+            failed[settings["prefix"] + name] = reason
+    for name, reason in failed.items():
+        print(f"integration_tables: table {name}: {reason}", file=sys.stderr)
+    if failed and not options.partial:
+        print(f"integration_tables: {len(failed)} tables cannot be filled, nothing written", file=sys.stderr)
+        return 1
+
+    try:
         document = existing(options.document)
-        text = replace_tables(document.read_text(), generated, document)
-    except (Unreadable, ValueError, KeyError, OSError) as reason:
+        text = replace_tables(document.read_text(), generated, document, options.level, failed)
+    except (Unreadable, OSError) as reason:
         print(f"integration_tables: {reason}", file=sys.stderr)
         return 1
 
     options.document.write_text(text)
     print(f"integration_tables: {len(generated)} tables written to {options.document}")
+    if failed:
+        print(f"integration_tables: {len(failed)} tables left as they stand: {', '.join(failed)}", file=sys.stderr)
+        return 1
     return 0
 
 
