@@ -56,3 +56,12 @@ export FASTROUTE_TCL         = $(DEMOD_ROOT)/flow/compact_fastroute.tcl
 # capacitance limit, on nets that the flow's estimates kept under it, so
 # repair keeps a fifth of the limit in reserve.
 export CAP_MARGIN = 20
+
+# Repair of the first routed layout aimed 0.15 ns beyond zero setup slack and
+# drew 14.60 mW, of which 1.09 mW in repair buffers. Aimed 0.05 ns beyond,
+# it drew 14.11 mW with 0.09 ns of setup slack left at sign-off.
+export SETUP_SLACK_MARGIN = 0.05
+
+# The layout repeats exactly at a fixed thread count, and the derivative was
+# closed at seven.
+export NUM_CORES = 7
