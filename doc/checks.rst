@@ -279,3 +279,48 @@ netlist's digest and with the list's reason, and a later run of the same
 netlist must also equal that record. In ``make eco-bad-inputs`` the
 responses of the last run are judged again with the list emptied, and the
 check must fail there.
+
+The base check (``make check-base``) hashes every section of the rebuilt
+base's DEF: header, rows, tracks, gcell grid, vias, components, pins,
+blockages, the grid's special wires and vias, and every net with its
+connections, wires, vias and patches. ``eco/base_digest.txt`` holds one
+hash a section and counts, taken from run 41's layout, and a mismatch names
+the section and, for the grid, the net and layer. In ``make eco-bad-inputs``
+a copy with one cell moved by one site, a copy with one Metal5 strap of
+``VDD`` moved by one track and a copy with one Metal5 wire of ``dec_valid``
+moved by one track must each fail.
+
+10. Release 2.0 Derivative
+==========================
+
+``make compact-checks`` runs the checks of section 1 on the derivative's
+layout (``build/flow/results/ihp-sg13g2/demod/compact``) and writes them
+to ``build/checks/compact``. They read its sign-off output
+(``build/signoff/demod_compact``) and configuration, and the patched
+testbench copy and cases of release 1.2. The grid and spare checks read its
+final DEF. Its scan chains are its own, so the capture is recorded from its
+own final netlist on the first passing run and compared with that record
+afterwards. ``make compact-power-corners`` writes its supply currents.
+
+Two checks are the derivative's own. They are listed in the following
+table.
+
+=========================  =============================================  ================================
+Check                      Rule                                           Bad inputs
+=========================  =============================================  ================================
+Floorplan, level           die at most 4,629,279 um2, core and die        the base's check on the
+``demod_compact``          aspect 1.35 to 1.45, starting utilization      derivative's DEF, the
+                           66.4% within 1.5 points, bank channels may     derivative's on the base's, a
+                           take cells, every other check of the base's    bank turned, a bank moved 20 um
+                           floorplan check (pins, macros, taps, chains,   from the edge
+                           routing layers)
+Pin order                  the derivative's abstract and DEF hold         two neighbouring pins swapped
+                           release 1.2's pins on the same edges and       in a copy of the abstract and
+                           layers, in the same order along each edge      of the DEF
+=========================  =============================================  ================================
+
+``make compact-check-floorplan`` judges the placed check DEF of CI and
+``make compact-check-layout`` the final DEF and abstract. The base's
+floorplan check keeps the requirements' 53%. ``make
+compact-floorplan-bad-inputs`` and ``make compact-pin-order-bad-inputs``
+run the bad inputs.

@@ -17,8 +17,9 @@ which changed the test architecture, a fifth (E) against the scan
 observation of the memory inputs and the ``BIST_EN`` change across a core
 reset, a sixth (A and P) against the plan of release 1.1's power recovery,
 a seventh (F) against its RTL change, by a reviewer given only the
-specification and the change, and an eighth (M) against the plan of release
-1.2's metal-only change on release 1.1's base. Each finding is listed in the following table with its failing case,
+specification and the change, an eighth (M) against the plan of release
+1.2's metal-only change on release 1.1's base, and a ninth (D) against the
+plan of release 2.0, the derivative on a smaller outline. Each finding is listed in the following table with its failing case,
 severity, the fix taken and the test or run that covers it. The status
 column gives the state at the commit that last changed this file.
 
@@ -542,6 +543,59 @@ column gives the state at the commit that last changed this file.
        before the patch was written (at least 3.9 ns at the slow corner),
        so the fallback was not needed.
      - slack table of the ECO record (``runs/r46_eco.rst``)
+     - closed
+   * - D1
+     - The derivative's outline gives a starting utilization of 66.4%,
+       while the requirements' outline and the floorplan check hold 53%.
+     - blocks a requirement
+     - The requirements' outline stays the target of level ``demod``,
+       whose floorplan check keeps 53%. ``demod_compact`` is a level of its
+       own, with its die area and aspect as goals of its configuration and
+       its own targets in ``check_floorplan.py --level demod_compact``.
+     - ``make compact-floorplan-bad-inputs``: each level's check fails on
+       the other's layout, and the derivative's on a bank turned or moved
+       (run 53)
+     - closed
+   * - D2
+     - The base digest covers the components only, so a grid or wiring
+       change made through a shared flow script moves no cell and passes
+       ``check-base``.
+     - breaks the frozen base
+     - The digest hashes every section of release 1.1's DEF (pins, grid,
+       nets with their wiring, rows, tracks and the rest), taken from run
+       41's layout, which the clean build of run 49 repeated byte for byte.
+     - ``make eco-bad-inputs`` (a moved Metal5 strap and a moved wire fail
+       the new digest and pass the old one); ``make check-base`` passes on
+       the base that the derivative's flow changes left in place
+     - closed
+   * - D3
+     - The named congestion levers act only at the edges of the middle
+       band, and no fallback is set.
+     - leaves closure without a move
+     - Four floorplan attempts, each read at global route: open bank
+       channels, padding, routing reserve, pair and energy column flush
+       with the core edge, the die margin beside them closed. Overflow fell
+       from 7,009 to 667 tracks with timing met, and the height fallback
+       was not needed.
+     - runs 50 and 51 (``runs/r50_compact.rst``, maps in ``runs/images``)
+     - closed
+   * - D4
+     - A second layout, proof and early run in CI pass its time limit.
+     - breaks CI's budget
+     - CI's flow stage (placement, constraint and floorplan checks, the
+       equivalence proof, the early run) runs on the derivative alone, and
+       the base's layout is held by ``check-base`` in ``make signoff``.
+     - CI on the landing commit
+     - closed
+   * - D5
+     - The pin placer orders pins by where their logic lands, so the
+       derivative's pins would leave release 1.2's order.
+     - breaks the chip's bus wiring
+     - ``flow/pins_ordered.tcl`` places every pin in release 1.2's order
+       along its edge, read from ``views/demod.lef``, and the view check
+       compares the order of the derivative's abstract and DEF with it.
+     - ``make compact-check-layout`` and ``make
+       compact-pin-order-bad-inputs`` (two pins swapped fail) (run 53)
      - closed
 
 The review of the block gate also simulated the 12 bench runs in lockstep

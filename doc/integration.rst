@@ -779,8 +779,8 @@ and ``make compact-views-update`` copies its abstract and timing models into
 
 .. begin generated table compact_outline
 
-The outline of run 51 is given in the following table against release 1.2's,
-from ``build/handoff/compact/demod.lef`` and ``views/demod.lef``.
+The outline of run 53 is given in the following table against release 1.2's,
+from ``views/compact/demod.lef`` and ``views/demod.lef``.
 
 ===========  ===========  ===========
 Outline      Release 2.0  Release 1.2
@@ -800,10 +800,10 @@ their new places.
 
 .. begin generated table compact_edges
 
-The signal pins of run 51 are grouped by edge in the following table, from
-``build/handoff/compact/demod.lef``, beside those of release 1.2
-(``views/demod.lef``). A position is the pin's centre along its edge, from the
-lower left corner of the outline.
+The signal pins of run 53 are grouped by edge in the following table, from
+``views/compact/demod.lef``, beside those of release 1.2 (``views/demod.lef``).
+A position is the pin's centre along its edge, from the lower left corner of
+the outline.
 
 =====  ====  ======  ====================  ====================
 Edge   Pins  Layer   Positions (um)        Release 1.2 (um)
@@ -820,8 +820,8 @@ order along the edge, so the chip's buses keep their wiring order.
 
 .. begin generated table compact_pins
 
-Every signal pin of run 51 is listed in the following table with its place in
-``build/handoff/compact/demod.lef`` and its place in release 1.2.
+Every signal pin of run 53 is listed in the following table with its place in
+``views/compact/demod.lef`` and its place in release 1.2.
 
 ================  =====  ======  =============  ================
 Pin               Edge   Layer   Position (um)  Release 1.2 (um)
@@ -930,29 +930,29 @@ abstract.
 
 .. begin generated table compact_antenna
 
-The antenna figures of the pins of run 51 are given in the following table,
-from ``build/handoff/compact/demod.lef`` (model ``OXIDE1``). The gate area is
-that which the pin's net reaches inside the block, and the diffusion area is
-that of its driver or of a protection diode.
+The antenna figures of the pins of run 53 are given in the following table,
+from ``views/compact/demod.lef`` (model ``OXIDE1``). The gate area is that
+which the pin's net reaches inside the block, and the diffusion area is that of
+its driver or of a protection diode.
 
-======================================================================================================================================================================================================================================================  =========  ======  ==========  ===============
-Pins                                                                                                                                                                                                                                                    Direction  Layer   Gate (um2)  Diffusion (um2)
-======================================================================================================================================================================================================================================================  =========  ======  ==========  ===============
-``core_clk``                                                                                                                                                                                                                                            input      Metal2      3.8688
-``core_rst_n``, ``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]``, ``scan_in[6]``                                                                                                                                                                          input      Metal2      0.1807
-``dec_ready``, ``ing_data[9]``, ``ing_data[17]``, ``ing_data[20]``, ``ing_data[23]``, ``ing_rst_n``                                                                                                                                                     input      Metal3      0.2132
-``ing_clk``                                                                                                                                                                                                                                             input      Metal3      0.4836
-``ing_data[4:0]``, ``ing_data[8:6]``, ``ing_data[16:10]``, ``ing_data[19:18]``, ``ing_data[22:21]``, ``ing_data[24]``, ``ing_valid``                                                                                                                    input      Metal3      0.2132           2.0154
-``ing_data[5]``                                                                                                                                                                                                                                         input      Metal3      0.1807
-``scan_en``                                                                                                                                                                                                                                             input      Metal2      1.9344
-``scan_in[1]``, ``scan_in[7]``, ``test_mode``                                                                                                                                                                                                           input      Metal2      0.2132
-``scan_in[3]``, ``scan_in[5]``                                                                                                                                                                                                                          input      Metal2      0.1807           2.0154
-``dec_data[0]``, ``dec_data[2]``, ``dec_data[8:7]``, ``dec_data[16:10]``, ``dec_data[19:18]``, ``dec_data[21]``, ``dec_data[23]``, ``dec_data[30:25]``, ``dec_data[33:32]``, ``dec_data[35]``, ``dec_data[37]``, ``dec_data[39]``, ``dec_data[42:41]``  output     Metal3                       0.7086
-``dec_data[1]``, ``dec_data[6:3]``, ``dec_data[9]``, ``dec_data[17]``, ``dec_data[20]``, ``dec_data[22]``, ``dec_data[24]``, ``dec_data[31]``, ``dec_data[34]``, ``dec_data[36]``, ``dec_data[38]``, ``dec_data[40]``, ``dec_data[43]``                 output     Metal3                       0.7068
-``dec_valid``                                                                                                                                                                                                                                           output     Metal3                       1.4136
-``scan_out[6:0]``                                                                                                                                                                                                                                       output     Metal2                       0.7086
-``scan_out[7]``                                                                                                                                                                                                                                         output     Metal2                       0.7068
-======================================================================================================================================================================================================================================================  =========  ======  ==========  ===============
+==========================================================================================================================================================  =========  ======  ==========  ===============
+Pins                                                                                                                                                        Direction  Layer   Gate (um2)  Diffusion (um2)
+==========================================================================================================================================================  =========  ======  ==========  ===============
+``core_clk``                                                                                                                                                input      Metal2      0.4836
+``core_rst_n``, ``scan_in[3]``, ``test_mode``                                                                                                               input      Metal2      0.1807
+``dec_ready``, ``ing_data[6]``, ``ing_rst_n``, ``ing_valid``                                                                                                input      Metal3      0.2132
+``ing_clk``                                                                                                                                                 input      Metal3      0.4836
+``ing_data[0]``, ``ing_data[4:3]``, ``ing_data[10]``, ``ing_data[13:12]``, ``ing_data[15]``, ``ing_data[19:17]``, ``ing_data[21]``, ``ing_data[24:23]``     input      Metal3      0.1807           2.0154
+``ing_data[2:1]``, ``ing_data[9:7]``, ``ing_data[11]``, ``ing_data[14]``, ``ing_data[16]``, ``ing_data[20]``, ``ing_data[22]``                              input      Metal3      0.2132           2.0154
+``ing_data[5]``                                                                                                                                             input      Metal3      0.1807
+``scan_en``, ``scan_in[2:0]``, ``scan_in[5:4]``                                                                                                             input      Metal2      0.1807           2.0154
+``scan_in[7:6]``                                                                                                                                            input      Metal2      0.2132           2.0154
+``dec_data[2:0]``, ``dec_data[12:5]``, ``dec_data[18:14]``, ``dec_data[31:20]``, ``dec_data[36:33]``, ``dec_data[39]``, ``dec_data[43:41]``, ``dec_valid``  output     Metal3                       0.7086
+``dec_data[3]``, ``dec_data[13]``, ``dec_data[37]``, ``dec_data[40]``                                                                                       output     Metal3                       0.7068
+``dec_data[4]``, ``dec_data[19]``, ``dec_data[32]``, ``dec_data[38]``                                                                                       output     Metal3                       1.4136
+``scan_out[1:0]``, ``scan_out[6:3]``                                                                                                                        output     Metal2                       0.7086
+``scan_out[2]``, ``scan_out[7]``                                                                                                                            output     Metal2                       0.7068
+==========================================================================================================================================================  =========  ======  ==========  ===============
 
 .. end generated table compact_antenna
 
@@ -966,9 +966,9 @@ chip's TopMetal2 over the block must keep rule TM2.bR as in section 3.1.
 
 .. begin generated table compact_taps
 
-The supply taps of run 51 are given in the following table, from the power
+The supply taps of run 53 are given in the following table, from the power
 sources of ``signoff/demod_compact.toml`` and the supply pins of
-``build/handoff/compact/demod.lef``, beside release 1.2's from
+``views/compact/demod.lef``, beside release 1.2's from
 ``signoff/demod_eco.toml`` and ``views/demod.lef``. Each landing is the end of
 one TopMetal1 trunk.
 
@@ -996,18 +996,18 @@ section 3.3.
 
 .. begin generated table compact_drop
 
-The block's own static drop in run 51 is given in the following table beside
+The block's own static drop in run 53 is given in the following table beside
 release 1.2's, from sign-off's analysis with ideal supplies at the six taps of
-each rail (``build/signoff/c_t1/ir`` and ``build/signoff/demod_eco/ir``). The
-drop is linear in the current, so the 1.25 x columns are scaled from the
-workload's. The column left for the chip is what remains of 2% of 1.2 V for the
-chip's grid above the taps.
+each rail (``build/signoff/demod_compact/ir`` and
+``build/signoff/demod_eco/ir``). The drop is linear in the current, so the 1.25
+x columns are scaled from the workload's. The column left for the chip is what
+remains of 2% of 1.2 V for the chip's grid above the taps.
 
 =======  =============  ===========  ==========  ======================  ========================
 Rail     Workload (mV)  1.25 x (mV)  1.25 x (%)  Left for the chip (mV)  Release 1.2, 1.25 x (mV)
 =======  =============  ===========  ==========  ======================  ========================
-``VDD``           2.64         3.29        0.27                    20.7                      2.28
-``VSS``           2.97         3.71        0.31                    20.3                      2.82
+``VDD``           2.33         2.91        0.24                    21.1                      2.28
+``VSS``           2.40         3.00        0.25                    21.0                      2.82
 =======  =============  ===========  ==========  ======================  ========================
 
 .. end generated table compact_drop
@@ -1017,9 +1017,45 @@ Rail     Workload (mV)  1.25 x (mV)  1.25 x (%)  Left for the chip (mV)  Release
 
 .. begin generated table compact_current
 
-The derivative's supply currents come from its sign-off power, its idle and
-electromigration checks and its power runs at the slow and fast corners.
-These have not run on its layout yet, so no figures are given.
+The supply current of run 53 is given in the following table at the typical
+corner and 1.2 V, macros included. The workload's power is sign-off's
+(``build/signoff/demod_compact/power``), and the idle power is that of the idle
+check, which runs the testbench with no user enabled
+(``build/checks/compact/idle.rpt``). The current is the power over the supply
+voltage, and each rail carries all of it.
+
+===============  ==========  ============  ==================
+Condition        Power (mW)  Current (mA)  Per tap, mean (mA)
+===============  ==========  ============  ==================
+workload              14.11         11.76                1.96
+1.25 x workload       17.63         14.69                2.45
+idle                   1.37          1.14                0.19
+===============  ==========  ============  ==================
+
+The idle check compares the idle power with a workload power of its own, 12.09
+mW in run 53 from a full netlist simulation, and passed there.
+
+The project's own power runs take the idle check's two simulations again at the
+slow and fast corners, each with its Liberty and sign-off's parasitics of that
+corner (``make compact-power-corners``,
+``build/checks/compact/supply_currents.rpt``). Their figures for run 53, macros
+and leakage included, are given in the following table. Leakage at 125 C is
+part of the slow corner's figure.
+
+========  =======  ==========  ==========  ============
+Run       Corner   Supply (V)  Power (mW)  Current (mA)
+========  =======  ==========  ==========  ============
+workload  typical        1.20       12.09         10.08
+idle      typical        1.20        1.37          1.14
+workload  slow           1.08       10.17          9.42
+idle      slow           1.08        1.21          1.12
+workload  fast           1.32       14.64         11.09
+idle      fast           1.32        1.67          1.26
+========  =======  ==========  ==========  ============
+
+At 1.25 times the workload's current the busiest grid segment carries 20.0% of
+its DC electromigration limit, from the electromigration check of run 53
+(``build/checks/compact/em.rpt``), which passed.
 
 .. end generated table compact_current
 
@@ -1034,25 +1070,24 @@ derivative's models, which also give the new pin capacitances.
 
 .. begin generated table compact_insertion
 
-The clock insertion delay of run 51 is given in the following table beside
-release 1.2's, from the timing models
-``build/handoff/compact/demod_MODE_CORNER.lib`` and
-``views/eco/demod_MODE_CORNER.lib`` at an input transition of 0.15 ns at the
-clock pin. Early and late are the rising edge's shortest and longest paths to a
-register of the clock.
+The clock insertion delay of run 53 is given in the following table beside
+release 1.2's, from the timing models ``views/compact/demod_MODE_CORNER.lib``
+and ``views/eco/demod_MODE_CORNER.lib`` at an input transition of 0.15 ns at
+the clock pin. Early and late are the rising edge's shortest and longest paths
+to a register of the clock.
 
 ===================  ===============  ============  ==========  =========  ======================  =====================
 Model                Corner           Clock         Early (ns)  Late (ns)  Release 1.2 early (ns)  Release 1.2 late (ns)
 ===================  ===============  ============  ==========  =========  ======================  =====================
-``func``, ``shift``  slow_1p08V_125C  ``core_clk``       4.568      5.351                   3.714                  4.400
-``func``, ``shift``  slow_1p08V_125C  ``ing_clk``        2.228      2.248                   1.544                  1.572
-``func``, ``shift``  fast_1p32V_m40C  ``core_clk``       1.701      1.972                   1.473                  1.721
-``func``, ``shift``  fast_1p32V_m40C  ``ing_clk``        0.928      0.960                   0.632                  0.659
+``func``, ``shift``  slow_1p08V_125C  ``core_clk``       4.162      4.905                   3.714                  4.400
+``func``, ``shift``  slow_1p08V_125C  ``ing_clk``        1.888      1.953                   1.544                  1.572
+``func``, ``shift``  fast_1p32V_m40C  ``core_clk``       1.644      1.912                   1.473                  1.721
+``func``, ``shift``  fast_1p32V_m40C  ``ing_clk``        0.841      0.856                   0.632                  0.659
 ===================  ===============  ============  ==========  =========  ======================  =====================
 
-At the slow corner the insertion delay of ``core_clk`` changes by +0.854 ns
-(early) and +0.951 ns (late) from release 1.2, and that of ``ing_clk`` by
-+0.684 and +0.676 ns.
+At the slow corner the insertion delay of ``core_clk`` changes by +0.448 ns
+(early) and +0.505 ns (late) from release 1.2, and that of ``ing_clk`` by
++0.344 and +0.380 ns.
 
 .. end generated table compact_insertion
 
@@ -1062,7 +1097,7 @@ not apply to the derivative.
 
 .. begin generated table compact_scan
 
-The scan chains of run 51 are given in the following table, from
+The scan chains of run 53 are given in the following table, from
 ``build/flow/reports/ihp-sg13g2/demod/compact/3_scan_chains.rpt``. Chain ``n``
 runs from ``scan_in[n]`` to ``scan_out[n]``.
 

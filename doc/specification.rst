@@ -956,3 +956,91 @@ that multiplexer, or be qualified by the load enable, and the identifier's
 new terms must be qualified by the accepted read in the same way. A term
 placed after the multiplexer would change a held value, which operation
 never shows but an equivalence proof finds.
+
+13. Release 2.0
+===============
+
+Release 2.0 is ``demod_compact``, release 1.2's block on a die of at most
+80% of release 1.2's area (4,629,279 um2) at an aspect of 1.35 to 1.45, for
+the chip's next revision. Function, registers, the identifier (0x0D3002),
+modes, clocks, BIST, scan and the cycle timing are release 1.2's. The
+requirements' outline of section 6 stays the target of level ``demod``,
+which is still built and judged. The derivative departs from it on
+purpose, as a level of its own with its own outline target.
+
+13.1 Sources and build
+----------------------
+
+The derivative's RTL and testbench are the patched copy that ``make
+eco-source`` writes, synthesized by the base's script (``make
+eco-synth``), so its ``equiv`` and ``rtl`` checks prove it against release
+1.2's RTL. Its layout is the flow variant ``compact``: ``flow/compact.mk``
+includes the base's settings and changes those of the following table.
+Release 1.1's RTL, scripts and settings are unchanged, and every new
+setting of a shared script keeps the base's value when it is not set.
+
+=========================  ============================  ==============================
+Setting                    Base (releases 1.1 and 1.2)   Derivative
+=========================  ============================  ==============================
+Core (um)                  2,820.96 x 2,014.74           2,526.72 x 1,795.50
+Die (um)                   2,840.16 x 2,037.42           2,545.92 x 1,818.18
+Bank channels              233.76 um, open               86.64 um, open
+West pair, energy column   one 40 um channel from edge   flush with the core edge
+Die margin beside them     open                          closed to Metal2 to Metal5
+Noncoherent padding        none                          one site each side
+Routing reserve M2, M3     0.55, 0.35                    0.35, 0.30
+Setup repair margin        0.15 ns                       0.05 ns
+Capacitance margin         none                          20%
+Pins                       placer, by interface region   release 1.2's order per edge
+Threads                    8                             7
+=========================  ============================  ==============================
+
+The starting utilization is 66.4% with the frozen cell area of section 6
+and 68.2% with the netlist's cells after scan, against 53%. The cells fill
+about 61% of the free area at global placement, above the base's target
+density of 0.60. The floorplan attempts that led to these settings, with
+their global-route overflow and maps, are recorded in ``runs/r50_compact.rst``.
+
+13.2 Floorplan
+--------------
+
+The arrangement of section 6 stays: banks 0 to 2 along the north edge with
+their pins south, banks 3 to 5 along the south edge with their pins north,
+the back-to-back pair at the west end of the middle band, the energy
+memories in two facing pairs at the east end and the gain memory facing
+remodulation. Three banks take 2,353.44 um, so the bank channels come to
+86.64 um. They are under the width at which the macro script blocks a
+channel, and the derivative leaves them to the logic.
+
+The pair and the energy column sit flush with the core edge, since their
+40 um edge channels overflowed on vertical tracks with nets that went round
+them. The die margin beside them is closed to signal wiring, or global
+routing takes it as a 9.6 um channel. The middle band is 2,527 um wide and
+1,413 um high between the bank rows.
+
+13.3 Pins, grid and test
+------------------------
+
+The pins keep release 1.2's edges and order along each edge, read from
+release 1.2's abstract by ``scripts/pin_order.py``. ``flow/pins_ordered.tcl``
+places each interface in its region of section 6, centred on the same
+fraction of the edge as in release 1.2, and squeezes a group to a pitch of
+two tracks where the region is short. The integration notes give the new
+places.
+
+The grid keeps section 7's structure. The six TopMetal1 trunks per rail sit
+on the odd twelfths of the new core width, and the chip's taps move with
+them (``signoff/demod_compact.toml``). The 76 spare clusters are placed
+again on a grid over the new outline, clear of the macros, and the eight scan
+chains are stitched again (1,568 and 1,569 flops). The clock tree keeps
+its gating, and its insertion delay is given in the timing models and the
+integration notes.
+
+13.4 Power
+----------
+
+The derivative's wires lie closer together than release 1.2's, so their
+capacitance rises by more than their length. The workload power was 14.11
+mW against release 1.2's 13.86 mW, which is the derivative's goal. The
+goal is open, with its reason in the pending list and the figures of each
+attempt in the run record.

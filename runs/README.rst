@@ -67,6 +67,13 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 48     87352a0   ECO, part       0.342   0.00    0.018   0         0      57.6   ``r46_eco``
 49     0f7c4af   sign-off        0.342   0.00    0.016   150       0      57.6   ``r46_eco``
 49     87352a0   ECO sign-off    0.342   0.00    0.018   0         0      57.6   ``r46_eco``
+50.1   working   global route    -0.32   -6.33   0.25    7,009     --     72.3   ``r50_compact``
+50.2   working   global route    -0.87   -26.14  0.26    3,030     --     72.6   ``r50_compact``
+50.3   working   global route    -1.08   -2.17   0.22    1,326     --     72.6   ``r50_compact``
+50.4   working   global route    0.09    0.00    0.26    667       --     72.5   ``r50_compact``
+51     working   sign-off, part  0.182   0.00    0.049   667       0      72.5   ``r50_compact``
+52     working   sign-off, part  0.090   0.00    0.027   83        0      72.5   ``r50_compact``
+53     845fc05   sign-off        0.090   0.00    0.027   83        0      72.5   ``r50_compact``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
@@ -133,6 +140,18 @@ Run 49 is release 1.2's release run, ``make signoff SIGNOFF_FLAGS=--release``
 from a clean clone of commit 9f4b73e. It judges release 1.1's base (first
 row) and the ECO (second row), whose patched bench is that of commit
 0399cad.
+
+Runs 50 to 53 are release 2.0's derivative ``demod_compact`` on its own
+outline (``r50_compact``). Runs 50.1 to 50.4 are its four floorplan
+attempts, judged at global route with the flow's own timing report after
+its repair there, so their slack is the flow's and not sign-off's. Run 51 is
+attempt 4 routed and judged by sign-off's layout, timing and goals checks.
+Run 52 is eight repair candidates, each a layout of its own judged by
+sign-off's power, slack and electrical checks, and its row gives candidate
+c, which became the flow. Run 53 is the whole sign-off of that layout in the
+working build, with run 53b, the design, bench and goals checks again,
+after an edit during the run restarted the patched copy that the bench
+read. Area is the core's utilization by cells and macros.
 
 Runs 44 and 45 judge release 1.1's surviving mutants
 (``r44_surviving_mutants``). Run 44 is ``make signoff`` without

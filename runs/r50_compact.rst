@@ -132,3 +132,86 @@ clock rule did not lower the clock tree's power.
 
 Candidate c is the derivative's flow: attempt 4 with the capacitance margin
 and the setup margin of 0.05 ns (``flow/compact.mk``).
+
+4. Sign-Off of the Derivative (Run 53)
+======================================
+
+Run 53 is sign-off's whole run of ``signoff/demod_compact.toml`` in the
+working build, on the layout that ``make compact-gds`` wrote from commit
+845fc05. That layout equals candidate c's byte for byte. It is not a
+release run, and release 1.2's base and ECO were not judged again.
+
+It ended ``SIGNOFF FAIL demod_compact: 27 passed; failed: design, bench,
+goals; not applicable: frozen, levels, faults, record``. The design and
+bench checks could not build the bench, because an edit of ``tb/pending``
+during the run made ``make eco-source`` write the patched copy again while
+they read it. Run 53b ran design, bench and goals again on the same build
+(``--only``, its own output folder): design 14 of 14, bench 16 of 16,
+latency 257 and clear 3,247 cycles. The goals failed only on the workload
+power, 14.107 mW against 13.86 mW, which is listed as open. The following
+lines are taken from run 53's report.
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+           fail power_mw: 14.107 (at most 13.86) [open: ...]
+
+The worst paths of each mode are given in the following table (slow corner
+for setup and recovery, fast corner for hold, in ns).
+
+=====  ===================================================  ========  ========
+Mode   Worst path                                           Check     Slack
+=====  ===================================================  ========  ========
+func   ``u_noncoherent.u_transpose.out_index[0]`` to        setup     +0.090
+       ``u_second_i.second_level_q[63]``
+func   ``u_core_reset_sync.sync_stage[1]`` to               recovery  +0.877
+       ``u_scheduler.noncoherent_peak_bits[2]``
+shift  ``core_rst_n`` to ``energy[1].port_b_capture[9]``    recovery  +1.028
+shift  ``core_rst_n`` to ``energy[1].u_port_b_gate`` GATE   setup     +1.816
+bist   as func                                              setup     +0.090
+every  ``scan_in[0]`` to ``u_coherent.even_half[0]`` SCD    hold      +0.027
+=====  ===================================================  ========  ========
+
+Release 1.2's worst hold was +0.018 ns at ``scan_in[7]`` into the
+noncoherent pass. The flow repairs hold against a margin of 0.1 ns
+(``HOLD_SLACK_MARGIN``), which left 0.027 ns at sign-off's fast corner.
+
+The derivative's figures against release 1.2 (run 49) are given in the
+following table.
+
+==================================  ==============  ==============
+Figure                              1.2 (run 49)    2.0 (run 53)
+==================================  ==============  ==============
+Die (um)                            2,840.16 x      2,545.92 x
+                                    2,037.42        1,818.18
+Die area (um2)                      5,786,599       4,628,941
+Core utilization, cells and macros  57.6 %          72.5 %
+Placed cells                        104,922         105,676
+Routed wire (um)                    6,939,546       7,252,416
+Wire capacitance, typical (pF)      1,024           1,159
+Workload power (mW)                 13.86           14.11
+Clock power (mW)                    4.48            4.61
+Static drop VDD, VSS                0.15 %, 0.19 %  0.19 %, 0.20 %
+Clock latency core_clk, ing_clk     4.14, 1.52 ns   4.52, 1.99 ns
+Clock skew                          0.53 ns         0.61 ns
+Mutants, all and control            26/30, 18/20    26/30, 18/20
+==================================  ==============  ==============
+
+The project's checks on the same layout (``make compact-checks``) passed 7
+and found the clock slew check not applicable, as for the base: worst
+electromigration 20.0% of the DC limit (a VSS Metal1 rail at 1.25 times the
+workload), idle over workload 0.121 (1.360 of 11.265 mW), eight chains
+shifted intact, scan capture recorded as the derivative's own reference (256
+patterns), memory selection and the 760 spare cells of 76 clusters clean.
+``make compact-power-corners`` gave a workload current of 9.42 mA at the
+slow corner and 11.09 mA at the fast one. ``make compact-check-views``,
+``make compact-check-layout`` (floorplan and pin order) and the bad inputs
+of both passed (section 10 of the check description).
