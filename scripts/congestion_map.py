@@ -1,11 +1,7 @@
-"""Global-route congestion map of a layout.
-
-Reads the global router's congestion report (violation boxes with their
-capacity, usage and congestion) and the layout's DEF (die and macros), sums
-the overflow in square bins, and writes a PNG heat map (grey macros, overflow
-from yellow to red) and a table of the worst bins and of the overflow by
-region of the floorplan.
-"""
+#!/usr/bin/env python3
+# =============================================================================
+# congestion_map.py   Global-route congestion map of a layout
+# =============================================================================
 
 import argparse
 import re
@@ -82,7 +78,7 @@ MACRO_SIZES = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Congestion map of a global route")
     parser.add_argument("--report", required=True, help="the global router's congestion report")
     parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF")
     parser.add_argument("--bin", type=float, default=20.0, help="bin size in um")

@@ -1,12 +1,7 @@
-"""Order of the signal pins along each edge of an abstract.
-
-Reads a block's LEF abstract and writes one line per signal pin: the edge
-(west, east, south, north), the pin, its layer, its centre along the edge, its
-extent along the edge and its depth into the block, in um, sorted by edge and
-position. The derivative's flow places its pins in this order
-(flow/pins_ordered.tcl), and its view check compares the order of its own
-abstract (--compare) or of its placed DEF (--def) with it.
-"""
+#!/usr/bin/env python3
+# =============================================================================
+# pin_order.py   Pin order along each edge of a block
+# =============================================================================
 
 import argparse
 import re
@@ -127,7 +122,7 @@ def compare(rows, name, other, other_name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Order of the signal pins along each edge")
     parser.add_argument("abstract", help="the LEF abstract whose order is read")
     parser.add_argument("--out", help="write the order table here")
     parser.add_argument("--compare", help="another abstract, whose order along each edge must equal this one's")
