@@ -585,8 +585,10 @@ column gives the state at the commit that last changed this file.
      - CI's flow stage (placement, constraint and floorplan checks, the
        equivalence proof, the early run) runs on the derivative alone, and
        the base's layout is held by ``check-base`` in ``make signoff``.
-     - CI on the landing commit
-     - closed
+     - CI from a clean clone with an empty home folder: 26 minutes on
+       commit 6e472b2, of which 6 in the derivative's flow stage, past the
+       aim of about 20 minutes
+     - open: CI's time
    * - D5
      - The pin placer orders pins by where their logic lands, so the
        derivative's pins would leave release 1.2's order.
