@@ -25,6 +25,8 @@ BENCH_FILES    = $(call bench_json," ".join(bench["files"]))
 BENCH_RTL      = $(call bench_json," ".join(design["files"]))
 BENCH_RUNS     = $(call bench_json," ".join(run.split()[0].split("=")[1] for run in bench["plusargs"]))
 bench_plusargs = $(call bench_json," ".join(run for run in bench["plusargs"] if run.split()[0] == "+test=$(1)"))
+BENCH_DEFINES  = $(call bench_json," ".join(__import__("shlex").quote(f"+define+{name}={value}") \
+                     for name, value in bench.get("defines", {}).items()))
 
 .PHONY: FORCE
 FORCE:
@@ -49,7 +51,7 @@ $(VERILATOR_BINARY): $(BENCH_DIR)/sources.f $(shell cat $(BENCH_DIR)/sources.f 2
 	rm -rf $(BENCH_DIR)/verilator
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --x-initial unique --x-assign unique \
-	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o bench -f $(BENCH_DIR)/sources.f \
+	    --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o bench $(BENCH_DEFINES) -f $(BENCH_DIR)/sources.f \
 	    > $(BENCH_DIR)/verilator.log 2>&1 || { tail -40 $(BENCH_DIR)/verilator.log; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -86,7 +88,7 @@ bench-%: $(BENCH_DIR)/sources.f
 	@test -n "$(call bench_plusargs,$*)" || { echo "no bench run $* in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(BENCH_DIR)/runs $(BENCH_DIR)/poppy
 	@status=0; /usr/bin/time -f '%e s' -o $(BENCH_DIR)/runs/$*.poppy.time \
-	    poppy sim -f $(BENCH_DIR)/sources.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	    poppy sim -f $(BENCH_DIR)/sources.f --top $(BENCH_TOP) --timescale 1ns/1ps $(BENCH_DEFINES) \
 	    --build-threads 4 --cache $(BENCH_DIR)/poppy --seed $(BENCH_SEED) $(POPPY_START) \
 	    $(call bench_plusargs,$*) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/runs/$*.poppy.log 2>&1 || status=$$?; \
 	$(call bench_verdict,$(BENCH_DIR)/runs/$*.poppy.log,$*)
@@ -116,7 +118,7 @@ bench-probes: $(BENCH_DIR)/sources.f
 	@{ grep -v '^-v ' $(BENCH_DIR)/sources.f | sed '/demod_tb.sv$$/a tb/models/test_mode_probes.sv'; \
 	    grep '^-v ' $(BENCH_DIR)/sources.f; } > $(PROBE_DIR)/sources.f
 	@status=0; /usr/bin/time -f '%e s' -o $(PROBE_DIR)/test_mode.time \
-	    poppy sim -f $(PROBE_DIR)/sources.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	    poppy sim -f $(PROBE_DIR)/sources.f --top $(BENCH_TOP) --timescale 1ns/1ps $(BENCH_DEFINES) \
 	    --build-threads 4 --cache $(PROBE_DIR)/poppy --seed $(BENCH_SEED) \
 	    +test=test_mode +probes +period_ns=$(BENCH_PERIOD) > $(PROBE_DIR)/test_mode.log 2>&1 || status=$$?; \
 	$(call bench_verdict,$(PROBE_DIR)/test_mode.log,test_mode with probes)
@@ -142,7 +144,7 @@ bench-checks: $(BENCH_DIR)/sources.f
 	    grep '^-v ' $(BENCH_DIR)/sources.f; } > $(CHECKS_DIR)/sources.f
 	@failed=0; for run in $(CHECKS_RUNS); do \
 	    status=0; /usr/bin/time -f '%e s' -o $(CHECKS_DIR)/$$run.time \
-	    poppy sim -f $(CHECKS_DIR)/sources.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	    poppy sim -f $(CHECKS_DIR)/sources.f --top $(BENCH_TOP) --timescale 1ns/1ps $(BENCH_DEFINES) \
 	        --build-threads 4 --cache $(CHECKS_DIR)/poppy --seed $(BENCH_SEED) \
 	        $$(python3 -c 'import json, sys; print(next(run for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] \
 	            if run.split()[0] == "+test=" + sys.argv[1]))' $$run) +period_ns=$(BENCH_PERIOD) \
