@@ -92,7 +92,6 @@ module demod (
     logic        word_valid;
     logic        config_valid;
     logic [23:0] fifo_word;
-    logic        fifo_empty;
     logic        disable_all;
     logic        ingress_reset;
 
@@ -112,7 +111,6 @@ module demod (
         .data_valid    (word_valid),
         .config_valid  (config_valid),
         .word          (fifo_word),
-        .fifo_empty    (fifo_empty),
         .disable_all   (disable_all),
         .ingress_reset (ingress_reset)
     );
@@ -174,7 +172,6 @@ module demod (
         .result_dropped   (result_dropped),
         .ingress_reset    (ingress_reset),
         .datapath_idle    (datapath_idle),
-        .fifo_empty       (fifo_empty),
         .output_empty     (output_empty),
         .reply_valid      (reply_valid),
         .reply_address    (reply_address),

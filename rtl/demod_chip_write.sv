@@ -642,7 +642,16 @@ module demod_chip_write (
     assign busy_next = queue_empty_next != 8'hFF || slot_busy_next != '0 || completion_next || guard_next ||
                        violation_next;
 
-    assign idle = !arrival_valid && !word_valid_q && !group_open && slot_busy == '0 && write_valid == '0 &&
+    // A data word counts only if it will be written. One in the first stage
+    // meets the commands ahead of it in user_enabled, as it will in the next.
+    logic [4:0] arrival_user;
+    logic       arrival_written;
+
+    assign arrival_user    = arrival_data[23:19];
+    assign arrival_written = arrival_valid && arrival_user < 5'(USERS) && user_enabled[arrival_user] &&
+                             !disable_all;
+
+    assign idle = !arrival_written && !word_active && !group_open && slot_busy == '0 && write_valid == '0 &&
                   !completion_valid && !guard_valid && !violation_valid && !pending_valid;
 
     // =========================================================================

@@ -29,7 +29,6 @@ module demod_config (
     input  logic        ingress_reset,
 
     input  logic        datapath_idle,
-    input  logic        fifo_empty,
     input  logic        output_empty,
 
     output logic        reply_valid,
@@ -193,10 +192,11 @@ module demod_config (
     assign address_error = !decode_known && (decode_write || read_accepted);
 
     // An enabling command shows in user_enabled two cycles after it leaves,
-    // so a start is also refused while one is on its way.
+    // so a start is also refused while one is on its way. Words still in the
+    // FIFO lie behind the start and do not count.
     assign bist_active  = bist_start || bist_running;
     assign bist_allowed = !bist_active && user_enabled == '0 && !(user_cmd_valid && user_cmd_enable) &&
-                          !enable_recent && fifo_empty && datapath_idle && output_empty;
+                          !enable_recent && datapath_idle && output_empty;
     assign bist_request = write_select[ADDRESS_BIST_CONTROL] && decode_data[0];
     assign bist_refused = bist_request && !bist_allowed;
 

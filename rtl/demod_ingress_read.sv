@@ -21,7 +21,6 @@ module demod_ingress_read #(
     output logic                     data_valid,
     output logic                     config_valid,
     output logic [23:0]              word,
-    output logic                     fifo_empty,
     output logic                     disable_all,
     output logic                     ingress_reset
 );
@@ -152,10 +151,8 @@ module demod_ingress_read #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid <= 1'b0;
-            fifo_empty <= 1'b1;
         end else begin
             word_valid <= !discard && word_available;
-            fifo_empty <= !word_available;
         end
     end
 
