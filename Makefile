@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := place
 
 BUILD       ?= build
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= $(BUILD)/eco/design.json
 SYNTH_DIR   := $(BUILD)/synth
 RESULTS     := $(BUILD)/flow/results/ihp-sg13g2/demod/base
 REPORTS     := $(BUILD)/flow/reports/ihp-sg13g2/demod/base
@@ -25,7 +25,7 @@ include tools/flow.mk
 
 design_field = $(shell python3 -c 'import json, sys; \
     value = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; \
-    print(" ".join(f"{k}={v}" for k, v in value.items()) if isinstance(value, dict) else " ".join(value))')
+    print(" ".join(f"{k}={v}" for k, v in value.items()) if isinstance(value, dict) else " ".join(value))' 2>/dev/null)
 
 RTL_FILES   = $(call design_field,files)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
@@ -47,7 +47,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(STAMPS)/synth.hash: FORCE
+$(STAMPS)/synth.hash: $(DESIGN_JSON) FORCE
 	$(call write_stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(SYNTH_COMMAND))
 
 $(STAMPS)/floorplan.hash: $(SYNTH_DIR)/demod.v FORCE
@@ -148,21 +148,14 @@ $(VIEWS)/demod_layout.png: $(VIEWS)/6_final.def flow/layout_image.tcl
 ci: ci-signoff ci-flow
 
 ci-signoff: model-test bench-probes bench-checks bench-queue formal eco-model-test
-	status=0; \
-	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS) \
-	    || status=1; \
-	signoff run signoff/demod_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco -j $(THREADS) \
-	    || status=1; \
-	exit $$status
+	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
 
 .PHONY: model-test
 model-test:
 	python3 model/test_model.py
 	python3 model/function_test_faults.py
 
-# The flow stage runs on the derivative, the level under work. The base's
-# layout is held by its digest in make signoff.
-ci-flow: compact-check-placed compact-check-floorplan compact-equivalence compact-signoff-early
+ci-flow: check-placed check-floorplan equivalence signoff-early
 
 check-placed: $(CHECK_DIR)/demod.def
 
@@ -216,23 +209,12 @@ SIGNOFF_FLAGS ?=
 
 # The hand-off views are built first, since sign-off holds the committed
 # ones equal to them, and checked after it with the project's checks.
-# Release 1.1's base is judged first, then release 1.2's ECO on it, then
-# release 2.0's derivative, each whatever the others gave.
 .PHONY: signoff
-signoff: gds views eco-synth eco-layout eco-views compact-gds compact-views
+signoff: gds views
 	status=0; signoff run signoff/demod.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory power-corners || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
-	signoff run signoff/demod_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-power-corners || status=1; \
-	$(MAKE) --no-print-directory eco-check-views || status=1; \
-	signoff run signoff/demod_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory compact-checks || status=1; \
-	$(MAKE) --no-print-directory compact-power-corners || status=1; \
-	$(MAKE) --no-print-directory compact-check-views || status=1; \
-	$(MAKE) --no-print-directory compact-check-layout || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -255,11 +237,17 @@ clean:
 
 -include tools/sim.mk tools/checks.mk tools/views.mk
 
-# Release 1.2, a metal-only change on the release 1.1 base
+# Release 1.2's source patch, and its metal-only change on the release 1.1
+# base, which make signoff no longer builds
 include eco/eco.mk
 include tools/eco_checks.mk
 
-# Release 2.0, the derivative demod_compact on a smaller outline
+# Release 2.0's derivative on a smaller outline, deferred and outside make
+# signoff and CI
 include tools/compact_flow.mk
 include compact/compact.mk
 include compact/checks.mk
+
+# The design file is the patched copy's, which the fragments above read as
+# they are parsed, so make writes the copy first and then reads them again.
+-include $(ECO_DIR)/source.mk

@@ -28,6 +28,9 @@ $(ECO_DESIGN): $(STAMPS)/eco_source.hash
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
 	python3 scripts/eco_design.py --design $(ECO_SOURCE)/design.json --prefix $(ECO_SOURCE) --out $@
 
+$(ECO_DIR)/source.mk: $(ECO_DESIGN)
+	@printf '# Written by make once the patched copy is up to date\n' > $@
+
 # The patched model's own tests, in the copy
 .PHONY: eco-model-test
 eco-model-test: $(ECO_DESIGN)

@@ -3,12 +3,14 @@
 # =============================================================================
 
 include = "signoff/demod.limits.toml"
-design  = "design.json"
+design  = "build/eco/design.json"
 
 # Every tool's time-out is tripled for a flat block of about 100,000
 # instances with 690,000 filler cells.
 patience = 3
 
+# The RTL and bench are the tree's with release 1.2's patch applied, a copy
+# that make eco-source writes.
 [files]
 synth = "build/synth/demod.v"
 def   = "build/views/6_final.def"
@@ -137,11 +139,11 @@ reason = "lockup latches where a scan chain passes between core_clk and ing_clk"
 [[extra_bench]]
 top       = "demod_queue_tb"
 files     = [
-    "tb/models/memory_model_activity.sv",
-    "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv",
-    "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
-    "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
-    "tests/demod_queue_tb.sv",
+    "build/eco/src/tb/models/memory_model_activity.sv",
+    "build/eco/src/tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv",
+    "build/eco/src/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv",
+    "build/eco/src/tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
+    "build/eco/src/tests/demod_queue_tb.sv",
 ]
 plusargs  = ["+seed=1"]
 timescale = "1ns/1ps"
