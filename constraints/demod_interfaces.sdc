@@ -46,9 +46,13 @@ set_output_delay {*}$core_clock -min 0.0 $test_outputs
 # Clock domain crossings
 # -----------------------------------------------------------------------------
 
-# The two clocks are asynchronous. Paths between them end in synchronizers or
-# in FIFO words that a synchronized pointer qualifies, so each direction is
-# bounded to one core period for the skew between bits, and never held.
+# In function and BIST the two clocks are asynchronous. Paths between them end
+# in synchronizers or in FIFO words that a synchronized pointer qualifies, so
+# each direction is bounded to one core period for the skew between bits, and
+# never held. In test both clocks come from one source. Shift passes between
+# them only through lockup latches, which hold the data for half a period, and
+# a capture pulses one clock at a time (integration notes, section 6.1), so
+# no edge of one clock meets data that the other launched in the same pulse.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks ing_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ing_clk] -to [get_clocks core_clk]
 
