@@ -55,8 +55,9 @@ $(STAMPS)/floorplan.hash: $(SYNTH_DIR)/demod.v FORCE
 	    flow/outline.tcl flow/scan_cells.tcl flow/scan_insert.tcl flow/make_tracks.tcl \
 	    flow/fastroute.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/spare_place.tcl,$(LAYOUT_FLOW))
 
-$(STAMPS)/global_place.hash: $(RESULTS)/2_floorplan.odb FORCE
-	$(call write_stamp,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/spare_place.tcl flow/pins.tcl \
+$(STAMPS)/global_place.hash: $(RESULTS)/2_floorplan.odb $(BUILD)/pins/pin_places.tsv FORCE
+	$(call write_stamp,$(RESULTS)/2_floorplan.odb $(BUILD)/pins/pin_places.tsv flow/scan_stitch.tcl \
+	    flow/spare_place.tcl flow/pins_fixed.tcl \
 	    flow/place_padding.tcl $(FLOW_CONFIG),)
 
 $(STAMPS)/place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
@@ -104,6 +105,11 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	cp $(SYNTH_DIR)/demod.v $(RESULTS)/1_2_yosys.v
 	cp constraints/demod_flow.sdc $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth do-floorplan
+
+# The pins keep the places of the committed abstract (flow/pins_fixed.tcl).
+$(BUILD)/pins/pin_places.tsv: views/demod.lef scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py views/demod.lef --out $@
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.hash
 	$(LAYOUT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

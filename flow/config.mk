@@ -87,7 +87,8 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DEMOD_ROOT)/flow/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL          = $(DEMOD_ROOT)/flow/pins.tcl
+export PRE_IO_PLACEMENT_TCL          = $(DEMOD_ROOT)/flow/pins_fixed.tcl
+export DEMOD_PIN_ORDER               = $(DEMOD_ROOT)/build/pins/pin_places.tsv
 export PRE_GLOBAL_PLACE_TCL          = $(DEMOD_ROOT)/flow/place_padding.tcl
 
 # -----------------------------------------------------------------------------
