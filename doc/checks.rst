@@ -163,20 +163,24 @@ chain.
 
 The capture that follows traces the chains through the netlist and checks
 them against the stitching report. It loads 256 random patterns of seed 1,
-drops ``scan_en`` for one clock and unloads each pattern while loading the
-next. Each memory observation register must capture a known value, toggle
-across the patterns and, where all its group's pins exist as memory pins,
-equal the parity of those pins at the capture edge, read from the memory
-models' ports; the groups are read from the wrapper RTL. Every flop's
-response is then compared with the responses recorded from the clean final
-netlist (``capture_responses.tsv``), unknown recorded bits aside; a passing
-run on the clean netlist records them where no record of that netlist
-exists, and the comparison then says that it is not applicable, since a
-record compares nothing. The recorded responses are good-machine responses, as test
-patterns carry them, and not an independent reference: the equivalence of
-the final netlist with the RTL is sign-off's. They show a stuck-at planted
-ahead of the selection, which the parity part cannot, since pins and
-register change together.
+captures each with ``scan_en`` low while ``core_clk`` pulses alone and then
+``ing_clk`` alone, one period each, as the Tranent-DEMOD Integration Notes,
+section 6.1, give the capture, and unloads each pattern while loading the
+next. A capture pulse of both clocks together, or a clock that does not
+pulse exactly once in a capture, fails the check. Each memory observation
+register must capture a known value, toggle across the patterns and, where
+all its group's pins exist as memory pins, equal the parity of those pins at
+the ``core_clk`` capture edge, read from the memory models' ports; the
+groups are read from the wrapper RTL. Every flop's response is then compared
+with the responses recorded from the clean final netlist
+(``capture_responses.tsv``), unknown recorded bits aside; a passing run on
+the clean netlist records them where no record of that netlist exists, and
+the comparison then says that it is not applicable, since a record compares
+nothing. The recorded responses are good-machine responses, as test patterns
+carry them, and not an independent reference: the equivalence of the final
+netlist with the RTL is sign-off's. They show a stuck-at planted ahead of
+the selection, which the parity part cannot, since pins and register change
+together.
 
 6. TopMetal2 Spacing
 ====================

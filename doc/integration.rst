@@ -501,9 +501,21 @@ ingress reset the host must enable the users again at a symbol boundary.
 With ``test_mode`` high every clock gate is open, the reset synchronizers are
 bypassed and every memory is disabled. With ``scan_en`` high as well, the
 eight chains of mux-D scan registers shift on the rising edges of their
-clocks. A capture takes one clock with ``scan_en`` low and ``test_mode``
-high. Both controls must be low in functional operation and during BIST. The
-ingress registers sit in one chain between two lockup latches.
+clocks, which pulse together from one 25 MHz source (section 4.1). Both
+controls must be low in functional operation and during BIST. The ingress
+registers sit in one chain between two lockup latches.
+
+A capture holds ``test_mode`` high and ``scan_en`` low for two periods of the
+25 MHz source. ``core_clk`` pulses alone in the first and ``ing_clk`` pulses
+alone in the second, and ``scan_en`` rises again after the ``ing_clk`` pulse
+has ended. The two clocks must never pulse together in a capture, because hold
+between the two clock trees is not timed and the core tree is the later of the
+two (section 4.3). The core pulse captures the loaded state of both clocks'
+registers. The ingress pulse follows it, so the first stages of the two
+synchronizers that carry core registers into the ingress domain
+(``u_ingress.u_core_hold_sync`` and ``u_ingress.u_ingress_ack_sync``) take the
+values that the core pulse has just loaded. The chip's pattern generation must
+model the capture in this order.
 
 .. begin generated table scan
 

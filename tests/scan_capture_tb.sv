@@ -16,9 +16,16 @@ module scan_capture_tb;
     // Clocks and the block
     // ========================================================================
 
-    // Both clocks run at 25 MHz in phase, as the tester drives them.
-    logic        core_clk   = 1'b0;
-    logic        ing_clk    = 1'b0;
+    // Both clocks come from one 25 MHz source, as the tester drives them,
+    // and pulse together in shift. A capture pulses core_clk alone and then
+    // ing_clk alone, because hold between the two trees is not timed. The
+    // enables change only while the source is low.
+    logic        test_clock     = 1'b0;
+    logic        core_enable    = 1'b1;
+    logic        ingress_enable = 1'b1;
+    wire         core_clk       = test_clock & core_enable;
+    wire         ing_clk        = test_clock & ingress_enable;
+
     logic        core_rst_n = 1'b1;
     logic        ing_rst_n  = 1'b1;
     logic        scan_en    = 1'b1;
@@ -44,11 +51,7 @@ module scan_capture_tb;
         .scan_out   (scan_out)
     );
 
-    always begin
-        #(PERIOD_NS / 2.0);
-        core_clk = ~core_clk;
-        ing_clk  = ~ing_clk;
-    end
+    always #(PERIOD_NS / 2.0) test_clock = ~test_clock;
 
     // ========================================================================
     // Patterns and observation registers
@@ -70,6 +73,19 @@ module scan_capture_tb;
     // Load, capture, unload
     // ========================================================================
 
+    // Capture pulses, read 1 ns after each rising edge of the source
+    int core_pulses    = 0;
+    int ingress_pulses = 0;
+    int shared_pulses  = 0;
+
+    always @(posedge test_clock)
+        if (!scan_en) begin
+            #1.0;
+            core_pulses    += core_clk && !ing_clk;
+            ingress_pulses += ing_clk && !core_clk;
+            shared_pulses  += core_clk && ing_clk;
+        end
+
     initial begin
         string load_file;
         string unload_file;
@@ -80,6 +96,7 @@ module scan_capture_tb;
         int    stuck;
         int    shown;
         int    failed;
+        int    misclocked;
 
         if (!$value$plusargs("load=%s", load_file) || !$value$plusargs("unload=%s", unload_file)) begin
             $display("CHECK verdict fail: +load and +unload name no files");
@@ -97,23 +114,31 @@ module scan_capture_tb;
             end
 
         // Every input changes on the falling edge. The pins are read 1 ns
-        // ahead of the capture edge, when the last shift has settled.
-        @(negedge core_clk);
+        // ahead of the core capture edge, when the last shift has settled.
+        @(negedge test_clock);
         for (int pattern = 0; pattern <= PATTERNS; pattern++) begin
             for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
                 if (pattern > 0)
                     unloaded[(pattern - 1) * SHIFT_CYCLES + cycle] = scan_out;
                 scan_in = pattern < PATTERNS ? load[pattern * SHIFT_CYCLES + cycle] : '0;
-                @(negedge core_clk);
+                @(negedge test_clock);
             end
             if (pattern == PATTERNS)
                 break;
 
-            scan_en = 1'b0;
+            // Core capture
+            scan_en        = 1'b0;
+            ingress_enable = 1'b0;
             #(PERIOD_NS / 2.0 - 1.0);
             parity[pattern] = pin_parity();
-            @(negedge core_clk);
-            scan_en = 1'b1;
+            @(negedge test_clock);
+
+            // Ingress capture
+            core_enable    = 1'b0;
+            ingress_enable = 1'b1;
+            @(negedge test_clock);
+            core_enable = 1'b1;
+            scan_en     = 1'b1;
         end
 
         dump = $fopen(unload_file, "w");
@@ -167,12 +192,17 @@ module scan_capture_tb;
                  PATTERNS, OBSERVERS, PINNED);
         $display("CHECK %0d captured unknown, %0d with unknown pins, %0d off their pins' parity, %0d never toggled",
                  captured_unknown, parity_unknown, parity_wrong, stuck);
-        failed = captured_unknown + parity_unknown + parity_wrong + stuck;
-        if (failed == 0)
-            $display("CHECK verdict pass: %0d patterns, %0d observation registers known and toggling, %0d %s",
-                     PATTERNS, OBSERVERS, PINNED, "of them equal to their pins' parity");
+        $display("CHECK %0d capture pulses of core_clk alone, %0d of ing_clk alone, %0d of both",
+                 core_pulses, ingress_pulses, shared_pulses);
+        failed     = captured_unknown + parity_unknown + parity_wrong + stuck;
+        misclocked = (core_pulses != PATTERNS) + (ingress_pulses != PATTERNS) + shared_pulses;
+        if (failed == 0 && misclocked == 0)
+            $display("CHECK verdict pass: %0d patterns captured by core_clk and then ing_clk, %0d %s, %0d %s",
+                     PATTERNS, OBSERVERS, "observation registers known and toggling", PINNED,
+                     "of them equal to their pins' parity");
         else begin
-            $display("CHECK verdict fail: %0d observation register findings in %0d patterns", failed, PATTERNS);
+            $display("CHECK verdict fail: %0d observation register and %0d capture clock findings in %0d patterns",
+                     failed, misclocked, PATTERNS);
             $error("scan capture failed");
         end
         $finish;
