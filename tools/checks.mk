@@ -231,16 +231,17 @@ check-scan: $(SCAN_NETLIST)
 	$(CHECK_MAKE) check-scan-capture || failed=1; \
 	exit $$failed
 
-# Random patterns are loaded, captured with one clock of scan_en low and
-# unloaded. The memories' observation registers must be known, toggle and
-# match the parity of their pins at the capture edge. Every flop's response
-# is compared with those recorded from SCAN_GOOD_NETLIST. A passing run on
-# that netlist itself records them where no record of it exists, and the
-# comparison then says that it is not applicable. A bank's data lane
-# carries the chip only while the pattern selects that lane in the
-# functional position, so its group's parity is odd in about one pattern in
-# sixteen. 64 patterns then leave one group in 60 without a toggle, and 256
-# fewer than one in ten million.
+# Random patterns are loaded, captured and unloaded. A capture holds scan_en
+# low for a pulse of core_clk alone and then one of ing_clk alone, and a
+# pulse of both clocks together fails. The memories' observation registers
+# must be known, toggle and match the parity of their pins at the core_clk
+# capture edge. Every flop's response is compared with those recorded from
+# SCAN_GOOD_NETLIST. A passing run on that netlist itself records them where
+# no record of it exists, and the comparison then says that it is not
+# applicable. A bank's data lane carries the chip only while the pattern
+# selects that lane in the functional position, so its group's parity is odd
+# in about one pattern in sixteen. 64 patterns then leave one group in 60
+# without a toggle, and 256 fewer than one in ten million.
 SCAN_PATTERNS     ?= 256
 SCAN_SEED         ?= 1
 SCAN_GOOD_NETLIST ?= $(SCAN_NETLIST)
