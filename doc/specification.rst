@@ -949,6 +949,14 @@ bit of -32 in any result word. The dual-max values of the ``full_scale``,
 ``full_scale`` run each of these cases must give soft bits of both -31 and
 +31.
 
+The ``bist`` run of the patched testbench also starts BIST with the
+integration notes' procedure, its first ``STATUS`` read in the ingress cycle
+after the start, in each quarter of the core period, then behind one dropped
+data word (of a disabled user and of user 30) and inside a stream of dropped
+data words, and each of these BIST runs must end with ``bist_done``,
+``bist_pass`` and every fail flag clear. A start behind an enabling write in
+the ingress cycle before it must still be refused.
+
 The soft-bit register is clocked behind a gate whose enable covers more
 cycles than its load, so synthesis feeds it through a hold multiplexer. The
 ``6'h20`` detection must therefore sit on the saturator's output ahead of
