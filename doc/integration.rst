@@ -608,13 +608,26 @@ Step  ``ing_data``     Access
 ====  ===============  ==========================================================
 1     ``0x1106001``    write 1 to ``BIST_CONTROL`` (0x06), which starts BIST
 2     ``0x1205000``    read ``STATUS`` (0x05), repeated until ``bist_done``
-                       (bit 1) is set
+                       (bit 1) or ``bist_refused`` (bit 3) is set
 3     ``0x1206000``    read ``BIST_CONTROL``, whose bits 12:0 are the fail flags
 ====  ===============  ==========================================================
 
-The start is refused, and ``STATUS.bist_refused`` set, unless every user is
-disabled and the ingress FIFO, the bank write queues, the passes and both
-output queues are empty. ``test_mode`` and ``scan_en`` must be low, and
+Step 2 may follow step 1 in the next ingress cycle. The start is judged only
+on the traffic ahead of it. It is refused, and ``STATUS.bist_refused`` set,
+while BIST runs, while a user is enabled, or while the data words ahead of
+it, the passes or the output queues still hold work. Words behind the start
+and data words that the block drops never refuse it. With ``dec_ready`` high
+a start that follows the last data word and the disabling writes by 1.5 us or
+more is accepted (Tranent-DEMOD Interface Specification, section 8), unless a
+read less than four ingress cycles ahead of it still has its reply in the
+block. A refused start is written again after a write of 0 to ``STATUS``
+(``0x1105000``), which clears ``bist_refused``. The same write ahead of step
+1 clears a refusal left from earlier.
+
+The reply to a read in the ingress cycle right after step 1 can still show
+``STATUS`` from before the start, with ``bist_done`` and ``bist_pass`` of an
+earlier run. A refusal always shows in it, but ``bist_done`` counts only in
+the replies to later reads. ``test_mode`` and ``scan_en`` must be low, and
 ``dec_ready`` must take the replies, because at most two reads may wait for
 their replies. While BIST runs, register reads are answered and enabling
 writes are refused.

@@ -72,7 +72,9 @@ For each enabled user the front-end sends the eight streams of one Walsh chip
 as eight consecutive data words, in any stream order, and sends the chips of a
 user in time order. Such a run of eight words is called a group. Groups of
 different users may follow each other in any order. Configuration words may
-appear anywhere, also inside a group, and do not affect the group.
+appear anywhere, also inside a group. An enabling or disabling write of the
+open group's user, a violation and an ingress reset discard the open group,
+and other configuration words leave it open.
 
 A user starts at ring position 0 when it is enabled, and its first chip after
 the enabling write is chip 0 of its first symbol. The front-end must therefore
@@ -164,8 +166,9 @@ advances and ``STATUS.result_dropped`` is set. The datapath never stalls.
 
 At most two reads may wait for their replies. A read that arrives while two
 replies are unsent is refused. It gets no reply, ``READ_REFUSED_COUNT``
-advances and ``STATUS.read_refused`` is set. Replies never enter the result
-queue.
+advances and ``STATUS.read_refused`` is set. The refused read has no other
+effect, so a refused read of an unlisted address is no configuration error.
+Replies never enter the result queue.
 
 5. Registers
 ============
@@ -217,11 +220,12 @@ the gain memory.
 A write of ``USER_CONTROL`` with bit 5 set enables the user in bits 4:0. The
 user's ring position and symbol number go to 0, and its next symbol loads the
 gains directly (section 3 of the specification). Enabling a user that is
-already enabled restarts it in the same way. A write with bit 5 clear disables
-the user. Disabling removes the user's queued symbol and any symbol of it in a
-pass. A removed symbol writes no gain and sends no result. A user number above
-23 sets ``STATUS.config_error``. An enabling write while BIST runs is refused
-and sets ``STATUS.enable_refused``.
+already enabled restarts it in the same way and removes its symbols as
+disabling does. A write with bit 5 clear disables the user. Disabling removes
+every symbol of the user, queued or in a pass, whose soft bits have not been
+formed. A removed symbol writes no gain and sends no result. A user number
+above 23 sets ``STATUS.config_error``. An enabling write while BIST runs is
+refused and sets ``STATUS.enable_refused``.
 
 5.3 Status flags
 ----------------
@@ -241,7 +245,8 @@ Bit  Name                  Set by
 6    ``overrun``           the margin guard removed a symbol
 7    ``result_dropped``    a result dropped at a full result queue
 8    ``enable_refused``    an enabling write refused during BIST
-9    ``ingress_reset``     the core saw an ingress reset
+9    ``ingress_reset``     an ingress reset seen after the core's own
+                           release handshake
 ==== ===================== ===============================================
 
 5.4 Margin guard
@@ -291,16 +296,19 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The minimum assertion length of either reset
 is 200 ns, which covers 16 cycles of the slower clock. The time from the
 later release to the first ingress word that the block takes is given in the
-following table, at the clock frequencies of section 1. The block takes every
-word from that one on and drops the words that arrive earlier. The first
-output word can appear no earlier than the first ingress word that causes it.
+following table, at the clock frequencies of section 1. The row for both
+resets holds for either order of release, and also where one reset is
+asserted before the other's release handshake has ended. The block takes
+every word from that one on and drops the words that arrive earlier. The
+first output word can appear no earlier than the first ingress word that
+causes it.
 
 =================================== ========== ==========
 Reset                               Earliest   Latest
 =================================== ========== ==========
 Core reset alone                    110 ns     139 ns
 Ingress reset alone                 130 ns     183 ns
-Both resets                         150 ns     213 ns
+Both resets                         110 ns     213 ns
 =================================== ========== ==========
 
 A core reset alone clears every user (all disabled, no gains loaded), the
@@ -334,11 +342,31 @@ With ``scan_en`` high as well, the eight scan chains shift from ``scan_in`` to
 ==============
 
 BIST is started by writing 1 to bit 0 of ``BIST_CONTROL``. The start is
-refused, and ``STATUS.bist_refused`` set, unless every user is disabled and
-the ingress FIFO, the bank write queues, the passes and both output queues are
-empty. A pass counts until it has ended, even when its symbol has been removed
-by disabling. While BIST runs, enabling writes are refused. Register reads are
-answered during BIST.
+judged on what lies ahead of it in the block. It is refused, and
+``STATUS.bist_refused`` set, unless all of the following hold:
+
+- BIST is not running. A refused start leaves a running BIST as it is.
+- Every user is disabled, counting every ``USER_CONTROL`` write ahead of the
+  start.
+- Every data word ahead of the start that the block writes has left the bank
+  write queues.
+- The passes and both output queues are empty. A pass counts until it has
+  ended, even when its symbol has been removed by disabling.
+
+Words behind the start, whether still in the ingress FIFO or arriving later,
+never refuse it, and neither do data words that the block drops (section
+2.1). With ``dec_ready`` high the block is empty at the latest 1.5 us after
+the last data word and the disabling writes (Tranent-DEMOD Block
+Specification, section 4.3), so a start that follows them by 1.5 us or more
+is accepted. A read less than four ingress cycles ahead of the start can
+still have its reply in the reply queue, and then refuses it.
+
+A ``STATUS`` read in the ingress cycle right after the start can still show
+``STATUS`` as it was before the start, with ``bist_running`` clear and the
+``bist_done`` and ``bist_pass`` of an earlier run. A refusal shows in that
+read, and a read from the second ingress cycle on shows an accepted start.
+While BIST runs, enabling writes are refused. Register reads are answered
+during BIST.
 
 BIST runs March LR over all thirteen memories, with solid data backgrounds:
 
@@ -408,7 +436,18 @@ Noncoherent and second pass on one bank      the second pass wins and the
                                              noncoherent pass waits a cycle
 Two symbols complete in one cycle            the lower user is served first
 Register write while a pass uses its value   section 5.5
-BIST start with traffic in the block         refused (section 8)
+Read of a register that a data word changes  the read shows the change when
+                                             it arrives four or more ingress
+                                             cycles after the word (five for
+                                             a margin guard removal),
+                                             otherwise the order is free
+BIST start with traffic ahead of it          refused (section 8)
+BIST start and words behind it               the words do not count
+                                             (section 8)
+BIST start while BIST runs                   refused, the run goes on
+                                             (section 8)
+``STATUS`` read right behind a BIST start    the read may show ``STATUS``
+                                             before the start (section 8)
 User enable while BIST runs                  refused (section 5.2)
 Result at a full result queue                dropped and counted (section 4.1)
 Third unanswered read                        refused and counted (section 4.1)

@@ -198,6 +198,16 @@ leaving, over users that found both passes idle.
 The buffer margin of 20 chips lasts 7,812 core cycles, so an aligned group
 must clear well before the next symbol's chip 20 arrives.
 
+A disabling write removes its user's symbols, but a pass that has begun runs
+to its end. The longest remainder is that of a removed symbol whose
+remodulation began just before the write reached the scheduler, two cycles
+after its decode: remodulation, the coherent pass, the second transform and
+the dual-max, about 80 + 94 = 174 cycles. A noncoherent pass ends sooner, the
+bank write queues drain within a few cycles, and with ``dec_ready`` high the
+at most 32 waiting results leave at one per cycle. The block is therefore
+empty, and a BIST start accepted, at the latest 180 cycles (1.5 us) after the
+last data word and the disabling writes.
+
 5. Clocks, Resets and Modes
 ===========================
 
@@ -242,23 +252,39 @@ During an ingress hold it also disables every user. After a core reset it
 first waits for the write side's acknowledgement, then discards for eight
 cycles and then clears its own hold flag.
 
-The times from release to the first accepted word are given in the
-following table, derived from the synchronizer stages and the eight discard
-cycles (core period Tc, ingress period Ti), and as simulated over a grid of
-32 x 32 phases of the two clocks at the release.
+The times from the later release to the first accepted word are given in
+the following table, derived from the synchronizer stages and the eight
+discard cycles (core period Tc, ingress period Ti), and as simulated over a
+grid of 32 x 32 phases of the two clocks at the release. Each crossing waits
+up to one period of its receiving clock, and the derived times take the
+phases that the ratio of the two periods allows.
 
-=================================== =============== ============== ===============
-Case                                Derived         Derived bound  Simulated
-                                    earliest                       range
-=================================== =============== ============== ===============
-Core reset alone                    11 Tc + 2 Ti    139 ns         112 to 130 ns
-Ingress reset alone                 13 Ti           183 ns         132 to 153 ns
-Both, core released last            not derived     213 ns         not simulated
-Both, released together             not derived     213 ns         156 to 180 ns
-=================================== =============== ============== ===============
+===================================== ============= ============= ===============
+Case                                  Derived       Derived       Simulated
+                                      earliest      latest        range
+===================================== ============= ============= ===============
+Core reset alone                      11 Tc + 2 Ti  12 Tc + 3 Ti  112 to 130 ns
+Ingress reset alone                   13 Ti         15 Ti         132 to 153 ns
+Both, core released last or together  4 Tc + 12 Ti  18 Tc + 3 Ti  156 to 180 ns
+Both, ingress released last           14 Ti         18 Tc + 3 Ti  142 to 180 ns
+Core reset during ingress handshake   11 Tc + 2 Ti  18 Tc + 3 Ti  112 to 180 ns
+Ingress reset during core handshake   13 Ti         16 Ti         132 to 163 ns
+===================================== ============= ============= ===============
 
-The interface specification gives these as earliest and latest times,
-rounded outward, and the testbench measures them on an 8 x 8 phase grid.
+With both resets the core acknowledges the ingress hold flag only after its
+own release, so the core released last adds that round trip to the path of
+a core reset alone. With the ingress released last the core has acknowledged
+already, and the write side waits one ingress cycle more than after an
+ingress reset alone, until its acknowledgement of the core's hold flag has
+cleared. An ingress release less than 5 Tc - 2 Ti (21 ns) after the core's
+can still wait for the round trip as when both are released together, and
+from that lag on the latest time is 16 Ti (163 ns). A reset asserted during
+the other's release handshake finds the other side either still holding,
+which gives the path of both resets with that reset released last, or
+already open, which gives the path of that reset alone.
+
+The interface specification gives limits that enclose these times, and the
+testbench measures the first three cases on an 8 x 8 phase grid.
 
 The ingress reset needs one ``ing_clk`` edge and the core reset about four
 ``ing_clk`` periods (41 ns), so the specified minimum of 200 ns holds with a
