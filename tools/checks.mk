@@ -30,6 +30,7 @@ CHECK_PYTHON  := python3
 LAYOUT_PYTHON := $(PYTHON_EXE)
 LAYOUT_TOOL   := laypnr -exit -no_init -threads $(CHECK_THREADS)
 GRID_TOOL     := openroad -exit -no_init -threads $(CHECK_THREADS)
+POWER_TOOL    := openroad -exit -no_init -threads $(CHECK_THREADS)
 NETLIST_SIM   := poppy sim --timescale 1ns/1ps -nospecify --build-threads $(CHECK_THREADS) \
                  --threads $(CHECK_THREADS) --seed 1
 
@@ -174,23 +175,41 @@ check-idle: $(POWER_NETLIST)
 	    --workload $(POWER_DIR)/$(POWER_RUN).power --workload-log $(POWER_DIR)/$(POWER_RUN).sim.log \
 	    --report $(CHECK_OUT)/idle.rpt
 
-# The idle check's two dumps are taken again at the slow and fast corners,
-# with sign-off's parasitics of each corner, for the chip's budget of the
-# worst-case supply current. check-idle must have run on the stage first.
+# The chip's budget of the worst-case supply current takes sign-off's own
+# activity of its workload run at the typical, slow and fast corners, and
+# the idle check's idle dump at the slow and fast corners, each with its
+# Liberty and sign-off's parasitics of that corner. check-idle must have run
+# on the stage first (for the power mode's constraints), and sign-off on the
+# layout. The typical workload must equal sign-off's power. Sign-off's
+# activity script and database are read by OpenROAD, as sign-off reads them,
+# since the layout tool has no command for a pin's activity by rate.
+POWER_SIGNOFF_RUN ?= signoff_workload
+POWER_ACTIVITY    ?= $(SIGNOFF_OUT)/activity/activity.tcl
+
 power-corners:
-	@for corner in slow fast; do \
-	    if [ $$corner = slow ]; then libs="$(SLOW_CORNER_LIBS)"; spef=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef; \
-	    else libs="$(FAST_CORNER_LIBS)"; spef=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef; fi; \
-	    for run in $(POWER_IDLE) $(POWER_RUN); do \
+	@test -s $(POWER_ACTIVITY) || { echo "power-corners: $(POWER_ACTIVITY) is missing, run sign-off first"; exit 1; }
+	@for corner in typ slow fast; do \
+	    case $$corner in \
+	        typ)  libs="$(TYPICAL_LIBS)"; spef=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef ;; \
+	        slow) libs="$(SLOW_CORNER_LIBS)"; spef=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef ;; \
+	        fast) libs="$(FAST_CORNER_LIBS)"; spef=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef ;; \
+	    esac; \
+	    for run in $(POWER_SIGNOFF_RUN) $(POWER_IDLE); do \
+	        if [ $$run = $(POWER_SIGNOFF_RUN) ]; then \
+	            activity=$(POWER_ACTIVITY); setup=$(POWER_DIR)/$(POWER_RUN).setup.tcl; \
+	            database=$(SIGNOFF_OUT)/layout/final.odb; tool="$(POWER_TOOL)"; \
+	        elif [ $$corner = typ ]; then continue; \
+	        else activity=""; setup=$(POWER_DIR)/$$run.setup.tcl; database=$(CHECK_DB); tool="$(LAYOUT_TOOL)"; fi; \
 	        rm -f $(POWER_DIR)/$$run.$$corner.power.*; \
-	        POWER_SETUP=$(POWER_DIR)/$$run.setup.tcl POWER_OUT=$(POWER_DIR)/$$run.$$corner.power POWER_LIBS="$$libs" \
-	        POWER_DB=$(CHECK_DB) POWER_SPEF=$$spef POWER_VCD=$(POWER_DIR)/$$run.vcd \
+	        POWER_SETUP=$$setup POWER_OUT=$(POWER_DIR)/$$run.$$corner.power POWER_LIBS="$$libs" \
+	        POWER_DB=$$database POWER_SPEF=$$spef POWER_VCD=$(POWER_DIR)/$$run.vcd POWER_ACTIVITY="$$activity" \
 	        POWER_SCOPE=$(CHECK_BENCH_TOP)/dut PLATFORM_DIR=$(PLATFORM_DIR) \
-	        $(LAYOUT_TOOL) scripts/power.tcl > $(POWER_DIR)/$$run.$$corner.power.log 2>&1 || true; \
+	        $$tool scripts/power.tcl > $(POWER_DIR)/$$run.$$corner.power.log 2>&1 || true; \
 	    done; \
 	done
 	@$(CHECK_PYTHON) scripts/supply_currents.py --power-dir $(POWER_DIR) --idle $(POWER_IDLE) \
-	    --workload $(POWER_RUN) --label "$(CHECK_LABEL)" --report $(CHECK_OUT)/supply_currents.rpt
+	    --workload $(POWER_SIGNOFF_RUN) --signoff-report $(SIGNOFF_OUT)/report.json --label "$(CHECK_LABEL)" \
+	    --report $(CHECK_OUT)/supply_currents.rpt
 
 # -----------------------------------------------------------------------------
 # Control outputs after reset
