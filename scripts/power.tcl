@@ -32,14 +32,22 @@ if {$::env(POWER_SPEF) ne ""} {
 # Activity
 # -----------------------------------------------------------------------------
 
-set window {}
-if {$power_begin ne ""} {
-    lappend window -begin_time $power_begin
+# POWER_ACTIVITY names sign-off's own activity of its workload run, a script
+# that sets each pin's toggle rate and duty, in place of a dump.
+if {[info exists ::env(POWER_ACTIVITY)] && $::env(POWER_ACTIVITY) ne ""} {
+    namespace eval ::so {}
+    source $::env(POWER_ACTIVITY)
+    set power_window "sign-off's workload activity, $::env(POWER_ACTIVITY)"
+} else {
+    set window {}
+    if {$power_begin ne ""} {
+        lappend window -begin_time $power_begin
+    }
+    if {$power_end ne ""} {
+        lappend window -end_time $power_end
+    }
+    read_vcd -scope $::env(POWER_SCOPE) {*}$window $::env(POWER_VCD)
 }
-if {$power_end ne ""} {
-    lappend window -end_time $power_end
-}
-read_vcd -scope $::env(POWER_SCOPE) {*}$window $::env(POWER_VCD)
 
 # A pin that the dump does not name keeps a default activity, so the share
 # of pins with the dump's activity is reported.
