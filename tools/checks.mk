@@ -30,7 +30,7 @@ CHECK_PYTHON  := python3
 LAYOUT_PYTHON := $(PYTHON_EXE)
 LAYOUT_TOOL   := laypnr -exit -no_init -threads $(CHECK_THREADS)
 GRID_TOOL     := openroad -exit -no_init -threads $(CHECK_THREADS)
-POWER_TOOL    := openroad -exit -no_init -threads $(CHECK_THREADS)
+POWER_TOOL    := openroad -exit -no_init -threads 2
 NETLIST_SIM   := poppy sim --timescale 1ns/1ps -nospecify --build-threads $(CHECK_THREADS) \
                  --threads $(CHECK_THREADS) --seed 1
 
@@ -176,13 +176,13 @@ check-idle: $(POWER_NETLIST)
 	    --report $(CHECK_OUT)/idle.rpt
 
 # The chip's budget of the worst-case supply current takes sign-off's own
-# activity of its workload run at the typical, slow and fast corners, and
-# the idle check's idle dump at the slow and fast corners, each with its
-# Liberty and sign-off's parasitics of that corner. check-idle must have run
-# on the stage first (for the power mode's constraints), and sign-off on the
-# layout. The typical workload must equal sign-off's power. Sign-off's
-# activity script and database are read by OpenROAD, as sign-off reads them,
-# since the layout tool has no command for a pin's activity by rate.
+# activity of its workload run, and the idle check's idle dump, at the
+# typical, slow and fast corners, each with its Liberty and sign-off's
+# parasitics of that corner, on sign-off's database. check-idle must have
+# run on the stage first, and sign-off on the layout. The typical workload
+# must equal sign-off's power. OpenROAD runs these, as sign-off does: the
+# layout tool has no command for a pin's activity by rate, and on one dump
+# its power of the scan flops was 2.0 mW below OpenROAD's.
 POWER_SIGNOFF_RUN ?= signoff_workload
 POWER_ACTIVITY    ?= $(SIGNOFF_OUT)/activity/activity.tcl
 
@@ -197,16 +197,14 @@ power-corners:
 	    for run in $(POWER_SIGNOFF_RUN) $(POWER_IDLE); do \
 	        if [ $$run = $(POWER_SIGNOFF_RUN) ]; then \
 	            activity=$(POWER_ACTIVITY); setup=$(POWER_DIR)/$(POWER_RUN).setup.tcl; \
-	            database=$(SIGNOFF_OUT)/layout/final.odb; tool="$(POWER_TOOL)"; \
-	        elif [ $$corner = typ ]; then continue; \
-	        else activity=""; setup=$(POWER_DIR)/$$run.setup.tcl; database=$(CHECK_DB); tool="$(LAYOUT_TOOL)"; fi; \
+	        else activity=""; setup=$(POWER_DIR)/$$run.setup.tcl; fi; \
 	        rm -f $(POWER_DIR)/$$run.$$corner.power.*; \
 	        POWER_SETUP=$$setup POWER_OUT=$(POWER_DIR)/$$run.$$corner.power POWER_LIBS="$$libs" \
-	        POWER_DB=$$database POWER_SPEF=$$spef POWER_VCD=$(POWER_DIR)/$$run.vcd POWER_ACTIVITY="$$activity" \
-	        POWER_SCOPE=$(CHECK_BENCH_TOP)/dut PLATFORM_DIR=$(PLATFORM_DIR) \
-	        $$tool scripts/power.tcl > $(POWER_DIR)/$$run.$$corner.power.log 2>&1 || true; \
+	        POWER_DB=$(SIGNOFF_OUT)/layout/final.odb POWER_SPEF=$$spef POWER_VCD=$(POWER_DIR)/$$run.vcd \
+	        POWER_ACTIVITY="$$activity" POWER_SCOPE=$(CHECK_BENCH_TOP)/dut PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(POWER_TOOL) scripts/power.tcl > $(POWER_DIR)/$$run.$$corner.power.log 2>&1 || true & \
 	    done; \
-	done
+	done; wait
 	@$(CHECK_PYTHON) scripts/supply_currents.py --power-dir $(POWER_DIR) --idle $(POWER_IDLE) \
 	    --workload $(POWER_SIGNOFF_RUN) --signoff-report $(SIGNOFF_OUT)/report.json --label "$(CHECK_LABEL)" \
 	    --report $(CHECK_OUT)/supply_currents.rpt
