@@ -54,21 +54,16 @@ def main():
     options = parser.parse_args()
     label = f" ({options.label})" if options.label else ""
 
-    # The workload's three corners carry their corner in the name. The idle
-    # run at the typical corner is the idle check's own.
     lines = ["Supply current", "",
-             f"{'Corner':<10}{'Supply (V)':>11}{'Run':>10}{'Power (mW)':>12}{'Macros (mW)':>13}{'Current (mA)':>14}"]
+             f"{'Corner':<10}{'Supply (V)':>11}{'Run':>18}{'Power (mW)':>12}{'Macros (mW)':>13}{'Current (mA)':>14}"]
     try:
         for key, name, volts in CORNERS:
             for run in (options.workload, options.idle):
-                if run == options.idle and key == "typ":
-                    stem = options.power_dir / f"{run}.power"
-                else:
-                    stem = options.power_dir / f"{run}.{key}.power"
+                stem = options.power_dir / f"{run}.{key}.power"
                 total, macro = total_watts(stem)
                 if run == options.workload and key == "typ":
                     typical_mw = 1e3 * total
-                lines.append(f"{name:<10}{volts:>11.2f}{run:>10}{1e3 * total:>12.3f}{1e3 * macro:>13.3f}"
+                lines.append(f"{name:<10}{volts:>11.2f}{run:>18}{1e3 * total:>12.3f}{1e3 * macro:>13.3f}"
                              f"{1e3 * total / volts:>14.2f}")
         reference_mw = signoff_power_mw(options.signoff_report)
     except CannotRun as error:
