@@ -363,7 +363,7 @@ check-spares:
 
 # Each check is run on an input made to break it and must fail there. The
 # idle and electromigration cases reuse the results of a check-idle run of
-# the same stage. The capture case is compared with the responses of the
+# the same stage, and the supply current case those of power-corners. The capture case is compared with the responses of the
 # clean netlist, so that netlist must pass check-scan-capture first.
 BAD_DIR             := $(CHECKS)/bad_inputs
 BAD_REGISTER        ?= u_output_queue\.result_level\[0\].*
@@ -389,6 +389,8 @@ checks-bad-inputs: $(SCAN_NETLIST) $(MEMORY_SELECT_NETLIST)
 	    $(SPARES_DEF) $(BAD_DIR)/spare_input.def
 	@$(CHECK_PYTHON) tests/make_em_case.py --case overload $(EM_CURRENTS) $(BAD_DIR)/em_overload
 	@$(CHECK_PYTHON) tests/make_em_case.py --case unparsed $(EM_CURRENTS) $(BAD_DIR)/em_unparsed
+	@$(CHECK_PYTHON) tests/scale_figure.py --figure power_mw --factor 1.05 $(SIGNOFF_OUT)/report.json \
+	    $(BAD_DIR)/power_off_report.json
 	@printf '%s\n' 'source $(call SLEW_SDC_MODE,func)' \
 	    'set_max_transition -clock_path 0.05 [all_clocks]' > $(BAD_DIR)/tight_clock_slew.sdc
 	@passed=""; clean_failed=""; \
@@ -415,6 +417,9 @@ checks-bad-inputs: $(SCAN_NETLIST) $(MEMORY_SELECT_NETLIST)
 	expect_fail clock_slew_tight $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-clock-slew \
 	    SLEW_SDC_MODE=$(BAD_DIR)/tight_clock_slew.sdc; \
 	expect_fail spare_input $(CHECK_MAKE) CHECK_OUT=$(BAD_DIR) check-spares SPARES_DEF=$(BAD_DIR)/spare_input.def; \
+	expect_fail supply_power_off $(CHECK_PYTHON) scripts/supply_currents.py --power-dir $(POWER_DIR) \
+	    --idle $(POWER_IDLE) --workload $(POWER_SIGNOFF_RUN) --signoff-report $(BAD_DIR)/power_off_report.json \
+	    --label "sign-off's power 5% higher" --report $(BAD_DIR)/supply_currents.rpt; \
 	if [ -n "$$clean_failed" ]; then echo "checks-bad-inputs: failed on the clean input:$$clean_failed"; exit 1; fi; \
 	if [ -n "$$passed" ]; then echo "checks-bad-inputs: passed on bad inputs:$$passed"; exit 1; fi; \
 	echo "checks-bad-inputs: every check failed on its bad input"
