@@ -122,13 +122,19 @@ export POST_CTS_TCL           = $(DEMOD_ROOT)/flow/post_cts.tcl
 # -----------------------------------------------------------------------------
 
 # Hold into the SRAM inputs needs margin beyond the cells' own. Sign-off
-# read setup up to 0.06 ns worse than the layout tool, and a repair aimed at
-# zero left the decoder input path at 0.06 ns, so setup repair aims beyond
-# that. Hold repair after the tree and at global route buffers only behind
-# the memories' test selection.
-export SETUP_SLACK_MARGIN   = 0.15
+# reads setup with 1.12 times the extracted capacitance at the slow corner.
+# On the die-wide enable paths into the block clock gate, whose setup time
+# grows with the input slew, that came to 0.37 ns below the layout tool's
+# figure, so setup repair aims 0.3 ns beyond zero. Hold repair after the
+# tree and at global route buffers only behind the memories' test selection.
+export SETUP_SLACK_MARGIN   = 0.3
 export HOLD_SLACK_MARGIN    = 0.1
 export TNS_END_PERCENT      = 100
+
+# The last slew repair runs on global routes. A parity cell's 1 mm wire to
+# the energy column's read enable read 2.52 ns after detailed routing against
+# a limit of 2.51 ns, so slew is repaired with a tenth to spare.
+export SLEW_MARGIN          = 10
 export PRE_GLOBAL_ROUTE_TCL = $(DEMOD_ROOT)/flow/memory_select.tcl
 
 # -----------------------------------------------------------------------------

@@ -15,7 +15,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.9344 ;
+    ANTENNAGATEAREA 0.4836 ;
     PORT
       LAYER Metal2 ;
         RECT 1813.82 0 1814.02 0.72 ;
@@ -25,7 +25,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.7254 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT 1812.86 0 1813.06 0.72 ;
@@ -470,7 +470,8 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
         RECT 0 1432.52 0.72 1432.72 ;
@@ -480,8 +481,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
         RECT 0 1449.32 0.72 1449.52 ;
@@ -501,8 +501,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
         RECT 0 1457.72 0.72 1457.92 ;
@@ -512,8 +511,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
         RECT 0 1451 0.72 1451.2 ;
@@ -523,8 +521,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
         RECT 0 1458.56 0.72 1458.76 ;
@@ -554,8 +551,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
         RECT 0 1445.96 0.72 1446.16 ;
@@ -676,7 +672,8 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
         RECT 0 1440.92 0.72 1441.12 ;
@@ -697,7 +694,8 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal3 ;
         RECT 0 1443.44 0.72 1443.64 ;
@@ -707,8 +705,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
         RECT 0 1445.12 0.72 1445.32 ;
@@ -718,7 +715,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal3 ;
         RECT 0 1510.64 0.72 1510.84 ;
@@ -738,7 +735,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 1.9344 ;
+    ANTENNAGATEAREA 1.4508 ;
     PORT
       LAYER Metal2 ;
         RECT 846.14 0 846.34 0.72 ;
@@ -749,6 +746,7 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
+    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT 794.3 0 794.5 0.72 ;
@@ -758,7 +756,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.2132 ;
+    ANTENNAGATEAREA 0.1807 ;
     PORT
       LAYER Metal2 ;
         RECT 795.26 0 795.46 0.72 ;
@@ -769,7 +767,6 @@ MACRO demod
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.1807 ;
-    ANTENNADIFFAREA 2.0154 ;
     PORT
       LAYER Metal2 ;
         RECT 873.02 0 873.22 0.72 ;
@@ -799,7 +796,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal2 ;
         RECT 1024.7 0 1024.9 0.72 ;
@@ -883,7 +880,7 @@ MACRO demod
   PIN scan_out[6]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNADIFFAREA 0.7068 ;
+    ANTENNADIFFAREA 0.7086 ;
     PORT
       LAYER Metal2 ;
         RECT 1017.98 0 1018.18 0.72 ;
@@ -902,7 +899,7 @@ MACRO demod
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.1807 ;
+    ANTENNAGATEAREA 0.2132 ;
     PORT
       LAYER Metal2 ;
         RECT 1016.06 0 1016.26 0.72 ;
