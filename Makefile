@@ -27,6 +27,7 @@ design_field = $(shell python3 -c 'import json, sys; \
     value = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; \
     print(" ".join(f"{k}={v}" for k, v in value.items()) if isinstance(value, dict) else " ".join(value))' 2>/dev/null)
 
+MEMORY_LEFS := $(foreach macro,$(SRAM_MACROS),$(BUILD)/lef/$(macro).lef)
 RTL_FILES   = $(call design_field,files)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOW_CONFIG = flow/config.mk tools/flow.mk
@@ -50,8 +51,8 @@ FORCE:
 $(STAMPS)/synth.hash: $(DESIGN_JSON) FORCE
 	$(call write_stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(SYNTH_COMMAND))
 
-$(STAMPS)/floorplan.hash: $(SYNTH_DIR)/demod.v FORCE
-	$(call write_stamp,$(SYNTH_DIR)/demod.v $(CONSTRAINTS) $(FLOW_CONFIG) \
+$(STAMPS)/floorplan.hash: $(SYNTH_DIR)/demod.v $(MEMORY_LEFS) FORCE
+	$(call write_stamp,$(SYNTH_DIR)/demod.v $(MEMORY_LEFS) $(CONSTRAINTS) $(FLOW_CONFIG) \
 	    flow/outline.tcl flow/scan_cells.tcl flow/scan_insert.tcl flow/make_tracks.tcl \
 	    flow/fastroute.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/spare_place.tcl,$(LAYOUT_FLOW))
 
@@ -72,6 +73,13 @@ $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
 
 $(STAMPS)/gds.hash: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,$(RESULTS)/5_route.odb $(FLOW_CONFIG),)
+
+# -----------------------------------------------------------------------------
+# Memory abstracts of the layout
+# -----------------------------------------------------------------------------
+
+$(BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef scripts/memory_lef.py
+	python3 scripts/memory_lef.py $< $@
 
 # -----------------------------------------------------------------------------
 # Synthesis

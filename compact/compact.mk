@@ -27,7 +27,7 @@ $(COMPACT_DIR)/pin_order.tsv: views/demod.lef scripts/pin_order.py
 # Content stamps of the derivative's stages
 # -----------------------------------------------------------------------------
 
-$(STAMPS)/compact_floorplan.hash: $(COMPACT_NETLIST) FORCE
+$(STAMPS)/compact_floorplan.hash: $(COMPACT_NETLIST) $(MEMORY_LEFS) FORCE
 	$(call write_stamp,$(COMPACT_NETLIST) $(CONSTRAINTS) $(COMPACT_CONFIG) \
 	    flow/outline.tcl flow/scan_cells.tcl flow/scan_insert.tcl flow/make_tracks.tcl \
 	    flow/compact_fastroute.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/spare_place.tcl,$(COMPACT_LAYOUT_FLOW))

@@ -37,7 +37,10 @@ DEMOD_MACROS   = RM_IHPSG13_1P_512x64_c2_bm_bist \
                  RM_IHPSG13_1P_256x32_c2_bm_bist
 
 export CORNERS         = slow fast
-export ADDITIONAL_LEFS = $(foreach macro,$(DEMOD_MACROS),$(DEMOD_SRAM_DIR)/lef/$(macro).lef)
+# The layout reads copies of the memories' abstracts that give every input's
+# gate area on Metal2 too (scripts/memory_lef.py), so that its antenna check
+# and repair count the Metal2 wire into each pin as sign-off's check does.
+export ADDITIONAL_LEFS = $(foreach macro,$(DEMOD_MACROS),$(DEMOD_ROOT)/build/lef/$(macro).lef)
 export ADDITIONAL_GDS  = $(foreach macro,$(DEMOD_MACROS),$(DEMOD_SRAM_DIR)/gds/$(macro).gds)
 export ADDITIONAL_LIBS = $(foreach macro,$(DEMOD_MACROS),$(DEMOD_SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 export SLOW_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
