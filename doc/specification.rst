@@ -981,7 +981,11 @@ after the start, in each quarter of the core period, then behind one dropped
 data word (of a disabled user and of user 30) and inside a stream of dropped
 data words, and each of these BIST runs must end with ``bist_done``,
 ``bist_pass`` and every fail flag clear. A start behind an enabling write in
-the ingress cycle before it must still be refused.
+the ingress cycle before it must still be refused. In each quarter a start
+must also be refused right behind a data word that the block writes and its
+user's disabling write, and right behind a disabling write that removes a
+symbol whose passes still run, and the next start, at least 1.5 us later,
+must be accepted.
 
 The soft-bit register is clocked behind a gate whose enable covers more
 cycles than its load, so synthesis feeds it through a hold multiplexer. The
