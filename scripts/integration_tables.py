@@ -649,33 +649,41 @@ def taps_table(block, taps, run, lef_label, config_label):
 
 def power_table(workload_watts, idle, corners, run, signoff_label="build/signoff/demod",
                 checks_label="build/checks", corners_target="power-corners"):
+    typical_idle = [row for row in corners if row["corner"] == "typical" and row["run"] == "idle"]
+    if len(typical_idle) != 1:
+        raise Unreadable("the supply current report gives no idle run at the typical corner")
+    idle_watts = typical_idle[0]["power"] / 1000
     lines = paragraph(f"The supply current of run {run} is given in the following table at the "
                       f"typical corner and {SUPPLY_VOLTS} V, macros included. The workload's power is "
                       f"sign-off's (``{signoff_label}/power``), and the idle power is that of the "
-                      f"idle check, which runs the testbench with no user enabled "
-                      f"(``{checks_label}/idle.rpt``). The current is the power over the supply voltage, "
-                      f"and each rail carries all of it.") + [""]
+                      f"idle check's simulation, which runs the testbench with no user enabled, in the "
+                      f"same power analysis (``{checks_label}/supply_currents.rpt``). The current is the "
+                      f"power over the supply voltage, and each rail carries all of it.") + [""]
     rows = []
     for condition, watts in (("workload", workload_watts),
                              (f"{LOAD_SCALE} x workload", LOAD_SCALE * workload_watts),
-                             ("idle", idle["idle"])):
+                             ("idle", idle_watts)):
         amperes = watts / SUPPLY_VOLTS
         rows.append([condition, fixed(watts * 1000, 2), fixed(amperes * 1000, 2),
                      fixed(amperes * 1000 / TAPS_PER_RAIL, 2)])
     lines += table(["Condition", "Power (mW)", "Current (mA)", "Per tap, mean (mA)"], rows, right={1, 2, 3})
-    outcome = "passed" if idle["verdict"] == "pass" else "failed"
-    lines += [""] + paragraph(f"The idle check compares the idle power with a workload power of its own, "
-                              f"{fixed(idle['workload'] * 1000, 2)} mW in run {run} from a full netlist "
-                              f"simulation, and {outcome} there.")
-    lines += [""] + paragraph(f"The project's own power runs take the idle check's two simulations again "
-                              f"at the slow and fast corners, each with its Liberty and sign-off's "
-                              f"parasitics of that corner (``make {corners_target}``, "
-                              f"``{checks_label}/supply_currents.rpt``). Their figures for run {run}, "
-                              f"macros and leakage included, are given in the following table. Leakage "
-                              f"at 125 C is part of the slow corner's figure.") + [""]
-    rows = [[row["run"], row["corner"], fixed(row["volts"], 2), fixed(row["power"], 2), fixed(row["current"], 2)]
-            for row in corners]
+    lines += [""] + paragraph(f"The project's own power runs take sign-off's activity of its workload run "
+                              f"and the idle check's idle simulation at the typical, slow and fast corners, "
+                              f"each with its Liberty and sign-off's parasitics of that corner, in the "
+                              f"power analysis that sign-off uses (``make {corners_target}``, "
+                              f"``{checks_label}/supply_currents.rpt``). The typical workload must lie "
+                              f"within 1% of sign-off's power. Their figures for run {run}, macros and "
+                              f"leakage included, are given in the following table. Leakage at 125 C is "
+                              f"part of the slow corner's figure.") + [""]
+    rows = [["workload" if row["run"] != "idle" else "idle", row["corner"], fixed(row["volts"], 2),
+             fixed(row["power"], 2), fixed(row["current"], 2)] for row in corners]
     lines += table(["Run", "Corner", "Supply (V)", "Power (mW)", "Current (mA)"], rows, right={2, 3, 4})
+    outcome = "passed" if idle["verdict"] == "pass" else "failed"
+    lines += [""] + paragraph(f"The idle check compares an idle power with a workload power of its own, "
+                              f"{fixed(idle['idle'] * 1000, 2)} and {fixed(idle['workload'] * 1000, 2)} mW in "
+                              f"run {run}, both from the layout tool's power analysis, and {outcome} there. "
+                              f"That analysis gives the scan flops less power than sign-off's on the same "
+                              f"activity, so its figures lie below those above and only their ratio is used.")
     return lines
 
 
