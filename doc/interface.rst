@@ -276,7 +276,7 @@ following table. A write to it is ignored and sets no flag.
 Bits  Field        Value
 ===== ============ ==========================================
 23:4  block number 0x0D300
-3:0   revision     1 in releases 1.0 and 1.1, 2 in release 1.2
+3:0   revision     1 in releases 1.0 and 1.1, 2 in releases 1.2 and 1.3
 ===== ============ ==========================================
 
 The value that each release reads is given in the following table.

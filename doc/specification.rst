@@ -928,11 +928,13 @@ revision in the fields of the following table.
 Bits  Field        Value
 ===== ============ =======================================
 23:4  block number 0x0D300
-3:0   revision     1 in releases 1.0 and 1.1, 2 in release 1.2
+3:0   revision     1 in releases 1.0 and 1.1, 2 in releases 1.2 and 1.3
 ===== ============ =======================================
 
 The value read in each release is given in the following table. Releases 1.0
 and 1.1 have the same function at the ports and read the same value.
+Release 1.3 differs from release 1.2 only in when a BIST start is accepted
+(section 14) and reads the same value.
 
 ======= ========== ==============
 Release ``ID``     Soft-bit range
@@ -940,6 +942,7 @@ Release ``ID``     Soft-bit range
 1.0     0x0D3001   -32 to +31
 1.1     0x0D3001   -32 to +31
 1.2     0x0D3002   -31 to +31
+1.3     0x0D3002   -31 to +31
 ======= ========== ==============
 
 12.3 Metal-only change
@@ -951,13 +954,16 @@ of section 9, and the change is made as an ECO on release 1.1's own layout.
 A fresh layout of the same files would not do, because the new metal masks
 must fit base masks that are already made.
 
-Release 1.1's RTL, model, testbench, case files and scripts stay in the
-tree unchanged, so ``make`` rebuilds the base database from them and the
-testbench stays locked. The rebuilt base layers are compared with a
+At commit 9f4b73e, where release 1.2 was signed off, the tree held release
+1.1's RTL, model, testbench, case files and scripts, so ``make`` rebuilt the
+base database from them. The rebuilt base layers are compared with a
 committed digest taken from release 1.1's layout, which holds every
 instance's master, place and orientation with fillers, taps and spares
 included, and the ECO stops before any change if the digest or the tool
-versions differ. The metal change is then a script on that database.
+versions differ. The metal change is then a script on that database. These
+steps (``make eco-layout`` and ``signoff/demod_eco.toml``) stay in the tree
+but run only at that commit and up to commit b457962, since the tree's RTL
+now carries release 1.3's change (section 14).
 
 The RTL, model, testbench and case changes form one patch,
 ``eco/demod_eco.patch``. ``make eco-source`` copies ``rtl``, ``tb``,
@@ -1082,3 +1088,48 @@ capacitance rises by more than their length. The workload power was 14.11
 mW against release 1.2's 13.86 mW, which is the derivative's goal. The
 goal is open, with its reason in the pending list and the figures of each
 attempt in the run record.
+
+14. Release 1.3
+===============
+
+Release 1.3 is a new layout of release 1.2's design with the BIST start
+rule mended. Ports, pin places, clocks, modes, memories, the outline, cycle
+timing, the identifier (0x0D3002), BIST's own sequence and the test
+structures are release 1.2's.
+
+14.1 BIST start
+---------------
+
+A start is judged only on what lies ahead of it in ingress order
+(interface specification, section 8). The configuration unit's start
+condition no longer reads the ingress FIFO, since every word still in the
+FIFO when the start is decoded lies behind it. The chip write unit's idle
+flag counts a data word in its first input stage only if the word's user is
+enabled in ``user_enabled``, which holds the commands that the word meets in
+the next stage, and no disable-all is on its way. In the second stage it
+counts the word only if the word is written (``word_active``). Data words
+of disabled users and of users above 23 are dropped there and no longer
+refuse a start.
+
+14.2 Sources and layout
+-----------------------
+
+The tree's RTL carries the mend, and ``make eco-source`` applies release
+1.2's patch to a copy of it as before. The main flow synthesizes and lays out
+that copy, and ``signoff/demod.toml`` judges it with the patched testbench.
+Release 1.1's function is no longer built. The pins are fixed at the places
+of the committed abstract (``flow/pins_fixed.tcl``), so the new abstract's
+pins equal release 1.2's. Slew is repaired with 10% to spare, and setup
+repair aims 0.3 ns beyond zero, since sign-off reads the slow corner with
+1.12 times the extracted capacitance and the enable paths into the block
+clock gate came out 0.37 ns below the layout tool's figure (``runs/r54_release13.rst``).
+
+14.3 Test
+---------
+
+A scan capture pulses ``core_clk`` alone and then ``ing_clk`` alone, never
+both in one pulse (integration notes, section 6.1). With both clocks from
+one source and their rising edges in phase, a shared pulse would let a core
+register take data that an ingress register launched in the same pulse,
+across a difference of about 2 ns between the two trees that no mode times.
+The project's scan capture simulation clocks the capture in the same way.
