@@ -57,7 +57,7 @@ the outline.
 
 .. begin generated table edges
 
-The outline of run 41 is 2,840.16 x 2,037.42 um (``views/demod.lef``). Its
+The outline of run 59 is 2,840.16 x 2,037.42 um (``views/demod.lef``). Its
 signal pins are grouped by edge in the following table. A position is the pin's
 centre along its edge, from the lower left corner of the outline.
 
@@ -76,7 +76,7 @@ south    20  Metal2  794.40 to 1,813.92    ``core_clk``, ``core_rst_n``, ``scan_
 
 .. begin generated table pins
 
-Every signal pin of run 41 is listed in the following table, from
+Every signal pin of run 59 is listed in the following table, from
 ``views/demod.lef``. The input capacitance is that of
 ``views/demod_func_slow_1p08V_125C.lib``, port net included.
 
@@ -84,33 +84,33 @@ Every signal pin of run 41 is listed in the following table, from
 Pin               Direction  Edge   Layer   Position (um)  Input (pF)
 ================  =========  =====  ======  =============  ==========
 ``ing_valid``     input      west   Metal3       1,303.26      0.0040
-``ing_clk``       input      west   Metal3       1,393.14      0.0069
+``ing_clk``       input      west   Metal3       1,393.14      0.0065
 ``ing_data[16]``  input      west   Metal3       1,427.58      0.0047
-``ing_data[17]``  input      west   Metal3       1,428.42      0.0044
-``ing_data[1]``   input      west   Metal3       1,432.62      0.0049
-``ing_data[0]``   input      west   Metal3       1,433.46      0.0042
-``ing_data[14]``  input      west   Metal3       1,434.30      0.0047
-``ing_data[12]``  input      west   Metal3       1,435.14      0.0063
-``ing_data[13]``  input      west   Metal3       1,435.98      0.0061
-``ing_data[10]``  input      west   Metal3       1,436.82      0.0046
-``ing_data[11]``  input      west   Metal3       1,437.66      0.0048
-``ing_data[18]``  input      west   Metal3       1,438.50      0.0055
-``ing_data[19]``  input      west   Metal3       1,439.34      0.0059
-``ing_data[15]``  input      west   Metal3       1,440.18      0.0055
-``ing_data[21]``  input      west   Metal3       1,441.02      0.0045
-``ing_data[3]``   input      west   Metal3       1,441.86      0.0059
-``ing_data[8]``   input      west   Metal3       1,442.70      0.0058
-``ing_data[23]``  input      west   Metal3       1,443.54      0.0058
-``ing_data[7]``   input      west   Metal3       1,444.38      0.0055
-``ing_data[24]``  input      west   Metal3       1,445.22      0.1193
-``ing_data[9]``   input      west   Metal3       1,446.06      0.1247
-``ing_data[22]``  input      west   Metal3       1,446.90      0.1391
-``ing_data[2]``   input      west   Metal3       1,449.42      0.1389
-``ing_data[20]``  input      west   Metal3       1,450.26      0.1444
-``ing_data[5]``   input      west   Metal3       1,451.10      0.1133
-``ing_data[4]``   input      west   Metal3       1,457.82      0.1391
-``ing_data[6]``   input      west   Metal3       1,458.66      0.1336
-``ing_rst_n``     input      west   Metal3       1,510.74      0.0097
+``ing_data[17]``  input      west   Metal3       1,428.42      0.0043
+``ing_data[1]``   input      west   Metal3       1,432.62      0.1193
+``ing_data[0]``   input      west   Metal3       1,433.46      0.0044
+``ing_data[14]``  input      west   Metal3       1,434.30      0.0053
+``ing_data[12]``  input      west   Metal3       1,435.14      0.0046
+``ing_data[13]``  input      west   Metal3       1,435.98      0.0051
+``ing_data[10]``  input      west   Metal3       1,436.82      0.0051
+``ing_data[11]``  input      west   Metal3       1,437.66      0.0043
+``ing_data[18]``  input      west   Metal3       1,438.50      0.0051
+``ing_data[19]``  input      west   Metal3       1,439.34      0.0053
+``ing_data[15]``  input      west   Metal3       1,440.18      0.0046
+``ing_data[21]``  input      west   Metal3       1,441.02      0.1257
+``ing_data[3]``   input      west   Metal3       1,441.86      0.0060
+``ing_data[8]``   input      west   Metal3       1,442.70      0.0059
+``ing_data[23]``  input      west   Metal3       1,443.54      0.1099
+``ing_data[7]``   input      west   Metal3       1,444.38      0.0046
+``ing_data[24]``  input      west   Metal3       1,445.22      0.0051
+``ing_data[9]``   input      west   Metal3       1,446.06      0.0055
+``ing_data[22]``  input      west   Metal3       1,446.90      0.1149
+``ing_data[2]``   input      west   Metal3       1,449.42      0.0040
+``ing_data[20]``  input      west   Metal3       1,450.26      0.1185
+``ing_data[5]``   input      west   Metal3       1,451.10      0.0045
+``ing_data[4]``   input      west   Metal3       1,457.82      0.0041
+``ing_data[6]``   input      west   Metal3       1,458.66      0.0041
+``ing_rst_n``     input      west   Metal3       1,510.74      0.0119
 ``dec_valid``     output     east   Metal3       1,527.54
 ``dec_ready``     input      east   Metal3       1,535.10      0.0037
 ``dec_data[43]``  output     east   Metal3       1,549.38
@@ -157,26 +157,26 @@ Pin               Direction  Edge   Layer   Position (um)  Input (pF)
 ``dec_data[16]``  output     east   Metal3       1,792.98
 ``dec_data[40]``  output     east   Metal3       1,793.82
 ``dec_data[35]``  output     east   Metal3       1,794.66
-``scan_in[0]``    input      south  Metal2         794.40      0.1055
-``scan_in[1]``    input      south  Metal2         795.36      0.2293
+``scan_in[0]``    input      south  Metal2         794.40      0.0988
+``scan_in[1]``    input      south  Metal2         795.36      0.0898
 ``scan_out[0]``   output     south  Metal2         796.32
-``scan_en``       input      south  Metal2         846.24      0.0229
+``scan_en``       input      south  Metal2         846.24      0.0180
 ``scan_out[1]``   output     south  Metal2         855.84
-``scan_in[2]``    input      south  Metal2         873.12      0.2792
-``test_mode``     input      south  Metal2       1,016.16      0.0133
+``scan_in[2]``    input      south  Metal2         873.12      0.0118
+``test_mode``     input      south  Metal2       1,016.16      0.0109
 ``scan_out[7]``   output     south  Metal2       1,017.12
 ``scan_out[6]``   output     south  Metal2       1,018.08
 ``scan_out[5]``   output     south  Metal2       1,019.04
 ``scan_out[4]``   output     south  Metal2       1,020.00
 ``scan_out[3]``   output     south  Metal2       1,020.96
 ``scan_out[2]``   output     south  Metal2       1,021.92
-``scan_in[7]``    input      south  Metal2       1,022.88      0.0997
-``scan_in[6]``    input      south  Metal2       1,023.84      0.1768
-``scan_in[5]``    input      south  Metal2       1,024.80      0.0343
-``scan_in[4]``    input      south  Metal2       1,025.76      0.0441
-``scan_in[3]``    input      south  Metal2       1,026.72      0.2055
-``core_rst_n``    input      south  Metal2       1,812.96      0.0195
-``core_clk``      input      south  Metal2       1,813.92      0.0242
+``scan_in[7]``    input      south  Metal2       1,022.88      0.0977
+``scan_in[6]``    input      south  Metal2       1,023.84      0.1805
+``scan_in[5]``    input      south  Metal2       1,024.80      0.1404
+``scan_in[4]``    input      south  Metal2       1,025.76      0.2603
+``scan_in[3]``    input      south  Metal2       1,026.72      0.0322
+``core_rst_n``    input      south  Metal2       1,812.96      0.0081
+``core_clk``      input      south  Metal2       1,813.92      0.0240
 ================  =========  =====  ======  =============  ==========
 
 .. end generated table pins
@@ -195,7 +195,7 @@ inside them. The block contains no TopMetal2.
 
 .. begin generated table taps
 
-The supply taps of run 41 are given in the following table, from the power
+The supply taps of run 59 are given in the following table, from the power
 sources of ``signoff/demod.toml`` and the supply pins of ``views/demod.lef``.
 Each landing is the end of one TopMetal1 trunk.
 
@@ -229,45 +229,54 @@ the chip must check it again with its own TopMetal2 in place.
 
 .. begin generated table current
 
-The supply current of run 41 is given in the following table at the typical
+The supply current of run 59 is given in the following table at the typical
 corner and 1.2 V, macros included. The workload's power is sign-off's
-(``build/signoff/demod/power``), and the idle power is that of the idle check,
-which runs the testbench with no user enabled (``build/checks/idle.rpt``). The
-current is the power over the supply voltage, and each rail carries all of it.
+(``build/signoff/demod/power``), and the idle power is that of the idle check's
+simulation, which runs the testbench with no user enabled, in the same power
+analysis (``build/checks/supply_currents.rpt``). The current is the power over
+the supply voltage, and each rail carries all of it.
 
 ===============  ==========  ============  ==================
 Condition        Power (mW)  Current (mA)  Per tap, mean (mA)
 ===============  ==========  ============  ==================
-workload              13.86         11.55                1.93
-1.25 x workload       17.33         14.44                2.41
-idle                   1.15          0.95                0.16
+workload              14.11         11.76                1.96
+1.25 x workload       17.63         14.69                2.45
+idle                   1.53          1.28                0.21
 ===============  ==========  ============  ==================
 
-The idle check compares the idle power with a workload power of its own, 11.85
-mW in run 41 from a full netlist simulation, and passed there.
-
-The project's own power runs take the idle check's two simulations again at the
-slow and fast corners, each with its Liberty and sign-off's parasitics of that
-corner (``make power-corners``, ``build/checks/supply_currents.rpt``). Their
-figures for run 41, macros and leakage included, are given in the following
-table. Leakage at 125 C is part of the slow corner's figure.
+The project's own power runs take sign-off's activity of its workload run and
+the idle check's idle simulation at the typical, slow and fast corners, each
+with its Liberty and sign-off's parasitics of that corner, in the power
+analysis that sign-off uses (``make power-corners``,
+``build/checks/supply_currents.rpt``). The typical workload must lie within 1%
+of sign-off's power. Their figures for run 59, macros and leakage included, are
+given in the following table. Leakage at 125 C is part of the slow corner's
+figure.
 
 ========  =======  ==========  ==========  ============
 Run       Corner   Supply (V)  Power (mW)  Current (mA)
 ========  =======  ==========  ==========  ============
-workload  typical        1.20       11.85          9.87
-idle      typical        1.20        1.15          0.95
-workload  slow           1.08        9.95          9.21
-idle      slow           1.08        1.03          0.95
-workload  fast           1.32       14.36         10.88
-idle      fast           1.32        1.40          1.06
+workload  typical        1.20       14.11         11.76
+idle      typical        1.20        1.53          1.28
+workload  slow           1.08       11.84         10.96
+idle      slow           1.08        1.34          1.24
+workload  fast           1.32       17.08         12.94
+idle      fast           1.32        1.87          1.41
 ========  =======  ==========  ==========  ============
+
+The idle check compares an idle power with a workload power of its own, 1.18
+and 12.10 mW in run 59, both from the layout tool's power analysis, and passed
+there. That analysis gives the scan flops less power than sign-off's on the
+same activity, so its figures lie below those above and only their ratio is
+used.
 
 .. end generated table current
 
 The supply is 1.2 V nominal, 1.08 V at the slow corner and 1.32 V at the
 fast corner. The chip budgets its worst-case current from the corner table
-above, which takes each corner's cell models with the testbench's activity.
+above, whose workload rows take sign-off's activity of the sustained
+workload with each corner's cell models. The fast corner's workload row is
+the largest.
 
 3.3 Static drop
 ---------------
@@ -279,7 +288,7 @@ block leaves.
 
 .. begin generated table drop
 
-The block's own static drop in run 41 is given in the following table, from
+The block's own static drop in run 59 is given in the following table, from
 sign-off's analysis with ideal supplies at the six taps of each rail
 (``build/signoff/demod/ir``). The drop is linear in the current, so the 1.25 x
 column is scaled from the workload's. The last column is what remains of 2% of
@@ -288,12 +297,12 @@ column is scaled from the workload's. The last column is what remains of 2% of
 =======  =============  ===========  ==========  ======================
 Rail     Workload (mV)  1.25 x (mV)  1.25 x (%)  Left for the chip (mV)
 =======  =============  ===========  ==========  ======================
-``VDD``           1.83         2.28        0.19                    21.7
-``VSS``           2.25         2.82        0.23                    21.2
+``VDD``           3.49         4.37        0.36                    19.6
+``VSS``           2.40         3.00        0.25                    21.0
 =======  =============  ===========  ==========  ======================
 
-At 1.25 times the workload's current the busiest grid segment carries 17.5% of
-its DC electromigration limit, from the electromigration check of run 41
+At 1.25 times the workload's current the busiest grid segment carries 21.3% of
+its DC electromigration limit, from the electromigration check of run 59
 (``build/checks/em.rpt``), which passed.
 
 .. end generated table drop
@@ -380,7 +389,7 @@ ones.
 
 .. begin generated table insertion
 
-The clock insertion delay of run 41 is given in the following table, from the
+The clock insertion delay of run 59 is given in the following table, from the
 timing models ``views/demod_MODE_CORNER.lib`` at an input transition of 0.15 ns
 at the clock pin. Early and late are the rising edge's shortest and longest
 paths to a register of the clock, and the minimum period is the model's own.
@@ -388,14 +397,14 @@ paths to a register of the clock, and the minimum period is the model's own.
 =========  ===============  ============  ==========  =========  ===================
 Model      Corner           Clock         Early (ns)  Late (ns)  Minimum period (ns)
 =========  ===============  ============  ==========  =========  ===================
-``func``   slow_1p08V_125C  ``core_clk``       3.714      4.400                7.826
-``func``   slow_1p08V_125C  ``ing_clk``        1.544      1.572                4.115
-``func``   fast_1p32V_m40C  ``core_clk``       1.473      1.721                3.078
-``func``   fast_1p32V_m40C  ``ing_clk``        0.632      0.659                1.577
-``shift``  slow_1p08V_125C  ``core_clk``       3.714      4.400                8.556
-``shift``  slow_1p08V_125C  ``ing_clk``        1.544      1.572                4.115
-``shift``  fast_1p32V_m40C  ``core_clk``       1.473      1.721                3.293
-``shift``  fast_1p32V_m40C  ``ing_clk``        0.632      0.659                1.577
+``func``   slow_1p08V_125C  ``core_clk``       3.721      4.274                7.931
+``func``   slow_1p08V_125C  ``ing_clk``        1.537      1.561                3.882
+``func``   fast_1p32V_m40C  ``core_clk``       1.474      1.716                3.080
+``func``   fast_1p32V_m40C  ``ing_clk``        0.666      0.676                1.537
+``shift``  slow_1p08V_125C  ``core_clk``       3.721      4.274                8.042
+``shift``  slow_1p08V_125C  ``ing_clk``        1.537      1.561                3.882
+``shift``  fast_1p32V_m40C  ``core_clk``       1.474      1.716                3.080
+``shift``  fast_1p32V_m40C  ``ing_clk``        0.666      0.676                1.537
 =========  ===============  ============  ==========  =========  ===================
 
 .. end generated table insertion
@@ -415,7 +424,7 @@ The models are written from the final layout with the following properties:
 
 .. begin generated table unchecked
 
-The inputs of run 41 that carry no setup or hold check in a model are listed in
+The inputs of run 59 that carry no setup or hold check in a model are listed in
 the following table.
 
 ===================  ============  ==========================
@@ -436,25 +445,20 @@ of the current layout flat, or keep a hold margin of that size at them.
 
 .. begin generated table long_nets
 
-The inputs of run 41 whose pin capacitance in the ``func`` models reaches 0.1
+The inputs of run 59 whose pin capacitance in the ``func`` models reaches 0.1
 pF are listed in the following table.
 
 ================  =====  =========  =========
 Pin               Edge   Slow (pF)  Fast (pF)
 ================  =====  =========  =========
-``ing_data[2]``   west      0.1389     0.1101
-``ing_data[4]``   west      0.1391     0.1102
-``ing_data[5]``   west      0.1133     0.0900
-``ing_data[6]``   west      0.1336     0.1059
-``ing_data[9]``   west      0.1247     0.0989
-``ing_data[20]``  west      0.1444     0.1144
-``ing_data[22]``  west      0.1391     0.1103
-``ing_data[24]``  west      0.1193     0.0947
-``scan_in[0]``    south     0.1055     0.0837
-``scan_in[1]``    south     0.2293     0.1811
-``scan_in[2]``    south     0.2792     0.2203
-``scan_in[3]``    south     0.2055     0.1622
-``scan_in[6]``    south     0.1768     0.1398
+``ing_data[1]``   west      0.1193     0.0947
+``ing_data[20]``  west      0.1185     0.0940
+``ing_data[21]``  west      0.1257     0.0997
+``ing_data[22]``  west      0.1149     0.0912
+``ing_data[23]``  west      0.1099     0.0873
+``scan_in[4]``    south     0.2603     0.2053
+``scan_in[5]``    south     0.1404     0.1112
+``scan_in[6]``    south     0.1805     0.1428
 ================  =====  =========  =========
 
 .. end generated table long_nets
@@ -519,7 +523,7 @@ model the capture in this order.
 
 .. begin generated table scan
 
-The scan chains of run 41 are given in the following table, from
+The scan chains of run 59 are given in the following table, from
 ``build/flow/reports/ihp-sg13g2/demod/base/3_scan_chains.rpt``. Chain ``n``
 runs from ``scan_in[n]`` to ``scan_out[n]``.
 
@@ -529,7 +533,7 @@ Chain  Registers  On ``ing_clk``  Lockup latches
 0          1,569             242               2
 1          1,569               0               0
 2          1,569               0               0
-3          1,569               0               0
+3          1,568               0               0
 4          1,568               0               0
 5          1,568               0               0
 6          1,568               0               0
@@ -537,7 +541,7 @@ Chain  Registers  On ``ing_clk``  Lockup latches
 =====  =========  ==============  ==============
 
 A full load takes 1,569 shift cycles, 62.8 us at 25 MHz, and the chains hold
-12,548 registers in all.
+12,547 registers in all.
 
 .. end generated table scan
 
@@ -650,27 +654,25 @@ diffusion area has no diode inside the block.
 
 .. begin generated table antenna
 
-The antenna figures of the pins of run 41 are given in the following table,
+The antenna figures of the pins of run 59 are given in the following table,
 from ``views/demod.lef`` (model ``OXIDE1``). The gate area is that which the
 pin's net reaches inside the block, and the diffusion area is that of its
 driver or of a protection diode.
 
-============================================================================================================================================  =========  ======  ==========  ===============
-Pins                                                                                                                                          Direction  Layer   Gate (um2)  Diffusion (um2)
-============================================================================================================================================  =========  ======  ==========  ===============
-``core_clk``, ``scan_en``                                                                                                                     input      Metal2      1.9344
-``core_rst_n``                                                                                                                                input      Metal2      0.7254
-``dec_ready``, ``ing_data[1:0]``, ``ing_data[3]``, ``ing_data[8:7]``, ``ing_data[19:10]``, ``ing_data[21]``, ``ing_data[23]``, ``ing_valid``  input      Metal3      0.2132
-``ing_clk``                                                                                                                                   input      Metal3      0.4836
-``ing_data[2]``, ``ing_data[6:4]``, ``ing_data[9]``, ``ing_data[20]``, ``ing_data[22]``, ``ing_data[24]``                                     input      Metal3      0.1807           2.0154
-``ing_rst_n``                                                                                                                                 input      Metal3      0.1807
-``scan_in[0]``, ``scan_in[5:3]``, ``scan_in[7]``, ``test_mode``                                                                               input      Metal2      0.1807
-``scan_in[1]``                                                                                                                                input      Metal2      0.2132
-``scan_in[2]``, ``scan_in[6]``                                                                                                                input      Metal2      0.1807           2.0154
-``dec_data[43:0]``, ``dec_valid``                                                                                                             output     Metal3                       0.7086
-``scan_out[5:0]``, ``scan_out[7]``                                                                                                            output     Metal2                       0.7086
-``scan_out[6]``                                                                                                                               output     Metal2                       0.7068
-============================================================================================================================================  =========  ======  ==========  ===============
+==================================================================================================  =========  ======  ==========  ===============
+Pins                                                                                                Direction  Layer   Gate (um2)  Diffusion (um2)
+==================================================================================================  =========  ======  ==========  ===============
+``core_clk``                                                                                        input      Metal2      0.4836
+``core_rst_n``, ``scan_in[4:1]``, ``scan_in[7]``                                                    input      Metal2      0.1807
+``dec_ready``, ``ing_data[0]``, ``ing_data[19:2]``, ``ing_data[24]``, ``ing_rst_n``, ``ing_valid``  input      Metal3      0.2132
+``ing_clk``                                                                                         input      Metal3      0.4836
+``ing_data[1]``, ``ing_data[23:20]``                                                                input      Metal3      0.1807           2.0154
+``scan_en``                                                                                         input      Metal2      1.4508
+``scan_in[0]``, ``scan_in[6]``                                                                      input      Metal2      0.1807           2.0154
+``scan_in[5]``, ``test_mode``                                                                       input      Metal2      0.2132
+``dec_data[43:0]``, ``dec_valid``                                                                   output     Metal3                       0.7086
+``scan_out[7:0]``                                                                                   output     Metal2                       0.7086
+==================================================================================================  =========  ======  ==========  ===============
 
 .. end generated table antenna
 
@@ -1143,3 +1145,33 @@ A full load takes 1,569 shift cycles, 62.8 us at 25 MHz, and the chains hold
 12,548 registers in all.
 
 .. end generated table compact_scan
+
+13. Interface Changes of Release 1.3
+====================================
+
+Release 1.3 is release 1.2's design laid out again on the same outline, with
+the BIST start rule mended. Ports, pin places and layers, supply taps,
+registers, the identifier (0x0D3002), the soft-bit range and the cycle
+timing are release 1.2's. The changes that the chip sees are listed in the
+following table.
+
+=========== ================================= =========================================
+Side        Item                              Action at the chip
+=========== ================================= =========================================
+Host        BIST start (section 7)            the ``STATUS`` reads of the procedure may
+                                              follow the start at once; ``bist_done``
+                                              counts from the second read on
+Tester      scan capture (section 6.1)        pulse ``core_clk`` and then ``ing_clk``,
+                                              never both in one capture pulse
+Layout      abstract                          take the new abstract; its pin shapes
+                                              equal release 1.2's and the antenna
+                                              figures of 19 pins differ
+Timing      timing models (section 4.3)       take the new models and insertion delays
+Power       supply current (section 3.2)      budget from the new corner table
+=========== ================================= =========================================
+
+A host that drives both releases keeps one idle ingress cycle between the
+start and its first ``STATUS`` read, since release 1.2 refused a start
+followed at once by another word in most clock phases. The ``ID`` register
+does not tell the two releases apart.
+
