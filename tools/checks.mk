@@ -367,7 +367,7 @@ check-spares:
 # clean netlist, so that netlist must pass check-scan-capture first.
 BAD_DIR             := $(CHECKS)/bad_inputs
 BAD_REGISTER        ?= u_output_queue\.result_level\[0\].*
-BAD_SELECT_REGISTER ?= u_datapath\.u_noncoherent\.energy_sum\[4\]\[2\]\$$.*
+BAD_SELECT_REGISTER ?= u_datapath\.u_noncoherent\.energy_sum\[(4\]\[2|66)\]\$$.*
 BAD_OBSERVED_MACRO  ?= u_datapath\.u_chip_buffer\.bank\[3\]\.u_sram\.u_macro
 BAD_SPARE_INPUT     ?= u_spare_cells\.cluster\[0\]\.u_nand_0
 BAD_SPARE_NET       ?= ing_valid
