@@ -58,9 +58,13 @@ bench-queue`` runs the second testbench, which fills bank 3's write queue
 past the ingress contract, and ``make formal`` runs the completion slot
 proof. A gate probe counts an output edge only with a rising edge of the
 gate's clock, so a gate clocked on the falling edge fails it. ``make power-corners`` takes
-the idle check's two simulations again at the slow and fast corners and
-writes the supply currents (``build/checks/supply_currents.rpt``) for the
-integration notes; it fails when a result is missing or unreadable.
+sign-off's activity of its workload run and the idle check's idle
+simulation at the typical, slow and fast corners, in the power analysis
+that sign-off uses, and writes the supply currents
+(``build/checks/supply_currents.rpt``) for the integration notes. It fails
+when a result is missing or unreadable, or when the typical workload lies
+more than 1% from sign-off's power, as it does on a sign-off report with 5%
+more power (``make checks-bad-inputs``).
 
 The checks read the final layout. ``CHECK_STAGE`` selects an earlier stage
 (``3_place``, ``4_cts`` or ``5_route``), and every input can be set as a make
