@@ -18,8 +18,9 @@ observation of the memory inputs and the ``BIST_EN`` change across a core
 reset, a sixth (A and P) against the plan of release 1.1's power recovery,
 a seventh (F) against its RTL change, by a reviewer given only the
 specification and the change, an eighth (M) against the plan of release
-1.2's metal-only change on release 1.1's base, and a ninth (D) against the
-plan of release 2.0, the derivative on a smaller outline. Each finding is listed in the following table with its failing case,
+1.2's metal-only change on release 1.1's base, a ninth (D) against the
+plan of release 2.0, the derivative on a smaller outline, and a tenth (B)
+against release 1.2 as released, which led to release 1.3. Each finding is listed in the following table with its failing case,
 severity, the fix taken and the test or run that covers it. The status
 column gives the state at the commit that last changed this file.
 
@@ -529,9 +530,10 @@ column gives the state at the commit that last changed this file.
        fresh layout of the new RTL, and an export of the tree could not
        build the base.
      - blocks a requirement
-     - Release 1.1's RTL, scripts, testbench and cases stay in the tree.
-       The ECO's RTL, model, bench and case changes are one patch that make
-       applies to a copy, with a sign-off configuration of its own.
+     - Release 1.1's RTL, scripts, testbench and cases stayed in the tree
+       up to commit b457962. The ECO's RTL, model, bench and case changes
+       are one patch that make applies to a copy, with a sign-off
+       configuration of its own. Release 1.3 lays out that copy.
      - ``make signoff`` judges both configurations (run 49), ``signoff
        lock`` passes
      - closed (run 49)
@@ -583,12 +585,13 @@ column gives the state at the commit that last changed this file.
      - A second layout, proof and early run in CI pass its time limit.
      - breaks CI's budget
      - CI's flow stage (placement, constraint and floorplan checks, the
-       equivalence proof, the early run) runs on the derivative alone, and
-       the base's layout is held by ``check-base`` in ``make signoff``.
+       equivalence proof, the early run) ran on the derivative alone. While
+       the derivative is deferred it runs on release 1.3's main flow, and
+       CI judges one configuration.
      - CI from a clean clone with an empty home folder: 26 minutes on
-       commit 6e472b2, of which 6 in the derivative's flow stage, past the
-       aim of about 20 minutes
-     - open: CI's time
+       commit 6e472b2 with the derivative's stage, 12 minutes on
+       commit f3610e5 without it
+     - open while the derivative is deferred
    * - D5
      - The pin placer orders pins by where their logic lands, so the
        derivative's pins would leave release 1.2's order.
@@ -598,6 +601,45 @@ column gives the state at the commit that last changed this file.
        compares the order of the derivative's abstract and DEF with it.
      - ``make compact-check-layout`` and ``make
        compact-pin-order-bad-inputs`` (two pins swapped fail) (run 53)
+     - closed
+   * - B1
+     - The integration notes' BIST procedure, its STATUS read in the
+       ingress cycle after the start, is refused in 11 of 12 clock phases,
+       and a start right behind a dropped data word or inside a stream of
+       them is refused, so BIST never ends.
+     - blocks a requirement
+     - The start is judged only on traffic ahead of it: the FIFO term is
+       gone, and the chip write unit's input stages count a data word only
+       if it is written. The documents give the rule, the time until a
+       start is accepted and the stale STATUS right after a start.
+     - the patched bench's ``bist`` run (procedure in four quarters of the
+       core period, a dropped word ahead, a stream of dropped words,
+       refusals behind an enabling write, a written data word and a running
+       pass), failing 15 checks on the RTL before the mend; run 59
+     - closed
+   * - B2
+     - In test both clocks come from one source, and a capture pulse of
+       both lets a core register take data that an ingress register
+       launched in the same pulse, across about 2 ns of tree difference,
+       while the crossing exceptions untime that hold path in every mode.
+     - breaks wafer test
+     - A capture pulses ``core_clk`` and then ``ing_clk``, never both
+       (integration notes, section 6.1), and the exceptions' reason names
+       each mode's.
+     - the scan capture check with one clock per pulse, which fails on a
+       shared pulse and on a tied ingress flop (``make check-scan``,
+       run 59)
+     - closed
+   * - B3
+     - The corner supply currents handed to the chip come from the idle
+       check's simulation, 14.5% below sign-off's workload power, so the
+       fast corner's figure lies below the typical workload current.
+     - misleads the chip's budget
+     - The corners take sign-off's own workload activity in sign-off's
+       power analysis, and the typical figure must lie within 1% of
+       sign-off's power.
+     - ``make power-corners`` (fails on a sign-off report with 5% more
+       power, ``make checks-bad-inputs``), run 59
      - closed
 
 The review of the block gate also simulated the 12 bench runs in lockstep

@@ -74,6 +74,13 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 51     working   sign-off, part  0.182   0.00    0.049   667       0      72.5   ``r50_compact``
 52     working   sign-off, part  0.090   0.00    0.027   83        0      72.5   ``r50_compact``
 53     845fc05   sign-off        0.090   0.00    0.027   83        0      72.5   ``r50_compact``
+54     working   sign-off, part  0.099   0.00    0.043   --        0      --     ``r54_release13``
+55     working   sign-off, part  -0.155  -0.16   0.068   --        --     --     ``r54_release13``
+56     working   sign-off, part  0.178   0.00    0.060   --        --     --     ``r54_release13``
+57     63b0d78   sign-off        0.178   0.00    0.060   --        --     --     ``r54_release13``
+58     working   sign-off, part  0.178   0.00    0.060   100       --     58.4   ``r54_release13``
+59     3b309c8   sign-off        0.178   0.00    0.060   100       0      58.4   ``r54_release13``
+60     f3610e5   sign-off        0.178   0.00    0.060   100       0      58.4   ``r54_release13``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
@@ -152,6 +159,15 @@ c, which became the flow. Run 53 is the whole sign-off of that layout in the
 working build, with run 53b, the design, bench and goals checks again,
 after an edit during the run restarted the patched copy that the bench
 read. Area is the core's utilization by cells and macros.
+
+Runs 54 to 60 are release 1.3, release 1.2's design with the BIST start
+rule mended, laid out again on release 1.2's outline
+(``r54_release13``). Runs 54 to 58 are its layouts, each judged by
+sign-off's layout and timing checks, and run 57 the whole sign-off of run
+56's layout, stopped in its DRC. Run 59 is the whole sign-off of run 58's
+layout in the working build, which recorded its figures, and run 60 is
+``make signoff`` from a clean clone of the release commit. Slack in these
+rows is sign-off's worst of every mode.
 
 Runs 44 and 45 judge release 1.1's surviving mutants
 (``r44_surviving_mutants``). Run 44 is ``make signoff`` without
