@@ -1122,7 +1122,13 @@ of the committed abstract (``flow/pins_fixed.tcl``), so the new abstract's
 pins equal release 1.2's. Slew is repaired with 10% to spare, and setup
 repair aims 0.3 ns beyond zero, since sign-off reads the slow corner with
 1.12 times the extracted capacitance and the enable paths into the block
-clock gate came out 0.37 ns below the layout tool's figure (``runs/r54_release13.rst``).
+clock gate came out 0.37 ns below the layout tool's figure. The layout reads
+copies of the memories' abstracts in which the 18 inputs that give their
+gate area on Metal3 alone give it on Metal2 too, so that the router's
+antenna repair counts the Metal2 wire into such a pin as sign-off's check
+does (``runs/r54_release13.rst``). ``flow/pins.tcl``, which placed the pins
+in their interface regions up to release 1.2, stays as the source of those
+places.
 
 14.3 Test
 ---------
