@@ -618,8 +618,9 @@ Step  ``ing_data``     Access
 
 Step 2 may follow step 1 in the next ingress cycle. The start is judged only
 on the traffic ahead of it. It is refused, and ``STATUS.bist_refused`` set,
-while BIST runs, while a user is enabled, or while the data words ahead of
-it, the passes or the output queues still hold work. Words behind the start
+while BIST runs, while a user is enabled or was enabled two ingress cycles
+ahead of the start, or while the data words ahead of it, the passes or the
+output queues still hold work. Words behind the start
 and data words that the block drops never refuse it. With ``dec_ready`` high
 a start that follows the last data word and the disabling writes by 1.5 us or
 more is accepted (Tranent-DEMOD Interface Specification, section 8), unless a

@@ -287,6 +287,7 @@ Release ``ID``     Soft-bit range
 1.0     0x0D3001   -32 to +31
 1.1     0x0D3001   -32 to +31
 1.2     0x0D3002   -31 to +31
+1.3     0x0D3002   -31 to +31
 ======= ========== ==============
 
 6. Resets
@@ -353,6 +354,8 @@ judged on what lies ahead of it in the block. It is refused, and
 - The passes and both output queues are empty. A pass counts until it has
   ended, even when its symbol has been removed by disabling.
 
+An enabling write two ingress cycles ahead of the start can refuse it, even
+with a disabling write of that user between them.
 Words behind the start, whether still in the ingress FIFO or arriving later,
 never refuse it, and neither do data words that the block drops (section
 2.1). With ``dec_ready`` high the block is empty at the latest 1.5 us after
