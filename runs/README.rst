@@ -81,6 +81,7 @@ Run    RTL       Stage reached   WNS     TNS     Hold    Overflow  DRC    Area  
 58     working   sign-off, part  0.178   0.00    0.060   100       --     58.4   ``r54_release13``
 59     3b309c8   sign-off        0.178   0.00    0.060   100       0      58.4   ``r54_release13``
 60     f3610e5   sign-off        0.178   0.00    0.060   100       0      58.4   ``r54_release13``
+61     6580974   mutant check    --      --      --      --        --     --     ``r54_release13``
 =====  ========  ==============  ======  ======  ======  ========  =====  =====  ======================
 
 Slack is in ns and area in percent. Runs 1 to 3 are timed after the tree on
@@ -166,8 +167,9 @@ rule mended, laid out again on release 1.2's outline
 sign-off's layout and timing checks, and run 57 the whole sign-off of run
 56's layout, stopped in its DRC. Run 59 is the whole sign-off of run 58's
 layout in the working build, which recorded its figures, and run 60 is
-``make signoff`` from a clean clone of the release commit. Slack in these
-rows is sign-off's worst of every mode.
+``make signoff`` from a clean clone of the release commit. Run 61 is the
+mutant check alone again on the same RTL and bench. Slack in these rows is
+sign-off's worst of every mode.
 
 Runs 44 and 45 judge release 1.1's surviving mutants
 (``r44_surviving_mutants``). Run 44 is ``make signoff`` without

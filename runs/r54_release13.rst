@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r54_release13.rst   Release 1.3 layout and sign-off, runs 54 to 60
+.. r54_release13.rst   Release 1.3 layout and sign-off, runs 54 to 61
 .. ===========================================================================
 
 ==========================================
-Runs 54 to 60: Release 1.3 Layout
+Runs 54 to 61: Release 1.3 Layout
 ==========================================
 
 1. Change
@@ -156,3 +156,12 @@ data word or a running pass ahead of it while every user was disabled, and
 the ``bist`` run now has both. Run 59 caught 105, and the control draw
 stands at 19 of 20. Survivor 3 was seen failing the transpose's array clock
 assertion in ``make bench-checks`` (workload run) on release 1.3's RTL.
+
+Run 61 tried the tool item again: sign-off's ``design`` and ``mutants``
+checks alone (sign-off 1.6d, eight threads, 7 minutes) on commit 6580974's
+build, whose RTL and bench are run 60's. It gave the same draw and verdict:
+all 25 of 30 (83.3%, one more proved equivalent), control 19 of 20, the same
+five survivors, and proof logs of 3, 5, 14 and 26 that end without a verdict
+within the 20 s of CPU time. The proof of 23 found the mutant different
+(satisfiable miter), in line with the cycle gap that only a broken ingress
+contract gives (``r44_surviving_mutants``). The item stays a tool item.
