@@ -224,3 +224,82 @@ bench-queue: $(QUEUE_DIR)/sources.f
 	    +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(QUEUE_DIR)/queue.poppy.log 2>&1 || status=$$?; \
 	$(call bench_verdict,$(QUEUE_DIR)/queue.poppy.log,queue)
 endif
+
+# -----------------------------------------------------------------------------
+# Reset release bench
+# -----------------------------------------------------------------------------
+
+# A third bench of the block, outside sign-off, which releases the resets
+# over a grid of clock phases in the six cases of the reset handshake. Its
+# three groups of cases run side by side, one thread each.
+RESETS_DIR    ?= $(BENCH_DIR)/resets
+RESETS_TOP    := demod_reset_tb
+RESETS_RTL    ?= $(BENCH_RTL)
+RESETS_GRID   ?= 32
+RESETS_GROUPS ?= alone both during
+RESETS_FILES  := tb/models/memory_model_activity.sv \
+                 tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
+                 tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
+                 tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+                 tests/demod_reset_tb.sv
+
+$(RESETS_DIR)/sources.f: $(DESIGN_JSON) FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RESETS_FILES) $(RESETS_RTL) > $@.new
+	@printf -- '-v %s\n' $(CELL_MODELS) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+ifeq ($(SIM),verilator)
+RESETS_BUILD := $(RESETS_DIR)/verilator/bench
+RESETS_RUN    = $(RESETS_BUILD) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED)
+
+$(RESETS_BUILD): $(RESETS_DIR)/sources.f $(RESETS_FILES) $(RESETS_RTL)
+	rm -rf $(RESETS_DIR)/verilator
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --x-initial unique --x-assign unique \
+	    --top-module $(RESETS_TOP) -Mdir $(RESETS_DIR)/verilator -o bench -f $(RESETS_DIR)/sources.f \
+	    > $(RESETS_DIR)/verilator.log 2>&1 || { tail -40 $(RESETS_DIR)/verilator.log; exit 1; }
+else
+RESETS_BUILD := $(RESETS_DIR)/sources.f
+RESETS_RUN    = poppy sim -f $(RESETS_DIR)/sources.f --top $(RESETS_TOP) --timescale 1ns/1ps \
+                --threads 1 --build-threads 1 --cache $(RESETS_DIR)/poppy_$$group --seed $(BENCH_SEED)
+endif
+
+.PHONY: bench-resets bench-resets-bad
+bench-resets: $(RESETS_BUILD)
+	@for group in $(RESETS_GROUPS); do \
+	    { status=0; /usr/bin/time -f '%e s' -o $(RESETS_DIR)/$$group.$(SIM).time \
+	        $(RESETS_RUN) +group=$$group +grid=$(RESETS_GRID) +period_ns=$(BENCH_PERIOD) \
+	        > $(RESETS_DIR)/$$group.$(SIM).log 2>&1 || status=$$?; \
+	      echo $$status > $(RESETS_DIR)/$$group.$(SIM).status; } & \
+	done; wait; \
+	failed=0; for group in $(RESETS_GROUPS); do \
+	    grep '^resets: ' $(RESETS_DIR)/$$group.$(SIM).log || true; \
+	    status=$$(cat $(RESETS_DIR)/$$group.$(SIM).status 2>/dev/null || echo 1); \
+	    ( $(call bench_verdict,$(RESETS_DIR)/$$group.$(SIM).log,resets $$group) ) || failed=1; \
+	done; exit $$failed
+
+# The bench must fail on a copy of the RTL in which the write side sees the
+# core's hold flag through three stages, one ingress cycle late, and must
+# fail there on a release time.
+RESETS_BAD_DIR := $(BENCH_DIR)/resets_bad
+RESETS_BAD_RTL  = $(addprefix $(RESETS_BAD_DIR)/rtl/,$(notdir $(BENCH_RTL)))
+
+bench-resets-bad: $(DESIGN_JSON)
+	@rm -rf $(RESETS_BAD_DIR)
+	@mkdir -p $(RESETS_BAD_DIR)/rtl
+	@cp $(BENCH_RTL) $(RESETS_BAD_DIR)/rtl/
+	@sed -z -i 's/\.STAGES (2)\n    ) u_core_hold_sync/.STAGES (3)\n    ) u_core_hold_sync/' \
+	    $(RESETS_BAD_DIR)/rtl/demod_ingress.sv
+	@grep -B 1 'u_core_hold_sync' $(RESETS_BAD_DIR)/rtl/demod_ingress.sv | grep -q 'STAGES (3)' \
+	    || { echo "bench-resets-bad: no synchronizer of the core's hold flag to change"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory SIM=$(SIM) bench-resets RESETS_DIR=$(RESETS_BAD_DIR) \
+	    RESETS_GROUPS=alone RESETS_RTL="$(RESETS_BAD_RTL)" > $(RESETS_BAD_DIR)/bench.log 2>&1 || status=$$?; \
+	cat $(RESETS_BAD_DIR)/bench.log; \
+	if [ $$status -eq 0 ]; then \
+	    echo "bench-resets-bad: the bench passed with a three-stage hold flag synchronizer, but must fail"; exit 1; \
+	elif grep -q '^BENCH FAIL .*first word taken after' $(RESETS_BAD_DIR)/alone.$(SIM).log; then \
+	    echo "bench-resets-bad: the bench failed with a three-stage hold flag synchronizer, as it must"; \
+	else \
+	    echo "bench-resets-bad: the bench ended without a release time verdict, see $(RESETS_BAD_DIR)"; exit 1; \
+	fi
