@@ -161,7 +161,7 @@ $(VIEWS)/demod_layout.png: $(VIEWS)/6_final.def flow/layout_image.tcl
 # Fragments of the verification targets add their own prerequisites to ci.
 ci: ci-signoff ci-flow
 
-ci-signoff: model-test bench-probes bench-checks bench-queue formal eco-model-test
+ci-signoff: model-test bench-probes bench-checks bench-queue bench-resets formal eco-model-test
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
 
 .PHONY: model-test

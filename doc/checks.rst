@@ -55,8 +55,13 @@ register, ``make bench-checks`` runs the bench with the bound checks of
 registers written before they are read, of the completion slots, of every
 synchronizer's delay and of occupied bank queue entries, ``make
 bench-queue`` runs the second testbench, which fills bank 3's write queue
-past the ingress contract, and ``make formal`` runs the completion slot
-proof. A gate probe counts an output edge only with a rising edge of the
+past the ingress contract, ``make bench-resets`` runs the third testbench,
+which measures the six reset release cases (Tranent-DEMOD Block
+Specification, section 5.2) over a 32 x 32 grid of clock phases, and ``make
+formal`` runs the completion slot proof. ``make
+bench-resets-bad`` runs the third testbench on a copy of the RTL whose write
+side sees the core's hold flag through three synchronizer stages, and passes
+only when the testbench fails there on a release time. A gate probe counts an output edge only with a rising edge of the
 gate's clock, so a gate clocked on the falling edge fails it. ``make power-corners`` takes
 sign-off's activity of its workload run and the idle check's idle
 simulation at the typical, slow and fast corners, in the power analysis

@@ -254,22 +254,23 @@ cycles and then clears its own hold flag.
 
 The times from the later release to the first accepted word are given in
 the following table, derived from the synchronizer stages and the eight
-discard cycles (core period Tc, ingress period Ti), and as simulated over a
-grid of 32 x 32 phases of the two clocks at the release. Each crossing waits
-up to one period of its receiving clock, and the derived times take the
-phases that the ratio of the two periods allows.
+discard cycles (core period Tc, ingress period Ti), and as simulated by
+``make bench-resets`` over a grid of 32 x 32 phases of the two clocks at the
+later release. Each crossing waits up to one period of its receiving clock,
+and the derived times take the phases that the ratio of the two periods
+allows.
 
-===================================== ============= ============= ===============
+===================================== ============= ============= =================
 Case                                  Derived       Derived       Simulated
                                       earliest      latest        range
-===================================== ============= ============= ===============
-Core reset alone                      11 Tc + 2 Ti  12 Tc + 3 Ti  112 to 130 ns
-Ingress reset alone                   13 Ti         15 Ti         132 to 153 ns
-Both, core released last or together  4 Tc + 12 Ti  18 Tc + 3 Ti  156 to 180 ns
-Both, ingress released last           14 Ti         18 Tc + 3 Ti  142 to 180 ns
-Core reset during ingress handshake   11 Tc + 2 Ti  18 Tc + 3 Ti  112 to 180 ns
-Ingress reset during core handshake   13 Ti         16 Ti         132 to 163 ns
-===================================== ============= ============= ===============
+===================================== ============= ============= =================
+Core reset alone                      11 Tc + 2 Ti  12 Tc + 3 Ti  112.2 to 130.1 ns
+Ingress reset alone                   13 Ti         15 Ti         132.3 to 152.6 ns
+Both, core released last or together  4 Tc + 12 Ti  18 Tc + 3 Ti  155.6 to 180.3 ns
+Both, ingress released last           14 Ti         18 Tc + 3 Ti  142.4 to 178.0 ns
+Core reset during ingress handshake   11 Tc + 2 Ti  18 Tc + 3 Ti  112.2 to 179.9 ns
+Ingress reset during core handshake   13 Ti         16 Ti         132.5 to 162.7 ns
+===================================== ============= ============= =================
 
 With both resets the core acknowledges the ingress hold flag only after its
 own release, so the core released last adds that round trip to the path of
@@ -283,8 +284,17 @@ the other's release handshake finds the other side either still holding,
 which gives the path of both resets with that reset released last, or
 already open, which gives the path of that reset alone.
 
-The interface specification gives limits that enclose these times, and the
-testbench measures the first three cases on an 8 x 8 phase grid.
+The interface specification gives limits that enclose these times. The
+block's testbench measures the first three cases on an 8 x 8 phase grid in
+its ``resets`` run. ``make bench-resets`` measures all six on the 32 x 32
+grid of the table. Its releases are up to 100 ns apart, and a quarter of
+those with the core released last are released together. A reset during the
+other's handshake is asserted less than the other reset's derived earliest
+time after that reset's release (13 Ti after an ingress release and
+11 Tc + 2 Ti after a core release). The run fails on a time outside the
+derived range of its case and lag or outside the interface limits, on a
+word taken ahead of the first accepted one or dropped after it, and on a
+``STATUS.ingress_reset`` other than the interface specification gives.
 
 The ingress reset needs one ``ing_clk`` edge and the core reset about four
 ``ing_clk`` periods (41 ns), so the specified minimum of 200 ns holds with a
