@@ -46,30 +46,29 @@ check-spares      spare cells present, every spare       ``build/checks/spares.r
                   chain
 ================  =====================================  ==============================
 
-Beside these, ``make check-views`` holds the hand-off views to the layout
-(the abstract's outline, pins, layers, sides and supply landings to the DEF
-and the sign-off taps; the timing models to flat timing of the netlist and
-SPEF, each port's setup and hold slack within 10 ps at each corner), ``make
+Beside these, ``make check-views`` holds the hand-off views to the layout (the
+abstract's outline, pins, layers, sides and supply landings to the DEF and the
+sign-off taps; the timing models to flat timing of the netlist and SPEF, each
+port's setup and hold slack within 10 ps at each corner), ``make
 bench-probes`` runs the test-mode probes on every clock gate and observation
 register, ``make bench-checks`` runs the bench with the bound checks of
 registers written before they are read, of the completion slots, of every
-synchronizer's delay and of occupied bank queue entries, ``make
-bench-queue`` runs the second testbench, which fills bank 3's write queue
-past the ingress contract, ``make bench-resets`` runs the third testbench,
-which measures the six reset release cases (Tranent-DEMOD Block
-Specification, section 5.2) over a 32 x 32 grid of clock phases, and ``make
-formal`` runs the completion slot proof. ``make
-bench-resets-bad`` runs the third testbench on a copy of the RTL whose write
-side sees the core's hold flag through three synchronizer stages, and passes
-only when the testbench fails there on a release time. A gate probe counts an output edge only with a rising edge of the
-gate's clock, so a gate clocked on the falling edge fails it. ``make power-corners`` takes
-sign-off's activity of its workload run and the idle check's idle
-simulation at the typical, slow and fast corners, in the power analysis
-that sign-off uses, and writes the supply currents
-(``build/checks/supply_currents.rpt``) for the integration notes. It fails
-when a result is missing or unreadable, or when the typical workload lies
-more than 1% from sign-off's power, as it does on a sign-off report with 5%
-more power (``make checks-bad-inputs``).
+synchronizer's delay and of occupied bank queue entries, ``make bench-queue``
+runs the second testbench, which fills bank 3's write queue past the ingress
+contract, ``make bench-resets`` runs the third testbench, which measures the
+six reset release cases (Tranent-DEMOD Block Specification, section 5.2) over
+a 32 x 32 grid of clock phases, and ``make formal`` runs the completion slot
+proof. ``make bench-resets-bad`` runs the third testbench on a copy of the RTL
+whose write side sees the core's hold flag through three synchronizer stages,
+and passes only when the testbench fails there on a release time. A gate probe
+counts an output edge only with a rising edge of the gate's clock, so a gate
+clocked on the falling edge fails it. ``make power-corners`` takes sign-off's
+activity of its workload run and the idle check's idle simulation at the
+typical, slow and fast corners, in the power analysis that sign-off uses, and
+writes the supply currents (``build/checks/supply_currents.rpt``) for the
+integration notes. It fails when a result is missing or unreadable, or when
+the typical workload lies more than 1% from sign-off's power, as it does on a
+sign-off report with 5% more power (``make checks-bad-inputs``).
 
 The checks read the final layout. ``CHECK_STAGE`` selects an earlier stage
 (``3_place``, ``4_cts`` or ``5_route``), and every input can be set as a make
